@@ -1,0 +1,97 @@
+Sibillini-RTR interface
+=======================
+
+This is what you see at the pins and registers of Sibillini-RTR. The behaviour behind it is in the specification.
+
+Chip ports
+----------
+
+==========================  =====  ==============  =====================================================================
+Port                        Dir    Pad             Function
+==========================  =====  ==============  =====================================================================
+``core_clk``                in     input           core clock, 118 MHz (scan shift: 20 MHz)
+``lane_clk``                in     input           SerDes clock, 50 MHz, asynchronous to ``core_clk``
+``rst_n``                   in     input           chip reset, active low, asynchronous
+``spi_sclk``                in     input           SPI clock, mode 0, up to 10 MHz
+``spi_cs_n``                in     input           SPI chip select, active low
+``spi_mosi``                in     input           SPI data in
+``spi_miso``                out    output 16 mA    SPI data out, low while ``spi_cs_n`` is high
+``test_mode``               in     input           scan test mode; 0 in normal operation
+``scan_enable``             in     input           scan shift enable; 0 in normal operation
+``pK_rx_data[7:0]``         in     input           symbol from the SerDes of port K (K = 1, 2, 3); scan input b in test
+``pK_rx_k``                 in     input           K flag of that symbol
+``pK_tx_data[7:0]``         out    output 16 mA    symbol to the SerDes of port K; scan output b in test mode
+``pK_tx_k``                 out    output 16 mA    K flag of that symbol
+==========================  =====  ==============  =====================================================================
+
+The lane pins are timed against ``lane_clk`` at its pad: inputs are valid from 11 ns to 22 ns after a rising edge
+(2 ns hold, 11 ns maximum input delay), and outputs are valid 12 ns after the rising edge into 10 pF. Reset and SPI
+are asynchronous and synchronized inside.
+
+Registers
+---------
+
+Registers are 32 bits wide at 7-bit word addresses. Bits not listed read as 0 and ignore writes. Registers marked
+TMR are triplicated with voting.
+
+=======  ===============  ======  =====  =========================================================================
+Address  Name             Access  TMR    Fields
+=======  ===============  ======  =====  =========================================================================
+0x00     ``ID``           R       no     [31:8] 0x5B1B01, [7:0] ``VC_COUNT``
+0x01     ``SOFT_RESET``   W1S     no     [2:0] lane reset of ports 1 to 3, [6:4] core reset of ports 1 to 3; each
+                                         written 1 starts a 256-cycle pulse; reads show pulses in progress
+0x02     ``LINK_STATUS``  R       no     [2:0] link active, ports 1 to 3 (core view)
+0x03     ``INJECT``       RW      yes    [6:0] arm an error for the next write of SRAM 0 to 6, cleared after
+                                         that write; [14:8] XOR pattern for the check bits (routing table: [12:8])
+0x04     ``TMR_STATUS``   R/W1C   no     [15:0] sticky disagreement bit per voter group, [31:24] count of
+                                         disagreements (saturating); writing 1 to bit 31 clears the count
+0x05     ``UPSET``        W       no     [4:0] bit, [9:8] copy, [13:12] register (0 ``PORT_ENABLE``,
+                                         1 ``INJECT``, 2 ``SCRUB_CTRL``): flips that bit of that copy once
+0x06     ``PORT_ENABLE``  RW      yes    [2:0] link enable, ports 1 to 3; reset value 0x7
+0x07     ``SCRUB_CTRL``   RW      yes    [0] scrubber enable, reset value 1
+0x08+i   ``ECC_COUNT_i``  R/W1C   no     SRAM i (0 to 2 receive buffers of ports 1 to 3, 3 to 5 retry buffers,
+                                         6 routing table): [7:0] corrected words, [15:8] uncorrectable words,
+                                         both saturating; writing any value clears both
+0x10     ``RT_ADDR``      RW      no     [7:0] routing table address; a write also starts a read of that entry
+0x11     ``RT_WDATA``     W       no     [10:0] writes this entry at ``RT_ADDR``
+0x12     ``RT_RDATA``     R       no     [10:0] entry read, [16] corrected, [17] uncorrectable, [31] read done
+0x13     ``SCRUB_COUNT``  R/W1C   no     [15:0] words corrected and written back by the scrubber
+0x14     ``DISCARDS``     R/W1C   no     [7:0] invalid address, [15:8] table entry invalid or uncorrectable,
+                                         [23:16] output link down, [31:24] empty packets; all saturating
+0x15     ``EEP_COUNT``    R/W1C   no     [7:0] broken packets ended with an EEP by the router, [15:8] EEPs put in
+                                         by transmitters for uncorrectable retry words
+0x18+K   ``PORT_STATS_K`` R/W1C   no     port K (1 to 3): [7:0] frame errors, [15:8] NACKs sent, [23:16] replays,
+                                         [31:24] link losses; all saturating
+0x1C+K   ``CTRL_ERRORS_K`` R/W1C  no     port K: [7:0] control words with a bad check, [15:8] ignored ACK/NACK,
+                                         [23:16] invalid words
+0x20     ``INJ_CTRL``     RW      no     [3:0] K flags of the next injected word, [10:8] VC
+0x21     ``INJ_DATA``     W       no     pushes {``INJ_CTRL`` K flags, data} on VC ``INJ_CTRL`` [10:8]
+0x22     ``INJ_STATUS``   R       no     [4:0] free entries of the injection FIFO, [8] a word was lost
+                                         (sticky, cleared by a read)
+0x24     ``EXT_STATUS``   R       no     [4:0] words waiting, [11:8] K flags of the head word, [14:12] its VC
+0x25     ``EXT_DATA``     R       no     data of the head word; the read removes it
+=======  ===============  ======  =====  =========================================================================
+
+Where requests meet
+-------------------
+
+==========================================================  ===========================================================
+Case                                                        Outcome
+==========================================================  ===========================================================
+SPI write of ``RT_WDATA`` and a router lookup in the same   the SPI access goes first; the lookup takes the next free
+cycle                                                       cycle and sees the new entry
+SPI write and the scrubber on the same entry                the SPI write wins and the scrubber's write-back is
+                                                            skipped
+a packet for port 0 and an SPI read of ``EXT_DATA`` in one  both happen; the read returns the old head, and the new
+cycle                                                       word is queued behind it
+an injected word and a full injection FIFO                  the word is lost and ``INJ_STATUS`` [8] is set
+two inputs with a header for one output VC                  the output's round-robin pointer decides; the other
+                                                            input waits until the EOP or EEP
+two inputs with words for one output on different VCs       the output grants one input a cycle, round-robin
+a replay read and a crossbar write at one retry buffer      the replay read wins; the write waits in the FIFO
+a frame word and a router read at one receive buffer        the frame word write wins; the read goes in the next cycle
+a soft reset of a port while traffic flows                  the link goes down; open packets through that port are
+                                                            broken as the specification describes
+a counter increment and a clear in the same cycle           the clear wins, and that increment is lost
+an error injection armed for an SRAM that is not written    the arm bit stays set until the next write
+==========================================================  ===========================================================

@@ -1,0 +1,512 @@
+Sibillini-RTR specification
+===========================
+
+Sibillini-RTR is a three-port SpaceFibre routing switch for radiation-tolerant spacecraft networks. It joins an
+instrument, a mass memory and an on-board computer over nominal and redundant networks. Each port talks to an
+external 8b/10b SerDes over a system-synchronous bus of 8 data bits and a K flag per direction at 50 MHz. A fourth,
+internal port (port 0) is the configuration port, which you reach over SPI. The chip is built in IHP SG13G2 as one
+flat die with a pad ring of 83 pads, a core clocked at 118 MHz, seven single-port SRAMs and about 30,000 standard
+cells.
+
+Every port and register is listed in the interface description, which gives the outcome wherever two requests can
+meet on one resource. This document explains how the switch works and derives its sizes.
+
+Overview
+--------
+
+.. code-block:: text
+
+             lane_clk domain          |                 core_clk domain
+   pads --> lane_if rx  --> crossing FIFO --> frame_layer rx --> rx_buffer --+
+                                      |                                     |
+   pads <-- lane_if tx  <-- crossing FIFO <-- frame_layer tx <-- retry_buffer <-- router <-- other ports
+                                      |                                          ^
+                                                              config_port (port 0, SPI) --+
+                                                              route_table (256 x 16 SRAM) -+
+
+Each SpaceFibre port (1, 2 and 3) has a lane interface, a frame layer, a receive buffer and a retry buffer. The
+router joins the four ports through a 4 x 4 crossbar of 36-bit words.
+
+======================  ==============================================================================
+Unit                    Function
+======================  ==============================================================================
+``lane_if``             symbol capture at the pads, word alignment, lane initialization, crossing FIFOs
+``frame_layer``         frame check and generation, ACK, NACK, replay, credit, link state
+``rx_buffer``           256 x 48 SRAM, one region per virtual channel, SEC-DED
+``retry_buffer``        512 x 64 SRAM, output queue and replay store, SEC-DED, 12-word write FIFO
+``router``              header decode, routing table lookup, VC ownership, arbitration, crossbar
+``route_table``         256 x 16 SRAM with SEC-DED (16,11), scrubber
+``config_port``         SPI slave, triplicated register file, packet injection and extraction
+``clock_reset``         reset synchronizers, soft resets, test clock multiplexer
+======================  ==============================================================================
+
+Sizes
+-----
+
+The sizing parameter is ``VC_COUNT`` (N), the number of virtual channels per port. It is 4 in this release and may
+be set from 2 to 8. The SRAM shapes stay fixed, so the depth per channel follows from N.
+
+=================================  =====================  =========
+Quantity                           Rule                   N = 4
+=================================  =====================  =========
+receive region per VC              256 / N words          64
+retry region per VC                512 / N words          128
+maximum frame M                    min(64, 256 / N)       64
+frame table entries                2 N                    8
+credit unit                        16 words               16
+initial credit per VC              256 / (16 N) units     4
+=================================  =====================  =========
+
+A receive region holds exactly one maximum frame and a retry region two, so at most two frames per VC are
+unacknowledged. The frame table then has 2N entries, which is at most 16, and the 8-bit sequence number can never
+wrap onto a frame that is still live.
+
+Clocks
+------
+
+================  ==========  ===========  ===================================================================
+Clock             Source      Period       Domain
+================  ==========  ===========  ===================================================================
+``core_clk``      north pad   8.474 ns     frame layers, buffers, router, configuration port, SPI sampling
+``lane_clk``      north pad   20 ns        lane receive and transmit logic of all three ports
+================  ==========  ===========  ===================================================================
+
+The two clocks are asynchronous. Every crossing uses either a Gray-pointer FIFO or a two-register synchronizer.
+A lane word of four symbols takes 80 ns, which is 9.44 core cycles.
+
+In scan mode (``test_mode`` high) the clock multiplexer feeds ``core_clk`` to every ``lane_clk`` register, so one
+clock shifts all chains at 20 MHz.
+
+Resets
+------
+
+``rst_n`` is the chip reset. It is asserted asynchronously and released through synchronizers in each domain.
+Each domain has three synchronizers, one for each copy of the triplicated registers, and the rest of the logic
+is reset by the majority of the three. One upset in a synchronizer therefore resets at most one copy, which
+reloads the voted value of the other two in the next cycle.
+
+Each SpaceFibre port also has two soft resets in the ``SOFT_RESET`` register: one for its lane domain and one for
+its core domain. Writing a 1 starts a reset pulse of 256 core cycles, which clears itself.
+
+======================  =============================================================  ===================
+Reset                   What it clears                                                 Minimum length
+======================  =============================================================  ===================
+``rst_n``               every register of both domains, SRAM pointers, link states     1 us (50 lane cycles)
+lane soft reset, K      lane_if of port K, both crossing FIFOs of port K               256 core cycles
+core soft reset, K      frame_layer, rx_buffer and retry_buffer of port K, both        256 core cycles
+                        crossing FIFOs of port K, port K's state in the router
+======================  =============================================================  ===================
+
+The minimum length covers both synchronizers (three cycles each), the crossing FIFO pointers, which are reset
+while either side is in reset, and the far end's detection of the lost link. While a lane domain is in reset its
+transmit registers hold the invalid symbol (K flag high, data 0x00), and the far end declares its link lost after
+four invalid words (320 ns). When the reset ends the lane sends INIT1, which also takes the far end's link down.
+
+Either reset of a port takes its link down. The router then treats the port as failed in both directions (see
+broken packets), and both ends clear their sequence numbers, credit and open packets before the link is active
+again.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- A lane in reset ignores every symbol, and a lane whose core side is in reset stays in the DISABLED state.
+- An SPI transaction is accepted only if ``spi_cs_n`` was seen high for at least two core cycles after the core
+  reset was released. A transaction that started earlier is ignored until ``spi_cs_n`` rises.
+
+When ``test_mode`` is high every internal reset except ``rst_n`` is held inactive, so soft-reset bits that are
+scan flops cannot clear a chain while it shifts. The reset synchronizers are bypassed in that mode.
+
+Words
+-----
+
+A word is 36 bits: four bytes, each with its K flag. Byte 0 is the first symbol on the lane.
+
+==========  ==========================
+Bits        Meaning
+==========  ==========================
+[7:0]       byte 0
+[15:8]      byte 1
+[23:16]     byte 2
+[31:24]     byte 3
+[35:32]     K flags of bytes 3 to 0
+==========  ==========================
+
+A byte with its K flag high is a K symbol. The codes are those of 8b10b:
+
+========  ========  ===========================================================
+Symbol    Value     Use
+========  ========  ===========================================================
+K28.5     0xBC      byte 0 of IDLE
+K28.7     0xFC      byte 0 of SDF (start of data frame)
+K28.3     0x7C      byte 0 of EDF (end of data frame)
+K28.1     0x3C      byte 0 of ACK
+K28.2     0x5C      byte 0 of NACK
+K28.4     0x9C      byte 0 of FCT (flow control token)
+K28.6     0xDC      byte 0 of INIT1
+K28.0     0x1C      byte 0 of INIT2
+K29.7     0xFD      EOP, end of packet
+K30.7     0xFE      EEP, error end of packet
+K27.7     0xFB      FILL, after an EOP or EEP up to the end of its word
+========  ========  ===========================================================
+
+Any other K symbol is invalid.
+
+Control words
+~~~~~~~~~~~~~
+
+A control word has a K28 symbol in byte 0, two field bytes (K flag low) and a check byte (K flag low). The check
+byte is a CRC-8 with polynomial x^8 + x^2 + x + 1, initial value 0xFF, no reflection and no final XOR, taken over
+bytes 0, 1 and 2 in that order, most significant bit first.
+
+=======  ==============  =======================================  =================================
+Word     Byte 0          Byte 1                                   Byte 2
+=======  ==============  =======================================  =================================
+IDLE     0xBC            0x00                                     0x00
+INIT1    0xDC            0x00                                     0x00
+INIT2    0x1C            0x00                                     0x00
+SDF      0xFC            VC                                       sequence number
+EDF      0x7C            CRC bits 15 to 8                         CRC bits 7 to 0
+ACK      0x3C            0x00                                     sequence number
+NACK     0x5C            0x00                                     sequence number
+FCT      0x9C            VC                                       cumulative credit (mod 256)
+=======  ==============  =======================================  =================================
+
+Check values for testing: IDLE (0xBC 0x00 0x00) gives 0x3B, SDF for VC 1 and sequence 5 gives 0xB3, ACK for
+sequence 7 gives 0x25, and FCT for VC 2 with count 9 gives 0x6D.
+
+A control word whose check fails, whose field bytes carry a K flag, or whose VC is out of range is discarded and
+counted as a control error. It has no other effect. A word with a K symbol other than the K28 codes above in
+byte 0 and any invalid K symbol elsewhere is an invalid word.
+
+Data words
+~~~~~~~~~~
+
+Every word that is not a control word is a data word, carrying four N-chars: data bytes, EOP, EEP or FILL. A packet
+starts at byte 0 of a word. Its end marker (EOP or EEP) may sit in any byte, and the bytes after it in that word
+are FILL. The next packet starts in the next word.
+
+Lane interface
+--------------
+
+Each lane captures one symbol per ``lane_clk`` rising edge and sends one symbol per edge. Four symbols make a word.
+
+Word alignment
+~~~~~~~~~~~~~~
+
+Outside the ACTIVE state the receiver looks for INIT1, INIT2 and IDLE codes (0xDC, 0x1C, 0xBC with K high) and
+takes the byte that holds one as byte 0. In ACTIVE the alignment is kept. A K28 code in any other byte position is
+an invalid word.
+
+Lane initialization
+~~~~~~~~~~~~~~~~~~~
+
+The lane state machine is triplicated with voting.
+
+=============  ====================  ===========================================================================
+State          Sends                 Leaves when
+=============  ====================  ===========================================================================
+DISABLED       INIT1                 the core side of the port is out of reset and the port is enabled
+WAIT_INIT      INIT1                 two consecutive INIT1 or INIT2 words arrive: to SEND_INIT2
+SEND_INIT2     INIT2                 two INIT2 words have arrived and at least four have been sent: to ACTIVE;
+                                     an IDLE or other valid non-INIT control word after one INIT2: to ACTIVE;
+                                     1,024 words without progress: to WAIT_INIT
+ACTIVE         frame layer words,    an INIT1 arrives, four consecutive invalid words arrive, or the core side
+               else IDLE             asks for a link restart: to LOST
+LOST           INIT1 for 16 words    then to WAIT_INIT
+=============  ====================  ===========================================================================
+
+In ACTIVE, INIT2 words are ignored, because the far end may still be finishing its own count. In every other state
+the receiver forwards nothing to the core side, and the transmitter discards whatever the core side writes.
+
+The core side sees the link as active from two ``core_clk`` cycles after the lane enters ACTIVE (the synchronizer)
+until two cycles after it leaves.
+
+Crossing FIFOs
+~~~~~~~~~~~~~~
+
+The receive crossing FIFO holds 8 words, the transmit crossing FIFO 8 words. Both use Gray-coded pointers with
+two-register synchronizers. Each FIFO is held in reset while either of its sides is in reset. The receive FIFO
+never fills in normal operation, because the frame layer takes one word a cycle. An overflow is counted as a frame
+error.
+
+Frame layer
+-----------
+
+The frame layer sends and receives data frames for every VC of its port, and the control words that acknowledge
+them and return credit. One 8-bit sequence number counts the frames of all VCs of one link direction, in link order.
+Both directions start at sequence 0 when the link becomes active.
+
+Frames
+~~~~~~
+
+A data frame is an SDF, 1 to M data words of one VC, and an EDF. Control words (ACK, NACK, FCT, IDLE) may stand
+between any two words of a frame. They are not part of it.
+
+The frame CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final XOR. It covers the
+16-bit value {VC, sequence} of the SDF, then each data word as the 36-bit value {K[3:0], byte 3, byte 2, byte 1,
+byte 0}, most significant bit first. The EDF carries the result. Check values: an SDF for VC 1 and sequence 5 leaves
+0x7E9B; a data word 0x0_04030201 then leaves 0x0B54; a data word 0xE_FBFBFDAA (byte 0 data 0xAA, then EOP, FILL,
+FILL) then leaves 0x7C5D.
+
+Frame start and close
+~~~~~~~~~~~~~~~~~~~~~
+
+The transmitter starts a frame on a VC when all of these hold:
+
+- the VC has at least M words queued, an EOP or EEP queued, or its oldest queued word has waited 640 core cycles
+  (one maximum frame time at line rate);
+- the VC has credit for at least one word;
+- the VC has fewer than two unacknowledged frames, and the frame table has a free entry;
+- no replay is in progress.
+
+Eligible VCs are served round-robin. The frame closes with its EDF after M words, when the VC's credit runs out, or
+when the VC's queue is empty. A frame never stays open with nothing to send.
+
+Receiving a frame
+~~~~~~~~~~~~~~~~~
+
+Data words of a frame are written into the VC's receive region as they arrive. The router can read them only when
+the EDF shows a good CRC and the expected sequence number E. Then the frame is committed and E advances.
+
+=====================================================  ===================================================
+Frame received                                         Action
+=====================================================  ===================================================
+good CRC, sequence E                                   commit, E = E + 1, send ACK(E - 1)
+good CRC, sequence behind E (E - seq in 1 to 127)      duplicate: drop, send ACK(E - 1)
+bad CRC, or sequence ahead of E, or too long, or       drop; if no NACK is outstanding, send NACK(E) and
+region overflow, or SDF inside a frame, or EDF or      mark the NACK outstanding; else drop silently
+data word outside a frame
+=====================================================  ===================================================
+
+The outstanding mark clears when a frame with sequence E is committed. So each error costs one NACK, and the frames
+that were already in flight behind the bad one are dropped without drawing more NACKs (the NACK storm of the plan
+review). If the NACK itself is lost, the transmitter's ACK time-out replays the same frames.
+
+A dropped frame is removed by restoring the region's write pointer to its value at the SDF.
+
+Acknowledgements and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ACK(s) acknowledges every unacknowledged frame up to and including sequence s. NACK(s) acknowledges every frame
+before s and asks for every unacknowledged frame from s onwards to be sent again. An ACK or NACK whose sequence is
+outside the window of unacknowledged frames (NACK may also name the next new sequence) is ignored and counted.
+
+On a NACK the transmitter abandons the frame it is sending, with no closing word, because the far end drops it.
+It then replays, in link order, every unacknowledged frame from the one named, with the same VC, sequence number,
+words and CRC. The abandoned frame's words return to the queue and its credit is given back. New frames start
+again after the replay.
+
+The ACK time-out is 4,096 core cycles. It runs while any frame is unacknowledged and restarts when an ACK or NACK
+releases a frame or a replay starts. When it expires, every unacknowledged frame is replayed.
+
+A frame leaves the retry buffer only when it is acknowledged.
+
+Retry loop
+~~~~~~~~~~
+
+From the NACK at the core side of the receive crossing to the first replayed word written into the transmit
+crossing FIFO takes at most 10 core cycles:
+
+=====  ==================================================================
+Cycle  Stage
+=====  ==================================================================
+1      NACK word registered at the receive crossing output
+2      control-word decode registered
+3      frame-table lookup, read pointer loaded
+4      SRAM address and read enable registered (replay reads win)
+5      SRAM samples the address
+6      SRAM access ends, ``A_DOUT`` registered
+7      SEC-DED correction registered
+8      transmit word selection registered (the SDF of the replayed frame)
+9      write into the transmit crossing FIFO
+=====  ==================================================================
+
+One cycle is spare. The transmit crossing FIFO always keeps an entry for this word: normal words (SDF, data, EDF)
+are written only while at least three entries are free, control words (ACK, NACK, FCT) while at least two are
+free, and the first replayed word needs one. An assertion in the frame layer checks the bound in every
+simulation.
+
+Credit
+~~~~~~
+
+Credit is granted per VC in units of 16 words. The receiver's count for a VC starts at 256 / (16 N) after link
+initialization and grows by one each time the router has read 16 more words out of that region. Each FCT carries
+the count modulo 256, so a lost FCT costs nothing once the next one arrives. The receiver sends an FCT whenever a
+count changes, and repeats the FCTs of its VCs in turn in idle slots, at most one repeat every 16 word times.
+
+The transmitter may send data words on a VC while the words it has sent since link initialization are fewer than 16
+times the latest count. Words of a replayed frame are not counted again. An FCT whose count lies behind the current
+one (in the half range below it) is ignored.
+
+Control word priority
+~~~~~~~~~~~~~~~~~~~~~
+
+When several words wait, the transmitter writes them in this order: the first replayed word, NACK, ACK, a changed
+FCT, frame words, then repeated FCTs. IDLE is sent by the lane when the transmit FIFO is empty.
+
+Receive buffer
+--------------
+
+The receive buffer of each port is one 256 x 48 SRAM. Region v holds words v * 256/N to (v + 1) * 256/N - 1. Each
+region has a write pointer, a commit pointer and a read pointer. Frame words are written at the write pointer, an
+accepted frame moves the commit pointer to the write pointer, a dropped frame moves the write pointer back, and
+the router reads between the read and commit pointers.
+
+A frame word write wins the SRAM port over a router read in the same cycle. Each SRAM word holds the 36-bit data
+and 7 check bits.
+
+Retry buffer
+------------
+
+The retry buffer of each port is one 512 x 64 SRAM, the output queue and the replay store at once. Region v holds
+words v * 512/N to (v + 1) * 512/N - 1. The crossbar writes into a 12-word write FIFO in front of the SRAM. The
+transmitter's reads always win the SRAM port, replay reads first, and the FIFO drains in the other cycles. The
+crossbar may send a word to a VC only when that region and the write FIFO have room for it, counting the words in
+flight.
+
+Router
+------
+
+Routing
+~~~~~~~
+
+The router looks at byte 0 of the first word of each packet, the leading address.
+
+=============  ===================================================================================
+Address        Action
+=============  ===================================================================================
+0              to port 0; the address byte is deleted
+1 to 3         to that port; the address byte is deleted
+4 to 31        invalid: the packet is discarded and counted
+32 to 255      logical: the routing table entry at that address gives the port and whether the
+               address byte is deleted; an invalid or uncorrectable entry discards the packet
+=============  ===================================================================================
+
+A packet whose first byte is an EOP, EEP or FILL is empty and is discarded. A packet may leave through the port it
+came in on. A packet for a port whose link is not active is discarded to its end and counted.
+
+When the address byte is deleted, the rest of the packet is moved forward by one byte, so an output word takes
+bytes 1 to 3 of one input word and byte 0 of the next. A packet never gets longer.
+
+Ownership and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output VC equals the input VC. An output VC belongs to one input VC from the packet's header to its EOP or
+EEP. Each input first picks one of its VCs round-robin among those that have a word readable and somewhere to send
+it, because its single-port buffer gives one word a cycle. Each crossbar output then grants one of the requesting
+inputs round-robin and moves one word a cycle. The crossbar has a register at each input and each output.
+
+Broken packets
+~~~~~~~~~~~~~~
+
+A packet breaks when:
+
+- its input link fails, or its input port is reset;
+- its output link fails, or its output port is reset;
+- an uncorrectable word is read for it from the receive buffer.
+
+The router then sends an EEP on the output VC (a word of EEP and three FILL), unless the output itself has failed,
+frees the output VC, and discards the rest of the packet at the input up to its EOP or EEP. After a link failure or
+reset of the input port, every VC of that input starts again at a header. While an output port is down, every
+packet routed to it is discarded to its end, and its VCs all start at a header when it comes back.
+
+An uncorrectable word read from a retry buffer is replaced by an EEP, and the transmitter skips the rest of that
+packet in the retry buffer up to its own EOP or EEP. The packets before and after it are not touched. If the word
+is read during a replay, the frame has been seen once already, so the link is restarted instead.
+
+Routing table
+-------------
+
+The routing table is one 256 x 16 SRAM with a SEC-DED (16,11) code. Each entry holds:
+
+==========  ======================================
+Bits        Meaning
+==========  ======================================
+[1:0]       output port
+[2]         delete the address byte
+[3]         entry valid
+[10:4]      reserved, written as 0
+==========  ======================================
+
+You write and read entries over SPI. The SRAM content is undefined at power-up, so you must write every entry that
+will be used. Lookups from the four router inputs, SPI accesses and the scrubber share the SRAM port in this
+order: SPI, lookups round-robin, scrubber.
+
+The scrubber walks the table in idle cycles, one entry every 1,024 cycles. It reads each entry and writes back the
+corrected word when a single-bit error is found, so that upsets cannot accumulate to an uncorrectable word. An SPI
+write to the entry being scrubbed wins, and the scrubber's write-back is then skipped.
+
+SEC-DED
+-------
+
+Every SRAM word is protected by a Hsiao code: (43,36) for the buffers, (16,11) for the routing table. Single-bit
+errors are corrected and counted, double-bit errors are flagged as uncorrectable and counted. The decoder takes
+the cycle after the read data is registered at the SRAM pins.
+
+The ``INJECT`` register arms an error for the next write of each chosen SRAM: the check bits of that write are
+XORed with a pattern. One bit set gives a correctable error, two bits an uncorrectable one. The arm bit clears when
+the write has been made.
+
+Triplication and error reporting
+--------------------------------
+
+The link state machines of the lane interfaces and frame layers and the configuration registers are triplicated.
+Each copy loads the voted value of all three in every cycle, so an upset in one copy lasts one cycle. Every voter
+reports a disagreement to a sticky status bit and a counter. Synthesis keeps the three copies, and the final
+netlist is checked for them.
+
+The ``UPSET`` register flips one bit of one copy of a triplicated configuration register, so that you can test the
+voters.
+
+SPI
+---
+
+The SPI slave works in mode 0 (clock idle low, data sampled on the rising edge of ``spi_sclk``, changed on the
+falling edge) with ``spi_sclk`` up to 10 MHz. All three inputs are sampled by ``core_clk`` through two-register
+synchronizers. ``spi_cs_n`` must stay high for at least 200 ns between transactions.
+
+A transaction is 40 bits, most significant first: a command byte and 32 data bits.
+
+=========  =================================================
+Bits       Meaning
+=========  =================================================
+[39]       1 = write, 0 = read
+[38:32]    register address
+[31:0]     write data, or read data on ``spi_miso``
+=========  =================================================
+
+For a read, the register is sampled after the eighth rising edge, and ``spi_miso`` shows bit 31 after the eighth
+falling edge. A write takes effect after the 40th rising edge. A transaction with fewer than 40 bits is ignored.
+``spi_miso`` is low while ``spi_cs_n`` is high.
+
+Packet injection and extraction
+-------------------------------
+
+Port 0 is reached through two FIFOs. To send a packet, you write its words one by one: ``INJ_CTRL`` gives the K
+flags and VC, and each write of ``INJ_DATA`` pushes one word into the 16-word injection FIFO. Words leave in the
+order written. Packets that arrive for port 0 wait in the 16-word extraction FIFO with their VC. ``EXT_STATUS``
+shows the word at its head, and reading ``EXT_DATA`` returns that word's data and removes it.
+
+Scan
+----
+
+Every register is a scan flop, stitched into 24 chains. Chain b of port side K enters on ``pK_rx_data[b]`` and
+leaves on ``pK_tx_data[b]`` while ``test_mode`` is high. The chains are balanced within 10%. A lockup latch sits
+where a chain passes between the ``lane_clk`` and ``core_clk`` trees, and no chain ends on the first stage of a
+synchronizer. Clock gates are the kit's gate with a test enable, driven by ``scan_enable``.
+
+Floorplan
+---------
+
+The die is square with 22 pads on the west, south and east sides and 17 on the north side. Port 1 sits on the west
+side, port 2 on the south and port 3 on the east. The north side carries the clocks, SPI, reset and test pads.
+Each port side has one pad each of ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``, and the north side three ``VDD``,
+three ``VSS``, one ``IOVDD`` and one ``IOVSS``.
+
+The pad rows stand 140 um inside the die edge and each corner cell is 180 um, so 22 pads of 80 um need a die of at
+least 2,400 um. The core utilization is 53% at RTL freeze. Each port's two SRAMs face a region of that port's own
+logic with their pins toward it. The router and crossbar sit in the centre, the configuration port and clock entry
+in the north. A square of one fifth of the core edge in the northeast corner is kept free of cells and signal
+wires for the total-dose monitor.
+
+The power grid is on TopMetal1 and TopMetal2, fed from the six ``VDD`` and six ``VSS`` core pads. Metal5 straps
+cross each SRAM's supply pins. Signals use Metal1 to Metal5.
