@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it.
+Each finding below gives the failing case, its severity, the fix taken into the specification, and the test or run
+that covers it. Bench runs are named by their plusargs (``test=NAME``). Findings S1 to S6 come from a second reading
+of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A NACK at line rate finds the transmit crossing FIFO full until cycle 11 or 12, and the frame being sent
+       needs a closing word first, so the 10-cycle retry loop fails.
+     - serious
+     - Normal words enter the FIFO only with free entries to spare, the NACK abandons the current frame, and the
+       loop is recounted at 9 cycles.
+     - Retry-loop assertion in the frame layer in every run; ``test=errors`` (NACK mid-frame at normal fill).
+   * - R2
+     - A slow packet on VC 0 opens a frame that no rule closes, and the line idles for about 51 us while other VCs
+       wait.
+     - serious
+     - A frame closes when its VC queue is empty and starts only on a full frame, an EOP or a 640-cycle wait.
+     - ``test=slow_vc``.
+   * - R3
+     - Transmit and replay reads share the retry buffer's single port with crossbar writes, and two outputs can
+       grant one input whose buffer serves one read a cycle.
+     - serious
+     - A 12-word write FIFO with credit for words in flight, one VC picked per input before the per-output
+       round-robin, and an 8-word receive crossing FIFO.
+     - Router burst unit bench (one word per cycle per output); ``test=workload`` with a replay.
+   * - R4
+     - Frame 5 is corrupted with frame 6 in flight. Frame 6 draws a second NACK, which restarts the replay, and
+       every duplicate draws another NACK.
+     - serious
+     - One NACK per error, then silent drops until the expected number arrives; duplicates are dropped and
+       acknowledged again.
+     - Message model, naive rule shows the storm; ``test=errors`` with back-to-back frames after a corrupted one.
+   * - R5
+     - Counting non-idle slots passes replays, NACK storms and short frames at 100%.
+     - minor
+     - ``line_rate_pct`` counts first-time payload words against slots less control words, scaled by (M + 2)/M.
+     - ``test=workload`` (``FIGURE line_rate_pct``, goal at least 99).
+   * - R6
+     - A core soft reset of port 2 restarts its sequence numbers and credit while the far end keeps its own, and
+       both ends NACK each other forever.
+     - serious
+     - Either reset of a port takes the link down, and initialization clears sequence numbers, credit and open
+       packets at both ends.
+     - ``test=soft_reset``.
+   * - R7
+     - An input port reset, an output port reset or an uncorrectable buffer word mid-packet leaves the packet
+       without an end, and the next packet is forwarded as its tail.
+     - serious
+     - All three break the packet: EEP at the output, discard to the end at the input, output VC freed.
+     - ``test=broken``.
+   * - R8
+     - At N = 8 two lost FCTs stop a VC for good, and wormhole ownership blocks the path.
+     - serious
+     - Each FCT carries the cumulative count and is repeated in idle slots.
+     - Message model with FCT loss; ``test=errors`` (corrupted FCTs).
+   * - R9
+     - Soft-reset bits become scan flops, and shift data reaches the ports' asynchronous resets.
+     - serious
+     - Every internal reset except ``rst_n`` is held inactive while ``test_mode`` is high.
+     - Scan shift simulation through every chain with random register contents.
+   * - R10
+     - One-word frames allow 256 unacknowledged frames, more than an 8-bit go-back-N sequence can tell apart.
+     - minor
+     - At most two unacknowledged frames per VC and a frame table of 2N entries.
+     - ``test=wrap`` (one-word packets through a sequence wrap); message model.
+   * - R11
+     - A 2,250 um die holds 20 pads a side, not 22.
+     - serious
+     - The die is at least 2,400 um, the larger of that and the 53% utilization die.
+     - Floorplan check in CI; placed design.
+   * - R12
+     - With only the fast-corner tree bounded, the lane clock tree is about 3.4 ns at the slow corner and lane input
+       hold fails by about 1.4 ns.
+     - serious
+     - ``lane_clk`` insertion at most 3.0 ns at the slow corner and about 1.5 ns of delay before each lane input
+       register.
+     - Sign-off hold at every corner in both modes; port budgets.
+   * - R13
+     - With both port 2 buffers on the south edge, their pins land in the regions of ports 1 and 3.
+     - serious
+     - The port 2 retry buffer is centred on the south edge facing north, its receive buffer above it facing
+       south.
+     - Floorplan check (orientation and pin sides); placed layout picture.
+   * - R14
+     - Rotated retry buffers have east-west Metal4 supply pins, parallel to Metal5's preferred direction.
+     - serious
+     - Metal5 straps over the rotated buffers run north-south; those buffers stand against the core edge.
+     - Sign-off grid check; IR map.
+   * - R15
+     - SRAM inputs need up to 1.05 ns of hold against about 0.35 ns from a register next to the pin.
+     - minor
+     - SRAM clock pins about 0.5 ns early on the tree, delay cells along the pin edges.
+     - Sign-off hold at every corner.
+   * - R16
+     - No output pad is rated for the 10 pF board load.
+     - minor
+     - The pad pins are listed as macro pins in the sign-off configuration, held to the table range.
+     - Sign-off electrical check.
+   * - R17
+     - The SRAM samples its address one cycle after it is registered, so the retry loop is 9 cycles, not 8.
+     - minor
+     - The loop table is recounted with one cycle spare.
+     - Retry-loop assertion (as R1).
+   * - S1
+     - An output link drops mid-packet without a reset. The packet is kept, so after initialization payload is sent
+       first and the far end routes it as a header; if the link stays down the input VC is held for good.
+     - serious
+     - Loss of an output link breaks its packets like a reset: the retry buffer is emptied, packets for it are
+       discarded to their end while it is down, and its VCs restart at a header.
+     - ``test=broken`` (cable drop on one port mid-packet).
+   * - S2
+     - An uncorrectable retry-buffer word in packet A, which the router has already finished, makes the router cut
+       packet B short while A leaves with a bad word and a good CRC.
+     - serious
+     - The transmitter replaces the bad word with an EEP and skips to that packet's own end; during a replay the
+       link restarts instead.
+     - ``test=broken`` (double error injected into a retry buffer).
+   * - S3
+     - Synthesis merges the three copies of a triplicated register, the voter becomes a wire, and every planned
+       check still passes.
+     - serious
+     - The copies are kept through synthesis, scan and repair; the final netlist is checked for three registers
+       per protected bit, and the ``UPSET`` register flips one copy so the bench can see the voter act.
+     - ``test=ecc_tmr`` (upset via ``UPSET``); netlist copy count in ``make signoff``.
+   * - S4
+     - One upset in the single core reset synchronizer clears all three copies of every protected register at once.
+     - serious
+     - Three reset synchronizers per domain, one for each copy; the majority resets the rest.
+     - ``test=resets``; netlist copy count.
+   * - S5
+     - A corrected routing-table word is never written back, so a second upset years later makes it
+       uncorrectable.
+     - serious
+     - A scrubber reads every entry in idle cycles and writes back corrected words, with SPI writes first.
+     - ``test=ecc_tmr`` (single error injected into the table, scrub count).
+   * - S6
+     - With normal words leaving one FIFO entry free, an ACK can take that entry in cycle 5, and the first replayed
+       word waits until cycle 12.
+     - serious
+     - Normal words need three free entries, control words two, the first replayed word one.
+     - Retry-loop assertion; replay pipeline model; ``test=errors``.
