@@ -283,6 +283,16 @@ review). If the NACK itself is lost, the transmitter's ACK time-out replays the 
 
 A dropped frame is removed by restoring the region's write pointer to its value at the SDF.
 
+These cases count as frame errors:
+
+- an SDF inside a frame: the open frame is dropped, and the new frame is received from this SDF;
+- data words outside a frame: one error for the run of such words, which are dropped up to the next SDF or EDF;
+- an EDF with no data word after its SDF;
+- more than M data words, or a word for a full region: writing stops, and the error is counted at the EDF.
+
+A frame that is committed before a pending NACK has been sent cancels that NACK. A NACK carries E and an ACK
+carries E - 1 as they stand when the word is written into the transmit FIFO.
+
 Acknowledgements and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -296,7 +306,12 @@ words and CRC. The abandoned frame's words return to the queue and its credit is
 again after the replay.
 
 The ACK time-out is 4,096 core cycles. It runs while any frame is unacknowledged and restarts when an ACK or NACK
-releases a frame or a replay starts. When it expires, every unacknowledged frame is replayed.
+releases a frame or a replay starts. When it expires, the frame in progress is abandoned as on a NACK, and every
+unacknowledged frame is replayed. A NACK that names the next new sequence number abandons the frame in progress and
+replays nothing.
+
+A replayed frame's SDF is written as soon as its frame-table entry is loaded. A new frame takes its frame-table
+entry and sequence number at its EDF, so a frame that is abandoned uses neither.
 
 A frame leaves the retry buffer only when it is acknowledged.
 
@@ -331,11 +346,13 @@ Credit
 Credit is granted per VC in units of 16 words. The receiver's count for a VC starts at 256 / (16 N) after link
 initialization and grows by one each time the router has read 16 more words out of that region. Each FCT carries
 the count modulo 256, so a lost FCT costs nothing once the next one arrives. The receiver sends an FCT whenever a
-count changes, and repeats the FCTs of its VCs in turn in idle slots, at most one repeat every 16 word times.
+count changes, lowest VC first, and repeats the FCTs of its VCs in turn when the transmit FIFO is empty and
+nothing else waits, at most one repeat every 152 core cycles (16 word times).
 
-The transmitter may send data words on a VC while the words it has sent since link initialization are fewer than 16
+Both ends take the initial count as granted when the link becomes active, so no FCT is needed to start. The
+transmitter may send data words on a VC while the words it has sent since link initialization are fewer than 16
 times the latest count. Words of a replayed frame are not counted again. An FCT whose count lies behind the current
-one (in the half range below it) is ignored.
+one is ignored: a count is taken when (count - current) mod 256 is below 128.
 
 Control word priority
 ~~~~~~~~~~~~~~~~~~~~~
