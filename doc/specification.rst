@@ -380,6 +380,10 @@ transmitter's reads always win the SRAM port, replay reads first, and the FIFO d
 crossbar may send a word to a VC only when that region and the write FIFO have room for it, counting the words in
 flight.
 
+Each retry-buffer word keeps three copies of its end flag (an EOP or EEP in the word) beside the code, and the
+majority is read with the word. So the transmitter knows whether an uncorrectable word ended its packet, and skips
+exactly the rest of that packet.
+
 Router
 ------
 

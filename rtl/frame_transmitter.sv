@@ -14,6 +14,7 @@ module frame_transmitter
   input  logic                     retry_data_valid,
   input  word_t                    retry_data,
   input  logic                     retry_data_error,
+  input  logic                     retry_data_end,
   input  logic                     retry_written_valid,
   input  logic [VC_BITS-1:0]       retry_written_vc,
   input  logic                     retry_written_end,
@@ -113,7 +114,6 @@ module frame_transmitter
 
   // per-VC queue and credit state
   offset_t              tail_offset [VC_COUNT];
-  offset_t              last_end_offset [VC_COUNT];
   offset_t              send_offset [VC_COUNT];
   offset_t              release_offset [VC_COUNT];
   count_t               queued_count [VC_COUNT];
@@ -246,7 +246,6 @@ module frame_transmitter
 
   // returned words
   logic data_return;
-  logic bad_word_end;
   logic returned_end;
   logic word_accept;
   logic restart_now;
@@ -254,9 +253,7 @@ module frame_transmitter
 
   assign data_return = read_pipe[READ_LATENCY] && retry_data_valid && !replay_start;
 
-  // the end marker of an uncorrectable word is known only for the last one written
-  assign bad_word_end = (end_count[frame_vc] != frame_ends) && (read_offset == last_end_offset[frame_vc]);
-  assign returned_end = retry_data_error ? bad_word_end : word_has_end(retry_data);
+  assign returned_end = retry_data_error ? retry_data_end : word_has_end(retry_data);
   assign word_accept = data_return && (frame_replay ? !retry_data_error : !frame_skip);
   assign restart_now = data_return && frame_replay && retry_data_error;
   assign eep_now = data_return && !frame_replay && !frame_skip && retry_data_error;
@@ -572,7 +569,6 @@ module frame_transmitter
     if (!reset_n) begin
       for (int vc = 0; vc < VC_COUNT; vc++) begin
         tail_offset[vc] <= '0;
-        last_end_offset[vc] <= '0;
         send_offset[vc] <= '0;
         queued_count[vc] <= '0;
         end_count[vc] <= '0;
@@ -584,7 +580,6 @@ module frame_transmitter
     end else if (!link_up) begin
       for (int vc = 0; vc < VC_COUNT; vc++) begin
         tail_offset[vc] <= '0;
-        last_end_offset[vc] <= '0;
         send_offset[vc] <= '0;
         queued_count[vc] <= '0;
         end_count[vc] <= '0;
@@ -597,9 +592,6 @@ module frame_transmitter
       for (int vc = 0; vc < VC_COUNT; vc++) begin
         if (retry_written_valid && (retry_written_vc == VC_BITS'(vc))) begin
           tail_offset[vc] <= offset_step(tail_offset[vc]);
-          if (retry_written_end) begin
-            last_end_offset[vc] <= tail_offset[vc];
-          end
         end
 
         queued_count[vc] <= queued_count[vc]

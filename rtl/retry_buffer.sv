@@ -15,6 +15,7 @@ module retry_buffer
   output logic               data_valid,
   output word_t              data,
   output logic               data_error,
+  output logic               data_end,
   output logic               written_valid,
   output logic [VC_BITS-1:0] written_vc,
   output logic               written_end,
@@ -184,7 +185,7 @@ module retry_buffer
         sram_address <= read_address;
       end else if (pop) begin
         sram_address <= tail[head_vc];
-        sram_write_data <= {21'b0, write_check ^ (inject_write ? inject_pattern : 7'b0), head_word};
+        sram_write_data <= {18'b0, {3{holds_end(head_word)}}, write_check ^ (inject_write ? inject_pattern : 7'b0), head_word};
       end
     end
   end
@@ -202,7 +203,7 @@ module retry_buffer
   logic        pin_read_valid;
   logic        macro_read_valid;
   logic        word_valid;
-  logic [42:0] word;
+  logic [45:0] word;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -215,7 +216,7 @@ module retry_buffer
       macro_read_valid <= pin_read_valid;
       word_valid <= macro_read_valid;
       if (macro_read_valid) begin
-        word <= sram_read_data[42:0];
+        word <= sram_read_data[45:0];
       end
     end
   end
@@ -240,6 +241,7 @@ module retry_buffer
       data_valid <= 1'b0;
       data <= '0;
       data_error <= 1'b0;
+      data_end <= 1'b0;
       corrected <= 1'b0;
       uncorrectable <= 1'b0;
     end else begin
@@ -249,6 +251,9 @@ module retry_buffer
       if (word_valid) begin
         data <= corrected_word;
         data_error <= word_uncorrectable;
+
+        // the end flag is kept three times outside the code, so it survives an uncorrectable word
+        data_end <= (word[43] & word[44]) | (word[43] & word[45]) | (word[44] & word[45]);
       end
     end
   end

@@ -160,6 +160,7 @@ module sibillini_core
     logic   retry_data_valid;
     word_t  retry_data;
     logic   retry_data_error;
+    logic   retry_data_end;
     logic   retry_written_valid;
     logic [VC_BITS-1:0] retry_written_vc;
     logic   retry_written_end;
@@ -214,6 +215,7 @@ module sibillini_core
       .retry_data_valid  (retry_data_valid),
       .retry_data        (retry_data),
       .retry_data_error  (retry_data_error),
+      .retry_data_end    (retry_data_end),
       .retry_written_valid (retry_written_valid),
       .retry_written_vc  (retry_written_vc),
       .retry_written_end (retry_written_end),
@@ -267,6 +269,7 @@ module sibillini_core
       .data_valid        (retry_data_valid),
       .data              (retry_data),
       .data_error        (retry_data_error),
+      .data_end          (retry_data_end),
       .written_valid     (retry_written_valid),
       .written_vc        (retry_written_vc),
       .written_end       (retry_written_end),
