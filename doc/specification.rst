@@ -43,22 +43,26 @@ Unit                    Function
 Sizes
 -----
 
-The sizing parameter is ``VC_COUNT`` (N), the number of virtual channels per port. It is 4 in this release and may
-be set from 2 to 8. The SRAM shapes stay fixed, so the depth per channel follows from N.
+The sizing parameter is ``VC_COUNT`` (N), the number of virtual channels per port. It may be set from 2 to 8, and
+this release uses 2. The SRAM shapes stay fixed, so the depth per channel follows from N.
 
-=================================  =====================  =========
-Quantity                           Rule                   N = 4
-=================================  =====================  =========
-receive region per VC              256 / N words          64
-retry region per VC                512 / N words          128
-maximum frame M                    min(64, 256 / N)       64
-frame table entries                2 N                    8
-credit unit                        16 words               16
-initial credit per VC              256 / (16 N) units     4
-=================================  =====================  =========
+=================================  =====================  =========  =========
+Quantity                           Rule                   N = 2      N = 4
+=================================  =====================  =========  =========
+receive region per VC              256 / N words          128        64
+retry region per VC                512 / N words          256        128
+maximum frame M                    min(64, 256 / N)       64         64
+frame table entries                2 N                    4          8
+credit unit                        16 words               16         16
+initial credit per VC              256 / (16 N) units     8          4
+=================================  =====================  =========  =========
 
-A receive region holds exactly one maximum frame and a retry region two, so at most two frames per VC are
-unacknowledged. The frame table then has 2N entries, which is at most 16, and the 8-bit sequence number can never
+N was chosen from the first synthesis. At N = 4 the netlist held about 64,000 logic cells, and at N = 2 about
+51,000, so N = 2 comes nearest the planned 30,000 cells with the function whole. At N = 2 a receive region holds two
+maximum frames, so the transmitter can send a second frame on a VC before the credit for the first returns.
+
+A receive region holds at least one maximum frame and a retry region at least two, and at most two frames per VC
+are unacknowledged. The frame table then has 2N entries, which is at most 16, and the 8-bit sequence number can never
 wrap onto a frame that is still live.
 
 Clocks

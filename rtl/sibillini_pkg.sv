@@ -3,7 +3,7 @@
 package sibillini_pkg;
 
   // sizing
-  localparam int VC_COUNT = 4;
+  localparam int VC_COUNT = 2;
   localparam int VC_BITS = (VC_COUNT > 1) ? $clog2(VC_COUNT) : 1;
   localparam int RX_REGION = 256 / VC_COUNT;
   localparam int RETRY_REGION = 512 / VC_COUNT;
