@@ -1,0 +1,93 @@
+# Synthesis, equivalence and early sign-off rules
+
+.PHONY: FORCE
+FORCE:
+
+.SECONDEXPANSION:
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+             $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+
+# list the RTL with the package first
+RTL_PACKAGE := rtl/sibillini_pkg.sv
+RTL_FILES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/sibillini_chip.v
+SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(SLOW_LIBS)
+
+# The hash file changes only when an input's content or the tool changes, so a checkout that only
+# touches dates redoes nothing.
+%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ $(STAGE_TOOLS); sha256sum $(STAGE_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+
+$(SYNTH_DIR)/inputs.sha256: STAGE_TOOLS = gatesyn --version
+$(SYNTH_DIR)/inputs.sha256: STAGE_INPUTS = $(SYNTH_INPUTS)
+
+# synthesize the flat chip at the slow corner
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(words $(RTL_FILES)) RTL files into $(SYNTH_DIR)"
+	@rm -f $@
+	gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cell_count.txt
+
+synth: $(SYNTH_NETLIST)
+
+# The layout sets EQCHECK_NETLIST to its placed or routed netlist; the hints of synthesis serve both.
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_NAME = $(basename $(notdir $(EQCHECK_NETLIST)))
+EQCHECK_DIR = $(BUILD)/eqcheck/$(EQCHECK_NAME)
+EQCHECK_WALL_S ?= 3600
+
+.PRECIOUS: %/inputs.sha256 $(BUILD)/eqcheck/%/passed
+
+$(BUILD)/eqcheck/%/inputs.sha256: STAGE_TOOLS = gatesyn --version; eqcheck --version
+$(BUILD)/eqcheck/%/inputs.sha256: STAGE_INPUTS = $(RTL_FILES) $(EQCHECK_NETLIST) $(SYNTH_DIR)/stages/ladder.txt $(SLOW_LIBS) tools/tools.mk
+
+# prove the netlist against the RTL, functional mode, both clocks
+$(BUILD)/eqcheck/%/passed: $(BUILD)/eqcheck/%/inputs.sha256 $(SYNTH_NETLIST) $$(EQCHECK_NETLIST)
+	@echo "equivalence: $(EQCHECK_NETLIST) against the RTL"
+	@rm -rf $(@D)/in $@
+	@mkdir -p $(@D)/in
+	gatesyn ref --top sibillini_chip $(addprefix --lib ,$(SLOW_LIBS)) -o $(@D)/in/reference.v --findings $(@D)/in/reference.findings $(RTL_FILES) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	cp $(EQCHECK_NETLIST) $(@D)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	   echo "verilog_design1_top: 'sibillini_chip'"; \
+	   echo "verilog_design2_top: 'sibillini_chip'"; \
+	   echo "liberty_files:"; \
+	   for lib in $(SLOW_LIBS); do echo "  - '$$lib'"; done; \
+	   echo "mode: replace"; \
+	   echo "golden_x: dont_care"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [core_clk, lane_clk]"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_enable: 0, test_mode: 0}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: 8"; \
+	   echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; } > $(@D)/job.yaml
+	cd $(realpath $(@D)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence failed: exit $$status (only 0 passes)"; exit 1; fi
+	@touch $@
+
+eqcheck: $$(EQCHECK_DIR)/passed
+
+# The layout sets PLACED_DEF; before a placement exists the synthesized netlist is judged.
+PLACED_DEF ?= $(BUILD)/flow/results/placed.def
+EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
+
+# hold the constraints of every mode to the limits before routing
+early: $$(EARLY_INPUT)
+	@echo "early sign-off on $(EARLY_INPUT)"
+	signoff run signoff/sibillini.toml --early $(EARLY_INPUT)
