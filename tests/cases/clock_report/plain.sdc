@@ -1,0 +1,7 @@
+# Port side case constraints
+
+create_clock -name lane_clk -period 20.0 [get_ports lane_clk]
+set_propagated_clock [all_clocks]
+set_input_delay -clock lane_clk -max 11.0 [get_ports p1_rx_data[0]]
+set_output_delay -clock lane_clk -max 8.0 [get_ports p1_tx_data[0]]
+set_max_transition 0.5 -clock_path [all_clocks]
