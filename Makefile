@@ -14,6 +14,10 @@ include tools/layout.mk
 
 -include model/model.mk
 
+# the project's own sign-off checks
+include signoff/checks/checks.mk
+include tools/checks.mk
+
 # continuous integration, the README's test command
 CI_STEPS := ci-function ci-reference ci-synth ci-place ci-eqcheck ci-early ci-floorplan
 
