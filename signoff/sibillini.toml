@@ -30,6 +30,11 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# every input is driven by a buffer of drive 4 on the board
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
