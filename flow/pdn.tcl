@@ -45,6 +45,164 @@ add_pdn_stripe -grid sram_rotated -layer Metal5 -width 4.0 -pitch 20.0 -offset 3
   -starts_with POWER
 add_pdn_connect -grid sram_rotated -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_rotated -layers {Metal5 TopMetal2}
+
+# The ring reaches the VDD rail of the pad ring at every pad, but not its VSS rail, which
+# lies between that rail and the ring on TopMetal1. Join VSS at every pad, and VDD once more
+# at each VDD pad, with straps drawn here and given vias by the second pass. Each strap takes
+# the widest gap between other nets' wires over its pad. VDD leaves the VDD pad's TopMetal2
+# pin on TopMetal2. VSS rises from the TopMetal1 rail to TopMetal2 on the west and east, and
+# stays on TopMetal1 on the north and south, where the ring runs on TopMetal2, so that no
+# strap crosses the other net's ring on its own layer.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set tech [ord::get_db_tech]
+
+# Return the core-facing edge of a net's ring wire on one side.
+proc ring_edge {net side} {
+  set core [[ord::get_db_block] getCoreArea]
+  set edge {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] != "RING"} {
+        continue
+      }
+      switch $side {
+        west {
+          if {[$box xMax] < [$core xMin]} { lappend edge [$box xMax] }
+        }
+        east {
+          if {[$box xMin] > [$core xMax]} { lappend edge [$box xMin] }
+        }
+        south {
+          if {[$box yMax] < [$core yMin]} { lappend edge [$box yMax] }
+        }
+        north {
+          if {[$box yMin] > [$core yMax]} { lappend edge [$box yMin] }
+        }
+      }
+    }
+  }
+  if {[llength $edge] == 0} {
+    utl::error FLW 30 "No $net ring wire on the $side side."
+  }
+  return [lindex [lsort -integer $edge] [expr {$side == "west" || $side == "south" ? "end" : 0}]]
+}
+
+# Return the widest span along the pad, as {low high}, that no other net's wire on the layer
+# crosses within the given box.
+proc free_span {net layer box along_x low high} {
+  set spacing [ord::microns_to_dbu 3.0]
+  set taken {}
+  foreach other [[ord::get_db_block] getNets] {
+    if {[$other getName] == $net || ![$other isSpecial]} {
+      continue
+    }
+    foreach swire [$other getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] != $layer} {
+          continue
+        }
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMax] <= $x0 || [$shape xMin] >= $x1 || [$shape yMax] <= $y0 || [$shape yMin] >= $y1} {
+          continue
+        }
+        if {$along_x} {
+          lappend taken [list [expr {[$shape xMin] - $spacing}] [expr {[$shape xMax] + $spacing}]]
+        } else {
+          lappend taken [list [expr {[$shape yMin] - $spacing}] [expr {[$shape yMax] + $spacing}]]
+        }
+      }
+    }
+  }
+  set best {0 0}
+  set start $low
+  foreach span [concat [lsort -integer -index 0 $taken] [list [list $high $high]]] {
+    lassign $span from to
+    set end [expr {min($from, $high)}]
+    if {$end - $start > [lindex $best 1] - [lindex $best 0]} {
+      set best [list $start $end]
+    }
+    set start [expr {max($start, $to)}]
+  }
+  return $best
+}
+
+# Return a box given in depths from a pad's core-facing edge toward the core (negative
+# inside the pad) and in a span along the pad.
+proc depth_box {side pad_edge near far low high} {
+  switch $side {
+    west { return [list [expr {$pad_edge + $near}] $low [expr {$pad_edge + $far}] $high] }
+    east { return [list [expr {$pad_edge - $far}] $low [expr {$pad_edge - $near}] $high] }
+    south { return [list $low [expr {$pad_edge + $near}] $high [expr {$pad_edge + $far}]] }
+    north { return [list $low [expr {$pad_edge - $far}] $high [expr {$pad_edge - $near}]] }
+  }
+}
+
+# draw a supply box
+proc supply_box {net layer box} {
+  set swire [odb::dbSWire_create [[ord::get_db_block] findNet $net] ROUTED]
+  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] {*}$box STRIPE
+}
+
+set strap_width [ord::microns_to_dbu 30.0]
+set straps 0
+set pad_straps {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master == "sg13g2_IOPadVdd"} {
+    lappend pad_straps $inst VDD
+  }
+  if {[string match sg13g2_IOPad* $master]} {
+    lappend pad_straps $inst VSS
+  }
+}
+foreach {inst net} $pad_straps {
+  set pad [$inst getBBox]
+  if {[$pad xMax] <= [$core xMin]} {
+    set side west
+    set pad_edge [$pad xMax]
+  } elseif {[$pad xMin] >= [$core xMax]} {
+    set side east
+    set pad_edge [$pad xMin]
+  } elseif {[$pad yMax] <= [$core yMin]} {
+    set side south
+    set pad_edge [$pad yMax]
+  } else {
+    set side north
+    set pad_edge [$pad yMin]
+  }
+  set along_x [expr {$side == "south" || $side == "north"}]
+  set ring [ring_edge $net $side]
+  set reach [expr {abs($ring - $pad_edge)}]
+  set layer [expr {$net == "VSS" && $along_x ? "TopMetal1" : "TopMetal2"}]
+  set margin [ord::microns_to_dbu 8.0]
+  set low [expr {($along_x ? [$pad xMin] : [$pad yMin]) + $margin}]
+  set high [expr {($along_x ? [$pad xMax] : [$pad yMax]) - $margin}]
+
+  # depth into the pad: the TopMetal2 pin of VDD or the TopMetal1 rail of VSS
+  set inside [ord::microns_to_dbu [expr {$net == "VDD" ? -37.5 : -16.0}]]
+  set probe [depth_box $side $pad_edge $inside $reach $low $high]
+  lassign [free_span $net $layer $probe $along_x $low $high] from to
+  if {$to - $from < [ord::microns_to_dbu 10.0]} {
+    utl::error FLW 31 "No room for a supply strap at pad [$inst getName]."
+  }
+  set middle [expr {($from + $to) / 2}]
+  set width [expr {min($strap_width, $to - $from)}]
+  set low [expr {$middle - $width / 2}]
+  set high [expr {$middle + $width / 2}]
+  supply_box $net $layer [depth_box $side $pad_edge $inside $reach $low $high]
+
+  # TopMetal1 landing on the VSS rail under a TopMetal2 strap
+  if {$net == "VSS" && !$along_x} {
+    set rail_near [ord::microns_to_dbu -18.0]
+    set rail_far [ord::microns_to_dbu -4.0]
+    supply_box $net TopMetal1 [depth_box $side $pad_edge $rail_near $rail_far $low $high]
+  }
+  incr straps
+}
+utl::info FLW 32 "Drew $straps straps between the ring and the pads."
+add_pdn_connect -grid built -layers {TopMetal1 TopMetal2}
+
 pdngen
 $metal5 setDirection HORIZONTAL
 
