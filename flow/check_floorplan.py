@@ -112,6 +112,55 @@ def side_of(x, y, die):
     return min(distances, key=distances.get)
 
 
+def supply_segments(specialnets, units):
+    segments = {}
+    for entry in specialnets.split(";"):
+        name = re.match(r"\s*- (\S+)", entry)
+        if not name:
+            continue
+        for layer, width, x0, y0, x1, y1 in re.findall(
+                r"(?:ROUTED|NEW) (TopMetal[12]) (\d+) \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)",
+                entry):
+            half = float(width) / 2.0
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            xs = sorted((float(x0), float(x1)))
+            ys = sorted((float(y0), float(y1)))
+            if xs[0] == xs[1]:
+                box = (xs[0] - half, ys[0], xs[1] + half, ys[1])
+            else:
+                box = (xs[0], ys[0] - half, xs[1], ys[1] + half)
+            segments.setdefault(name.group(1), []).append(tuple(v / units for v in box))
+    return segments
+
+
+def pad_side(box, core):
+    if box[2] <= core[0]:
+        return "west"
+    if box[0] >= core[2]:
+        return "east"
+    if box[3] <= core[1]:
+        return "south"
+    return "north"
+
+
+def joins_ring(box, side, segments):
+    # A strap overlaps the pad and runs at least 20 um past its core-facing edge.
+    reach = 20.0
+    for segment in segments:
+        if not overlaps(segment, box):
+            continue
+        if side == "west" and segment[2] >= box[2] + reach:
+            return True
+        if side == "east" and segment[0] <= box[0] - reach:
+            return True
+        if side == "south" and segment[3] >= box[3] + reach:
+            return True
+        if side == "north" and segment[1] <= box[1] - reach:
+            return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -194,6 +243,16 @@ def main():
         for kind, expected in SUPPLIES_PER_SIDE[side].items():
             found = sum(1 for c in on_side if c["master"] == "sg13g2_IOPad" + kind)
             check(found == expected, f"{found} {kind} pads on the {side} side, {expected} expected")
+
+    # supply pads joined to the core ring
+    feeds = supply_segments(sections["SPECIALNETS"], units)
+    unfed = []
+    for pad in pads:
+        net = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS"}.get(pad["master"])
+        if net and not joins_ring(pad["box"], pad_side(pad["box"], core), feeds.get(net, [])):
+            unfed.append(pad["name"])
+    check(not unfed, "every core supply pad has a strap toward the ring"
+          + (": " + ", ".join(unfed) if unfed else ""))
 
     # chip pins by side
     wrong_side = []

@@ -1,0 +1,2 @@
+# Straps between the ring and the pads taken out
+/^ *+ ROUTED TopMetal[12] /d
