@@ -99,6 +99,12 @@ check-floorplan: $(PLACED_DEF)
 	  > $(SAVED_DIR)/bad_orientation.log; status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "the check passed a bad layout"; exit 1; fi; \
 	  grep "FAILED  .*g_port.1.\.u_retry_buffer.* is R0, R90 expected" $(SAVED_DIR)/bad_orientation.log
-	@echo "check-floorplan: layout passed, both bad inputs failed"
+	@echo "check of a layout without the straps from the ring to the pads, which must fail"
+	@sed -f tests/cases/check_floorplan/pad_straps_removed.sed $(PLACED_DEF) > $(SAVED_DIR)/bad_straps.def
+	@$(CHECK_FLOORPLAN) --def $(SAVED_DIR)/bad_straps.def --config flow/config.mk \
+	  > $(SAVED_DIR)/bad_straps.log; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "the check passed a bad layout"; exit 1; fi; \
+	  grep -o "FAILED  every core supply pad has a strap toward the ring: u_pad_v[a-z_0-9]*" $(SAVED_DIR)/bad_straps.log
+	@echo "check-floorplan: layout passed, all three bad inputs failed"
 
 .PHONY: floorplan place check-floorplan
