@@ -174,7 +174,7 @@ module frame_layer
   assign first_write = tx_write && replay_first_write;
 
   always_ff @(posedge clk) begin
-    if (link_up && $past(rx_nack, 9) && $past(replay_from_nack, 7)) begin
+    if (reset_n && link_up && $past(rx_nack, 9) && $past(replay_from_nack, 7)) begin
       retry_loop_bound : assert (first_write || $past(first_write, 1) || $past(first_write, 2) || $past(first_write, 3)
                                  || $past(first_write, 4) || $past(first_write, 5) || $past(first_write, 6)
                                  || $past(first_write, 7))
@@ -184,7 +184,7 @@ module frame_layer
 
   // the transmit crossing FIFO is never written when full
   always_ff @(posedge clk) begin
-    if (tx_write) begin
+    if (reset_n && tx_write) begin
       transmit_fifo_room : assert (tx_free != 4'd0)
         else $error("transmit crossing FIFO written while full");
     end

@@ -777,7 +777,7 @@ module frame_transmitter
 
   // returned data must line up with the reads
   always_ff @(posedge clk) begin
-    if (link_up && read_pipe[READ_LATENCY]) begin
+    if (reset_n && link_up && read_pipe[READ_LATENCY]) begin
       assert (retry_data_valid)
         else $error("retry buffer data did not return %0d cycles after the read", READ_LATENCY);
     end
