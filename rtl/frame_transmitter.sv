@@ -221,9 +221,11 @@ module frame_transmitter
     start_found = 1'b0;
     start_vc = '0;
     for (int step = 1; step <= VC_COUNT; step++) begin
-      if (!start_found && eligible[(int'(start_pointer) + step) % VC_COUNT]) begin
+      logic [VC_BITS-1:0] candidate;
+      candidate = VC_BITS'((32'(start_pointer) + 32'(step)) % 32'(VC_COUNT));
+      if (!start_found && eligible[candidate]) begin
         start_found = 1'b1;
-        start_vc = VC_BITS'((int'(start_pointer) + step) % VC_COUNT);
+        start_vc = candidate;
       end
     end
   end

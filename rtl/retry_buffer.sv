@@ -90,9 +90,13 @@ module retry_buffer
       fifo_tail <= '0;
       fifo_count <= '0;
     end else begin
+      for (int index = 0; index < WRITE_FIFO_DEPTH; index++) begin
+        if (push && (fifo_tail == FIFO_INDEX_BITS'(index))) begin
+          fifo_word[index] <= crossbar_word;
+          fifo_vc[index] <= crossbar_vc;
+        end
+      end
       if (push) begin
-        fifo_word[fifo_tail] <= crossbar_word;
-        fifo_vc[fifo_tail] <= crossbar_vc;
         fifo_tail <= (fifo_tail == FIFO_INDEX_BITS'(WRITE_FIFO_DEPTH - 1)) ? '0 : fifo_tail + 1'b1;
       end
       if (pop) begin

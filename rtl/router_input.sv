@@ -159,6 +159,9 @@ module router_input
   logic [INDEX_BITS-1:0]    push_index;
   logic [INDEX_BITS-1:0]    pop_index;
   logic [INDEX_BITS-1:0]    issue_index;
+  logic [INDEX_BITS-1:0]    push_slot;
+  logic [INDEX_BITS-1:0]    pop_slot;
+  logic [INDEX_BITS-1:0]    issue_slot;
   logic [SPILL_BITS-1:0]    spill_count;
   logic [SPILL_BITS-1:0]    unissued_count;
   logic [VC_BITS-1:0]       spill_owner;
@@ -172,6 +175,15 @@ module router_input
   function automatic logic [INDEX_BITS-1:0] index_increment(input logic [INDEX_BITS-1:0] index);
     return (index == INDEX_BITS'(SPILL_DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
+
+  // The index field is wider than the queue, so clamp it to an entry.
+  function automatic logic [INDEX_BITS-1:0] index_slot(input logic [INDEX_BITS-1:0] index);
+    return (index < INDEX_BITS'(SPILL_DEPTH)) ? index : '0;
+  endfunction
+
+  assign push_slot = index_slot(push_index);
+  assign pop_slot = index_slot(pop_index);
+  assign issue_slot = index_slot(issue_index);
 
   // count operations in flight per VC
   logic [VC_COUNT-1:0] inflight_any;
@@ -236,9 +248,9 @@ module router_input
   assign live = current.valid && !current.dead && (input_up || (current.kind == OP_EEP));
   assign is_word = (current.kind == OP_HEADER) || (current.kind == OP_FORWARD) || (current.kind == OP_DISCARD);
   assign present = current.spill || (current.read && in_valid);
-  assign word_in = current.spill ? spill_word[pop_index] : in_word;
-  assign error_in = current.spill ? spill_error[pop_index] : in_error;
-  assign end_in = current.spill ? spill_end[pop_index] : (!in_error && word_end(in_word));
+  assign word_in = current.spill ? spill_word[pop_slot] : in_word;
+  assign error_in = current.spill ? spill_error[pop_slot] : in_error;
+  assign end_in = current.spill ? spill_end[pop_slot] : (!in_error && word_end(in_word));
   assign end_first = word_in[32] && ((word_in[7:0] == SYM_EOP) || (word_in[7:0] == SYM_EEP));
   assign current_state = state[current.vc];
 
@@ -321,7 +333,7 @@ module router_input
   decode_t spill_header;
 
   assign stage_header = decode_header(word_in[32], word_in[7:0], error_in, end_in);
-  assign spill_header = decode_header(spill_word[pop_index][32], spill_word[pop_index][7:0], spill_error[pop_index], spill_end[pop_index]);
+  assign spill_header = decode_header(spill_word[pop_slot][32], spill_word[pop_slot][7:0], spill_error[pop_slot], spill_end[pop_slot]);
 
   // issue side: what each VC wants to do next
   logic [VC_COUNT-1:0] block_now;
@@ -366,7 +378,7 @@ module router_input
             if (spill_unissued[vc]) begin
               want[vc] = 1'b1;
               want_spill[vc] = 1'b1;
-              want_last[vc] = spill_end[issue_index];
+              want_last[vc] = spill_end[issue_slot];
             end else if (readable) begin
               want[vc] = 1'b1;
               want_read[vc] = 1'b1;
@@ -391,7 +403,7 @@ module router_input
             if (spill_unissued[vc]) begin
               want[vc] = 1'b1;
               want_spill[vc] = 1'b1;
-              want_last[vc] = spill_end[issue_index];
+              want_last[vc] = spill_end[issue_slot];
             end else if (readable && !spill_has[vc]) begin
               want[vc] = 1'b1;
               want_read[vc] = 1'b1;
@@ -538,7 +550,7 @@ module router_input
       delete_next[vc] = delete[vc];
       if (spill_capture[vc]) begin
         after_stage = spill_header.next;
-        target_next[vc] = spill_word[pop_index][1:0];
+        target_next[vc] = spill_word[pop_slot][1:0];
         delete_next[vc] = 1'b1;
       end else if (here) begin
         if (do_capture) begin
@@ -622,8 +634,8 @@ module router_input
         held_last[current.vc] <= end_in;
       end
       if (capture_any) begin
-        held[spill_owner] <= spill_word[pop_index];
-        held_last[spill_owner] <= spill_end[pop_index];
+        held[spill_owner] <= spill_word[pop_slot];
+        held_last[spill_owner] <= spill_end[pop_slot];
       end
     end
   end
@@ -662,9 +674,9 @@ module router_input
       unissued_count <= '0;
     end else begin
       if (do_push) begin
-        spill_word[push_index] <= in_word;
-        spill_error[push_index] <= in_error;
-        spill_end[push_index] <= end_in;
+        spill_word[push_slot] <= in_word;
+        spill_error[push_slot] <= in_error;
+        spill_end[push_slot] <= end_in;
         push_index <= index_increment(push_index);
         spill_owner <= current.vc;
       end
