@@ -46,7 +46,7 @@ add_pdn_stripe -grid sram_rotated -layer Metal5 -width 4.0 -pitch 20.0 -offset 3
 add_pdn_connect -grid sram_rotated -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_rotated -layers {Metal5 TopMetal2}
 
-# The ring reaches the VDD rail of the pad ring at every pad, but not its VSS rail, which
+# The ring reaches the VDD rail of the pad ring at most pads, but not its VSS rail, which
 # lies between that rail and the ring on TopMetal1. Join VSS at every pad, and VDD once more
 # at each VDD pad, with straps drawn here and given vias by the second pass. Each strap takes
 # the widest gap between other nets' wires over its pad. VDD leaves the VDD pad's TopMetal2
@@ -55,7 +55,6 @@ add_pdn_connect -grid sram_rotated -layers {Metal5 TopMetal2}
 # strap crosses the other net's ring on its own layer.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set tech [ord::get_db_tech]
 
 # Return the core-facing edge of a net's ring wire on one side.
 proc ring_edge {net side} {
@@ -206,7 +205,8 @@ add_pdn_connect -grid built -layers {TopMetal1 TopMetal2}
 pdngen
 $metal5 setDirection HORIZONTAL
 
-# leave the stage's own build an empty set of grids
+# The flow runs pdngen once more after this script: leave it the built grid alone, which adds
+# nothing.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name built -existing
