@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/chip_size.py \
   flow/pad_ring.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/make_tracks.tcl \
-  flow/fastroute.tcl tools/layout.mk
+  flow/fastroute.tcl flow/write_def.tcl tools/layout.mk
 
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
