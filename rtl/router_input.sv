@@ -46,6 +46,9 @@ module router_input
   // has up to five words in flight past an end marker. Those words of the
   // next packet wait in the spill queue. Only one VC of the input may have
   // two or more speculative reads in flight, so the queue has one owner.
+  // A VC may win its output while such reads are still in flight. It then
+  // waits in REFILL, where those reads join the spill queue behind the words
+  // already there and no new read is issued until the last one is in.
   localparam int STAGES = 6;
   localparam int SPILL_DEPTH = 5;
   localparam int SPILL_BITS = $clog2(SPILL_DEPTH + 1);
@@ -58,6 +61,7 @@ module router_input
     VC_ROUTE,
     VC_HEAD,
     VC_FORWARD,
+    VC_REFILL,
     VC_TAIL,
     VC_LAST,
     VC_EEP,
@@ -189,17 +193,22 @@ module router_input
   logic [VC_COUNT-1:0] inflight_any;
   logic [VC_COUNT-1:0] speculative_one;
   logic [VC_COUNT-1:0] speculative_two;
+  logic [VC_COUNT-1:0] reads_ahead;
 
   always_comb begin
     for (int vc = 0; vc < VC_COUNT; vc++) begin
       logic [COUNT_BITS-1:0] speculative;
       inflight_any[vc] = 1'b0;
+      reads_ahead[vc] = 1'b0;
       speculative = '0;
       for (int index = 0; index < STAGES; index++) begin
         if (stage[index].valid && (stage[index].vc == VC_BITS'(vc))) begin
           inflight_any[vc] = 1'b1;
           if (stage[index].read && !stage[index].dead && (stage[index].kind != OP_HEADER)) begin
             speculative = speculative + 1'b1;
+          end
+          if (stage[index].read && (index < STAGES - 1)) begin
+            reads_ahead[vc] = 1'b1;
           end
         end
       end
@@ -291,7 +300,7 @@ module router_input
         VC_FORWARD: begin
           do_forward = 1'b1;
         end
-        VC_LAST: begin
+        VC_REFILL, VC_LAST: begin
           do_push = !current.spill;
           do_forward = current.spill;
         end
@@ -383,6 +392,15 @@ module router_input
               want[vc] = 1'b1;
               want_read[vc] = 1'b1;
             end
+          end
+        end
+        VC_REFILL: begin
+          want_kind[vc] = OP_FORWARD;
+          want_grant[vc] = 1'b1;
+          if (input_up && sendable && spill_unissued[vc]) begin
+            want[vc] = 1'b1;
+            want_spill[vc] = 1'b1;
+            want_last[vc] = spill_end[issue_slot];
           end
         end
         VC_TAIL: begin
@@ -534,13 +552,17 @@ module router_input
       after_issue = state[vc];
       if (issue && (chosen == VC_BITS'(vc))) begin
         case (state[vc])
-          VC_HEAD: after_issue = want_last[vc] ? VC_LAST : VC_FORWARD;
+          VC_HEAD: after_issue = want_last[vc] ? VC_LAST : VC_REFILL;
           VC_FORWARD: after_issue = want_last[vc] ? VC_LAST : VC_FORWARD;
+          VC_REFILL: after_issue = want_last[vc] ? VC_LAST : VC_REFILL;
           VC_TAIL: after_issue = VC_LAST;
           VC_EEP: after_issue = VC_EEP_LAST;
           VC_DISCARD: after_issue = want_last[vc] ? VC_DISCARD_LAST : VC_DISCARD;
           default: after_issue = state[vc];
         endcase
+      end
+      if ((after_issue == VC_REFILL) && !reads_ahead[vc]) begin
+        after_issue = VC_FORWARD;
       end
 
       // crossbar stage
@@ -578,7 +600,7 @@ module router_input
       route_down[vc] = 1'b0;
       if (!input_up) begin
         case (after_stage)
-          VC_FORWARD, VC_TAIL, VC_LAST, VC_EEP: begin
+          VC_FORWARD, VC_REFILL, VC_TAIL, VC_LAST, VC_EEP: begin
             state_next[vc] = port_up[target[vc]] ? VC_EEP : VC_HEADER;
           end
           VC_EEP_LAST: begin
@@ -595,7 +617,7 @@ module router_input
             route_down[vc] = 1'b1;
           end
           VC_HEAD: state_next[vc] = held_last[vc] ? VC_HEADER : VC_DISCARD;
-          VC_FORWARD: state_next[vc] = VC_DISCARD;
+          VC_FORWARD, VC_REFILL: state_next[vc] = VC_DISCARD;
           VC_LAST: state_next[vc] = VC_DISCARD_LAST;
           default: state_next[vc] = VC_HEADER;
         endcase
@@ -611,7 +633,7 @@ module router_input
         if (!delete[vc]) begin
           state_next[vc] = VC_HEAD;
         end else begin
-          state_next[vc] = held_last[vc] ? VC_TAIL : VC_FORWARD;
+          state_next[vc] = held_last[vc] ? VC_TAIL : (reads_ahead[vc] ? VC_REFILL : VC_FORWARD);
         end
       end
     end
@@ -643,8 +665,8 @@ module router_input
   // VC status toward the outputs
   always_comb begin
     for (int vc = 0; vc < VC_COUNT; vc++) begin
-      owning[vc] = (state[vc] == VC_HEAD) || (state[vc] == VC_FORWARD) || (state[vc] == VC_TAIL) || (state[vc] == VC_LAST) || (state[vc] == VC_EEP) || (state[vc] == VC_EEP_LAST);
-      route_request[vc] = input_up && (state[vc] == VC_ROUTE) && !inflight_any[vc] && port_up[target[vc]];
+      owning[vc] = (state[vc] == VC_HEAD) || (state[vc] == VC_FORWARD) || (state[vc] == VC_REFILL) || (state[vc] == VC_TAIL) || (state[vc] == VC_LAST) || (state[vc] == VC_EEP) || (state[vc] == VC_EEP_LAST);
+      route_request[vc] = input_up && (state[vc] == VC_ROUTE) && port_up[target[vc]];
     end
   end
 
@@ -701,7 +723,10 @@ module router_input
     (live && current.spill) |-> ((spill_count != '0) && (spill_owner == current.vc) && !capture_any));
 
   spill_state : assert property (@(posedge clk) disable iff (!reset_n)
-    (live && current.spill) |-> ((current_state == VC_HEADER) || (current_state == VC_FORWARD) || (current_state == VC_LAST) || (current_state == VC_DISCARD) || (current_state == VC_DISCARD_LAST)));
+    (live && current.spill) |-> ((current_state == VC_HEADER) || (current_state == VC_FORWARD) || (current_state == VC_REFILL) || (current_state == VC_LAST) || (current_state == VC_DISCARD) || (current_state == VC_DISCARD_LAST)));
+
+  head_after_refill : assert property (@(posedge clk) disable iff (!reset_n)
+    (live && (current.kind == OP_HEAD)) |-> (current_state != VC_REFILL));
 
   forward_granted : assert property (@(posedge clk) disable iff (!reset_n)
     do_forward |-> current.granted);
