@@ -4,7 +4,7 @@ BUILD ?= build
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/sibillini.toml
 
-.PHONY: all ci test sim model synth floorplan place check-floorplan eqcheck early signoff gds clean
+.PHONY: all ci test-router-burst test sim model synth floorplan place check-floorplan eqcheck early signoff gds clean
 
 all: place
 
@@ -19,7 +19,7 @@ include signoff/checks/checks.mk
 include tools/checks.mk
 
 # continuous integration, the README's test command
-CI_STEPS := ci-function ci-reference ci-synth ci-place ci-eqcheck ci-early ci-floorplan
+CI_STEPS := ci-function ci-reference ci-router-burst ci-synth ci-place ci-eqcheck ci-early ci-floorplan
 
 ci:
 	tests/ci_steps.sh $(CI_STEPS)
@@ -31,6 +31,20 @@ ci-function:
 # reference model tests
 ci-reference:
 	python3 -m pytest -q tests
+
+# router alone, one word per cycle per crossbar output
+ROUTER_FILES := rtl/sibillini_pkg.sv rtl/router.sv rtl/router_input.sv rtl/router_output.sv rtl/round_robin_arbiter.sv
+ROUTER_BURST_DIR := $(BUILD)/unit/router_burst
+
+ci-router-burst: test-router-burst
+
+test-router-burst:
+	@mkdir -p $(ROUTER_BURST_DIR)
+	verilator --binary --timing -Wno-fatal -j 8 --top-module router_burst_tb --Mdir $(ROUTER_BURST_DIR) -o sim \
+	  $(ROUTER_FILES) tests/unit/router_burst_tb.sv > $(ROUTER_BURST_DIR)/build.log 2>&1 || { tail -20 $(ROUTER_BURST_DIR)/build.log; exit 1; }
+	$(ROUTER_BURST_DIR)/sim | tee $(ROUTER_BURST_DIR)/run.log
+	@grep -qx "BENCH PASS" $(ROUTER_BURST_DIR)/run.log
+	@! grep -q "BENCH FAIL" $(ROUTER_BURST_DIR)/run.log
 
 ci-synth: synth
 
