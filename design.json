@@ -17,6 +17,7 @@
     "rtl/lane_receiver.sv",
     "rtl/lane_state.sv",
     "rtl/lane_transmitter.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/retry_buffer.sv",
     "rtl/round_robin_arbiter.sv",

@@ -21,6 +21,11 @@ module reset_synchronizer (
   end
 
   // bypass in scan test so the pad reset reaches every register
-  assign sync_reset_n = test_mode ? async_reset_n : stage2;
+  reset_mux u_bypass (
+    .functional_reset_n (stage2),
+    .test_reset_n       (async_reset_n),
+    .select_test        (test_mode),
+    .reset_out_n        (sync_reset_n)
+  );
 
 endmodule
