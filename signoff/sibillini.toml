@@ -1,9 +1,12 @@
 include = "signoff/sibillini.limits.toml"
 design = "design.json"
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/synth/sibillini_chip.v"
-def = "build/flow/results/final.def"
+odb = "build/signoff-db/$stage.odb"
 gds = "build/flow/results/final.gds"
 
 [[mode]]
@@ -43,3 +46,29 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# SPI pins sampled by core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "spi_mosi", "spi_sclk"]
+to = ["u_core.u_config_port.u_spi.u_sync.stage1"]
+reason = "the SPI host is asynchronous to core_clk; each pin has a two-register synchronizer"
+
+# lane and core handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_port[*].u_lane_if.active_flag", "u_core.g_port[*].u_lane_if.mismatch_toggle", "u_core.g_port[*].u_lane_if.restart_toggle", "u_core.g_port[*].u_lane_if.u_rx_fifo.read_gray", "u_core.g_port[*].u_lane_if.u_rx_fifo.write_gray", "u_core.g_port[*].u_lane_if.u_tx_fifo.read_gray", "u_core.g_port[*].u_lane_if.u_tx_fifo.write_gray", "u_core.u_config_port.port_enable"]
+reason = "Gray-coded FIFO pointers, toggles and quasi-static flags between lane_clk and core_clk"
+
+# crossing FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_port[*].u_lane_if.u_tx_fifo.g_entry[*].entry_data", "u_core.g_port[*].u_lane_if.u_rx_fifo.g_entry[*].entry_data"]
+reason = "a FIFO entry is read only after its synchronized write pointer shows it written"
+
+# chip and soft resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_config_port.reset_pulse"]
+reason = "the pad reset and the soft reset pulses are asserted asynchronously and released through reset synchronizers"
