@@ -56,5 +56,22 @@ ci-early: early
 
 ci-floorplan: check-floorplan
 
+# layout database with every view, for sign-off
+SIGNOFF_DB := $(BUILD)/signoff-db
+
+$(SIGNOFF_DB)/%.odb: $(BUILD)/flow/results/%.def flow/def_to_odb.tcl
+	@mkdir -p $(@D)
+	STAGE_DEF=$< STAGE_ODB=$@ openroad -exit -no_init flow/def_to_odb.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@tail -1 $(@D)/$*.log
+
+# the whole sign-off, then the project's own checks
+signoff-run: $(SIGNOFF_DB)/final.odb $(BUILD)/flow/results/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+OWN_CHECKS := check-tmr check-reset-x check-em check-trunk check-clocks check-own-tests
+
+signoff: signoff-run
+	tests/ci_steps.sh $(OWN_CHECKS)
+
 clean:
 	rm -rf $(BUILD)/*
