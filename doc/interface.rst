@@ -97,8 +97,8 @@ a frame word and a router read at one receive buffer        the frame word write
 a soft reset of a port while traffic flows                  the link goes down; open packets through that port are
                                                             broken as the specification describes
 a counter increment and a clear in the same cycle           the clear wins, and that increment is lost
-an SPI write of ``INJECT`` and a write that uses an armed    the SPI write wins; the arm bit keeps the written value
-error in the same cycle
+an SPI write of ``INJECT`` and a write that uses an armed    the pattern takes the written value, and the arm bit of
+error in the same cycle                                     that SRAM is cleared; arm it again to inject once more
 a write of a ``SOFT_RESET`` bit during its pulse             the pulse restarts for another 256 cycles
 an error injection armed for an SRAM that is not written    the arm bit stays set until the next write
 ==========================================================  ===========================================================

@@ -212,7 +212,9 @@ module config_port
   logic [13:0] inject_next;
   logic        inject_mismatch;
 
-  assign inject_next = write_inject ? {write_data[14:8], write_data[6:0]}
+  // A write that used its error clears the arm bit even against an SPI write in the same cycle, because the
+  // buffer takes a new arm only after the old one has fallen.
+  assign inject_next = write_inject ? {write_data[14:8], write_data[6:0] & ~inject_done}
                                     : {inject_value[13:7], inject_value[6:0] & ~inject_done};
 
   tmr_register #(
