@@ -55,6 +55,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Decap cells break rule M1.b, so the rows are filled with fill cells alone.
