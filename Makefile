@@ -16,6 +16,7 @@ include tools/layout.mk
 
 # the project's own sign-off checks
 include signoff/checks/checks.mk
+include signoff/checks/scan.mk
 include tools/checks.mk
 
 # continuous integration, the README's test command
@@ -68,7 +69,7 @@ $(SIGNOFF_DB)/%.odb: $(BUILD)/flow/results/%.def flow/def_to_odb.tcl
 signoff-run: $(SIGNOFF_DB)/final.odb $(BUILD)/flow/results/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8
 
-OWN_CHECKS := check-tmr check-reset-x check-em check-trunk check-clocks check-own-tests
+OWN_CHECKS := check-scan check-tmr check-reset-x check-em check-trunk check-clocks check-own-tests check-own-tests-scan
 
 signoff: signoff-run
 	tests/ci_steps.sh $(OWN_CHECKS)
