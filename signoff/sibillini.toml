@@ -38,6 +38,29 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 name = ["*"]
 driver = "sg13g2_buf_4"
 
+# The 16 mA pads drive the 10 pF board load, beyond their Liberty limit of about 2 pF but inside their tables.
+[[timing.macro_pin]]
+name = ["*u_pad_tx/pad", "u_pad_p*_tx_k/pad", "u_pad_spi_miso/pad"]
+reason = "the SerDes inputs and the SPI host are a 10 pF board load, which the pads' tables cover"
+
+# scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops, chains, lockup latches and the scan output multiplexers are added by the layout"
+
+# lockup latches between the two clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain passing between the lane_clk and core_clk trees holds its bit for half a cycle"
+
+# power window: the sustained workload and the replay after its injected error
+[power]
+from_ns = "window_start_ns"
+to_ns = "replay_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
