@@ -218,7 +218,13 @@ ACTIVE         frame layer words,    an INIT1 arrives, four consecutive invalid 
 LOST           INIT1 for 16 words    then to WAIT_INIT
 =============  ====================  ===========================================================================
 
-In ACTIVE, INIT2 words are ignored, because the far end may still be finishing its own count. In every other state
+In ACTIVE, INIT2 words are ignored, because the far end may still be finishing its own count. INIT1, INIT2 and IDLE
+are recognized only as exact words (code, zero fields and a good check); a damaged one is passed to the frame
+layer in ACTIVE, which counts it as a control error. An invalid word is a K symbol in byte 0 that is neither a K28
+code nor EOP, EEP or FILL, or a K symbol in bytes 1 to 3 other than EOP, EEP or FILL. The two INIT2 words that
+complete SEND_INIT2 need not be consecutive, and the 1,024 words are counted from the entry into SEND_INIT2. A
+disabled port, or a port whose core side is in reset, goes to DISABLED from any state. A restart request from the
+core side is ignored outside ACTIVE. In every other state
 the receiver forwards nothing to the core side, and the transmitter discards whatever the core side writes.
 
 The core side sees the link as active from two ``core_clk`` cycles after the lane enters ACTIVE (the synchronizer)
@@ -227,7 +233,10 @@ until two cycles after it leaves.
 Crossing FIFOs
 ~~~~~~~~~~~~~~
 
-The receive crossing FIFO holds 8 words, the transmit crossing FIFO 8 words. Both use Gray-coded pointers with
+The receive crossing FIFO holds 8 words, the transmit crossing FIFO 8 words. The receive side needs at most three
+entries in flight (one word every 9.44 core cycles against a pointer synchronizer of two lane and two core
+cycles), and the transmit side needs its fill rule's three spare entries plus room to cover the synchronized read
+pointer's delay of about four lane cycles, so 8 words leave margin on both. Both use Gray-coded pointers with
 two-register synchronizers. Each FIFO is held in reset while either of its sides is in reset. The receive FIFO
 never fills in normal operation, because the frame layer takes one word a cycle. An overflow is counted as a frame
 error.
@@ -309,7 +318,10 @@ It then replays, in link order, every unacknowledged frame from the one named, w
 words and CRC. The abandoned frame's words return to the queue and its credit is given back. New frames start
 again after the replay.
 
-The ACK time-out is 4,096 core cycles. It runs while any frame is unacknowledged and restarts when an ACK or NACK
+The ACK time-out is 4,096 core cycles (34.7 us). An acknowledgement needs at most one maximum frame time on the far
+link to reach the wire (66 words, 5.3 us), the far end's decode and the crossing, so the time-out lies well beyond
+any ACK that is still on its way, and well inside the time of the four frames that the retry regions can hold at
+N = 2. It runs while any frame is unacknowledged and restarts when an ACK or NACK
 releases a frame or a replay starts. When it expires, the frame in progress is abandoned as on a NACK, and every
 unacknowledged frame is replayed. A NACK that names the next new sequence number abandons the frame in progress and
 replays nothing.
@@ -339,7 +351,8 @@ Cycle  Stage
 9      write into the transmit crossing FIFO
 =====  ==================================================================
 
-One cycle is spare. The transmit crossing FIFO always keeps an entry for this word: normal words (SDF, data, EDF)
+One cycle is spare. At the pins the bench measured 581 ns from the NACK to the first replayed SDF, which includes
+the words already queued in the transmit FIFO. The transmit crossing FIFO always keeps an entry for this word: normal words (SDF, data, EDF)
 are written only while at least three entries are free, control words (ACK, NACK, FCT) while at least two are
 free, and the first replayed word needs one. An assertion in the frame layer checks the bound in every
 simulation.
@@ -410,7 +423,8 @@ A packet whose first byte is an EOP, EEP or FILL is empty and is discarded. A pa
 came in on. A packet for a port whose link is not active is discarded to its end and counted.
 
 When the address byte is deleted, the rest of the packet is moved forward by one byte, so an output word takes
-bytes 1 to 3 of one input word and byte 0 of the next. A packet never gets longer.
+bytes 1 to 3 of one input word and byte 0 of the next. A packet never gets longer. A packet that holds only its
+address byte and its end marker leaves as a single EOP word.
 
 Ownership and arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,7 +444,10 @@ A packet breaks when:
 - an uncorrectable word is read for it from the receive buffer.
 
 The router then sends an EEP on the output VC (a word of EEP and three FILL), unless the output itself has failed,
-frees the output VC, and discards the rest of the packet at the input up to its EOP or EEP. After a link failure or
+frees the output VC, and discards the rest of the packet at the input up to its EOP or EEP. For an uncorrectable
+word the EEP takes that word's place, and up to three bytes held back for realignment are dropped with it. An
+uncorrectable first word discards the packet and is counted by the buffer's own ECC counter. An input VC that owns
+an output VC but has sent nothing when its input fails simply frees it. After a link failure or
 reset of the input port, every VC of that input starts again at a header. While an output port is down, every
 packet routed to it is discarded to its end, and its VCs all start at a header when it comes back.
 
@@ -456,7 +473,8 @@ You write and read entries over SPI. The SRAM content is undefined at power-up, 
 will be used. Lookups from the four router inputs, SPI accesses and the scrubber share the SRAM port in this
 order: SPI, lookups round-robin, scrubber.
 
-The scrubber walks the table in idle cycles, one entry every 1,024 cycles. It reads each entry and writes back the
+The scrubber walks the table in idle cycles, one entry every 1,024 cycles on average, so the whole table is read
+every 2.2 ms. Only a single-bit error is written back, and errors are never injected into a write-back. It reads each entry and writes back the
 corrected word when a single-bit error is found, so that upsets cannot accumulate to an uncorrectable word. An SPI
 write to the entry being scrubbed wins, and the scrubber's write-back is then skipped.
 
@@ -480,7 +498,8 @@ reports a disagreement to a sticky status bit and a counter. Synthesis keeps the
 netlist is checked for them.
 
 The ``UPSET`` register flips one bit of one copy of a triplicated configuration register, so that you can test the
-voters.
+voters. The reset majorities in the clock and reset unit report no disagreement, because a copy whose reset
+synchronizer is upset reloads the voted value in the next cycle.
 
 SPI
 ---
@@ -501,7 +520,8 @@ Bits       Meaning
 
 For a read, the register is sampled after the eighth rising edge, and ``spi_miso`` shows bit 31 after the eighth
 falling edge. A write takes effect after the 40th rising edge. A transaction with fewer than 40 bits is ignored.
-``spi_miso`` is low while ``spi_cs_n`` is high.
+``spi_miso`` is low while ``spi_cs_n`` is high. Bits after the 40th are ignored, and read side effects take place
+only when the 40th bit arrives.
 
 Packet injection and extraction
 -------------------------------
@@ -509,7 +529,8 @@ Packet injection and extraction
 Port 0 is reached through two FIFOs. To send a packet, you write its words one by one: ``INJ_CTRL`` gives the K
 flags and VC, and each write of ``INJ_DATA`` pushes one word into the 16-word injection FIFO. Words leave in the
 order written. Packets that arrive for port 0 wait in the 16-word extraction FIFO with their VC. ``EXT_STATUS``
-shows the word at its head, and reading ``EXT_DATA`` returns that word's data and removes it.
+shows the word at its head, and reading ``EXT_DATA`` returns that word's data and removes it. A word written for a
+VC at or above ``VC_COUNT`` is lost and flagged like a word for a full FIFO.
 
 Scan
 ----
@@ -517,7 +538,11 @@ Scan
 Every register is a scan flop, stitched into 24 chains. Chain b of port side K enters on ``pK_rx_data[b]`` and
 leaves on ``pK_tx_data[b]`` while ``test_mode`` is high. The chains are balanced within 10%. A lockup latch sits
 where a chain passes between the ``lane_clk`` and ``core_clk`` trees, and no chain ends on the first stage of a
-synchronizer. Clock gates are the kit's gate with a test enable, driven by ``scan_enable``.
+synchronizer. Clock gates are the kit's gate with a test enable, driven by ``scan_enable``. Synthesis reduces the RTL's scan
+output multiplexer to a gate that holds the transmit data low in test mode, so the stitching puts a multiplexer
+in front of each of the 24 transmit data pads, selected by ``test_mode``. With 11,313 flip-flops the chains hold
+470 to 473 flip-flops each, and each passes once from the ``lane_clk`` tree to the ``core_clk`` tree through a
+lockup latch.
 
 Floorplan
 ---------
@@ -528,7 +553,9 @@ Each port side has one pad each of ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``, an
 three ``VSS``, one ``IOVDD`` and one ``IOVSS``.
 
 The pad rows stand 140 um inside the die edge and each corner cell is 180 um, so 22 pads of 80 um need a die of at
-least 2,400 um. The core utilization is 53% at RTL freeze. Each port's two SRAMs face a region of that port's own
+least 2,400 um, and with the 1 um fillers that keep supply pads apart, 2,422 um. The core utilization is 53% at RTL
+freeze, and it sets the die here: the placed cells (about 0.95 mm2 from synthesis, plus scan and repair) and the
+0.69 mm2 of SRAM give a core of 1,845 x 1,837 um and a die of 2,565 um. Each port's two SRAMs face a region of that port's own
 logic with their pins toward it. The router and crossbar sit in the centre, the configuration port and clock entry
 in the north. A square of one fifth of the core edge in the northeast corner is kept free of cells and signal
 wires for the total-dose monitor.
