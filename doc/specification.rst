@@ -81,6 +81,21 @@ A lane word of four symbols takes 80 ns, which is 9.44 core cycles.
 In scan mode (``test_mode`` high) the clock multiplexer feeds ``core_clk`` to every ``lane_clk`` register, so one
 clock shifts all chains at 20 MHz.
 
+Lane pin budgets
+~~~~~~~~~~~~~~~~
+
+The lane pins are timed against ``lane_clk`` at its pad. An output must be valid 12 ns after the rising edge (20 ns
+less the SerDes' 8 ns output delay), into 10 pF. The 16 mA pad takes about 4.3 ns into that load at the slow
+corner, so the tree, the register and the wire to the pad share about 7.7 ns, and the transmit registers sit near
+their pads. An input arrives 11 ns after the edge at the latest and is held until 2 ns after the next one. The
+2 ns does not scale with the corner, so input hold is hardest at the slow corner, where the tree is slowest. The
+``lane_clk`` insertion is therefore held to 3.0 ns at the slow corner, and about 1.5 ns of delay lies between each
+lane input pad and its capture register. Setup keeps about 4 ns after that. In scan shift the lane pins are held to
+2 to 20 ns of input delay and 20 ns of output delay against the 50 ns clock.
+
+Crossings between the clocks, and the asynchronous ``rst_n`` and SPI pins, are bounded to 8 ns, which keeps every
+crossing well inside one ``core_clk`` period plus the synchronizer's resolution cycle.
+
 Resets
 ------
 
