@@ -44,24 +44,40 @@ synth: $(SYNTH_NETLIST)
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_NAME = $(basename $(notdir $(EQCHECK_NETLIST)))
 EQCHECK_DIR = $(BUILD)/eqcheck/$(EQCHECK_NAME)
-EQCHECK_WALL_S ?= 3600
+EQCHECK_WALL_S ?= 600
+
+# The checker compares pads as boxes, so a constant on the scan_enable or test_mode pin stops at the pad
+# and the scan flops' SCE pins stay free. These two pads are read as their library function (p2c follows
+# pad) in the reference, the netlist and every synthesis stage alike, and all other pads stay boxes.
+EQCHECK_HELD_PADS := u_pad_scan_enable u_pad_test_mode
+EQCHECK_PAD_MODEL := tools/held_pad.v
+empty :=
+space := $(empty) $(empty)
+EQCHECK_PAD_PATTERN := ^( *)sg13g2_IOPadIn( +($(subst $(space),|,$(EQCHECK_HELD_PADS))) )
 
 .PRECIOUS: %/inputs.sha256 $(BUILD)/eqcheck/%/passed
 
 $(BUILD)/eqcheck/%/inputs.sha256: STAGE_TOOLS = gatesyn --version; eqcheck --version
-$(BUILD)/eqcheck/%/inputs.sha256: STAGE_INPUTS = $(RTL_FILES) $(EQCHECK_NETLIST) $(SYNTH_DIR)/stages/ladder.txt $(SLOW_LIBS) tools/tools.mk
+$(BUILD)/eqcheck/%/inputs.sha256: STAGE_INPUTS = $(RTL_FILES) $(EQCHECK_NETLIST) $(SYNTH_DIR)/stages/ladder.txt $(SLOW_LIBS) tools/tools.mk $(EQCHECK_PAD_MODEL)
 
 # prove the netlist against the RTL, functional mode, both clocks
-$(BUILD)/eqcheck/%/passed: $(BUILD)/eqcheck/%/inputs.sha256 $(SYNTH_NETLIST) $$(EQCHECK_NETLIST)
+$(BUILD)/eqcheck/%/passed: $(BUILD)/eqcheck/%/inputs.sha256 $(SYNTH_NETLIST) $$(EQCHECK_NETLIST) $(EQCHECK_PAD_MODEL)
 	@echo "equivalence: $(EQCHECK_NETLIST) against the RTL"
 	@rm -rf $(@D)/in $@
 	@mkdir -p $(@D)/in
 	gatesyn ref --top sibillini_chip $(addprefix --lib ,$(SLOW_LIBS)) -o $(@D)/in/reference.v --findings $(@D)/in/reference.findings $(RTL_FILES) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
 	cp $(EQCHECK_NETLIST) $(@D)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	cp $(EQCHECK_PAD_MODEL) $(@D)/in/held_pad.v
+	@for file in $(@D)/in/reference.v $(@D)/in/netlist.v $(@D)/in/stages/*.v; do \
+	  sed -i -E 's/$(EQCHECK_PAD_PATTERN)/\1held_pad_in\2/' $$file; \
+	  count=$$(grep -c -E '^ *held_pad_in +($(subst $(space),|,$(EQCHECK_HELD_PADS))) ' $$file); \
+	  if [ $$count -ne $(words $(EQCHECK_HELD_PADS)) ]; then echo "equivalence: $$file holds $$count of the pads $(EQCHECK_HELD_PADS)"; exit 1; fi; \
+	done
+	@for file in $(@D)/in/stages/*.v; do cat $(EQCHECK_PAD_MODEL) >> $$file; done
 	@{ echo "input_paths:"; \
-	   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
-	   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	   echo "  - ['in/reference.v', 'in/reference.v.boxes', 'in/held_pad.v']"; \
+	   echo "  - ['in/netlist.v', 'in/reference.v.boxes', 'in/held_pad.v']"; \
 	   echo "verilog_design1_top: 'sibillini_chip'"; \
 	   echo "verilog_design2_top: 'sibillini_chip'"; \
 	   echo "liberty_files:"; \
