@@ -95,8 +95,8 @@ Run times are wall-clock times on this machine with 8 threads, while other jobs 
 ==================  ============  ========  ===========================================================
 Model               States        Time      Result
 ==================  ============  ========  ===========================================================
-link messages       14,385,548    208 s     no error, liveness proved for both VCs
-replay pipeline     17,326,624    112 s     no error
+link messages       14,385,548    191 s     no error, liveness proved for both VCs
+replay pipeline     17,326,624    103 s     no error
 ==================  ============  ========  ===========================================================
 
 Counterexamples
