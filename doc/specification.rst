@@ -301,8 +301,8 @@ Frame received                                         Action
 good CRC, sequence E                                   commit, E = E + 1, send ACK(E - 1)
 good CRC, sequence behind E (E - seq in 1 to 127)      duplicate: drop, send ACK(E - 1)
 bad CRC, or sequence ahead of E, or too long, or       drop; if no NACK is outstanding, send NACK(E) and
-region overflow, or SDF inside a frame, or EDF or      mark the NACK outstanding; else drop silently
-data word outside a frame
+region overflow, or EDF or data word outside a frame   mark the NACK outstanding; else drop silently
+SDF inside a frame                                     drop the open frame without a NACK
 =====================================================  ===================================================
 
 The outstanding mark clears when a frame with sequence E is committed. So each error costs one NACK, and the frames
@@ -313,7 +313,9 @@ A dropped frame is removed by restoring the region's write pointer to its value 
 
 These cases count as frame errors:
 
-- an SDF inside a frame: the open frame is dropped, and the new frame is received from this SDF;
+- an SDF inside a frame: the open frame is dropped without a NACK, and the new frame is received from this SDF.
+  After a lost EDF and a time-out, that SDF is often the replay itself, and a NACK would abandon a good frame
+  later; a frame that is really missing shows at the next EDF or by the far end's time-out;
 - data words outside a frame: one error for the run of such words, which are dropped up to the next SDF or EDF;
 - an EDF with no data word after its SDF;
 - more than M data words, or a word for a full region: writing stops, and the error is counted at the EDF.
@@ -341,7 +343,11 @@ releases a frame or a replay starts. When it expires, the frame in progress is a
 unacknowledged frame is replayed. A NACK that names the next new sequence number abandons the frame in progress and
 replays nothing.
 
-A replayed frame's SDF is written as soon as its frame-table entry is loaded. A new frame takes its frame-table
+A replayed frame's SDF is written as soon as its frame-table entry is loaded. The transmitter issues a retry
+buffer read only when it can take the word that returns, one read at a time, so a control word that wins the
+selection never overwrites a frame word in the pipeline. That gives one word every 6 cycles, well above the
+lane's one word every 9.44 cycles. A frame that an ACK releases during its own replay is still read and sent; the
+far end drops it as a duplicate, so its content does not matter. A new frame takes its frame-table
 entry and sequence number at its EDF, so a frame that is abandoned uses neither.
 
 A frame leaves the retry buffer only when it is acknowledged.
@@ -503,6 +509,14 @@ the cycle after the read data is registered at the SRAM pins.
 The ``INJECT`` register arms an error for the next write of each chosen SRAM: the check bits of that write are
 XORed with a pattern. One bit set gives a correctable error, two bits an uncorrectable one. The arm bit clears when
 the write has been made.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The rules above were checked in two Murphi models before the frame layer was written, as the models document
+describes. The models showed that a NACK for every frame error gives the NACK storm of the review, that an SDF
+inside a frame must not draw a NACK, and that the replay pipeline needs either a stall or one read at a time. The
+rules above include all three.
 
 Triplication and error reporting
 --------------------------------

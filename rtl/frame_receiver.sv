@@ -126,6 +126,7 @@ module frame_receiver
   logic                   commit_next;
   logic                   abort_next;
   logic                   error_next;
+  logic                   quiet_next;
   logic                   ack_request;
 
   // frame checks at the EDF
@@ -157,6 +158,7 @@ module frame_receiver
     commit_next = 1'b0;
     abort_next = 1'b0;
     error_next = 1'b0;
+    quiet_next = 1'b0;
     ack_request = 1'b0;
 
     if (decoded_data) begin
@@ -174,9 +176,12 @@ module frame_receiver
       end
     end
 
+    // An SDF inside a frame drops the open frame without a NACK, because after a time-out it is often the
+    // replay itself; a frame that is really missing shows at the next EDF or by the far end's time-out.
     if (decoded_sdf) begin
       if (in_frame) begin
         error_next = 1'b1;
+        quiet_next = 1'b1;
         abort_next = 1'b1;
       end
       in_frame_next = 1'b1;
@@ -273,7 +278,7 @@ module frame_receiver
       if (commit_next) begin
         nack_outstanding <= 1'b0;
         nack_pending <= 1'b0;
-      end else if (error_next && !nack_outstanding) begin
+      end else if (error_next && !quiet_next && !nack_outstanding) begin
         nack_outstanding <= 1'b1;
         nack_pending <= 1'b1;
       end else if (nack_sent) begin
