@@ -17,6 +17,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_enable]
 
+# The tester holds rst_n inactive while the chains shift, because the bypassed synchronizers would
+# otherwise let it clear every register; the functional mode times it.
+set_case_analysis 1 [get_ports rst_n]
+
 # derate for on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -37,9 +41,9 @@ set lane_outputs [get_ports {p*_tx_data[*] p*_tx_k}]
 set_output_delay -clock core_clk -max 20.0 $lane_outputs
 set_output_delay -clock core_clk -min 0.0 $lane_outputs
 
-# Reset and SPI inputs stay asynchronous in test, so they get a bound on their delay in place of an
-# input delay, and no hold check. The bypassed reset synchronizers send rst_n to every register.
-set async_inputs [get_ports {rst_n spi_sclk spi_cs_n spi_mosi}]
+# SPI inputs stay asynchronous in test, so they get a bound on their delay in place of an input delay,
+# and no hold check.
+set async_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
 set_max_delay 8.0 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
