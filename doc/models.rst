@@ -125,6 +125,12 @@ early_release     an ACK that arrives during a time-out replay     an acknowledg
                   refills its slot before the read                 last read has been sampled
 ================  ===============================================  ==========================================
 
+The design takes the fixes of nack_storm and stale_nack as they stand. For word_lost it issues one read at a time
+instead of keeping a skid queue, which gives the same guarantee. For early_release it does not keep the region:
+a frame that an ACK releases during its own replay may leave with other words and a fresh CRC, and the far end
+drops it as a duplicate. The bench checks all four cases at the pins in its ``nack_storm`` run, and reports the
+changed duplicates of the fourth as a figure.
+
 Decisions the models fix
 ------------------------
 

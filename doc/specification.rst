@@ -332,7 +332,9 @@ outside the window of unacknowledged frames (NACK may also name the next new seq
 
 On a NACK the transmitter abandons the frame it is sending, with no closing word, because the far end drops it.
 It then replays, in link order, every unacknowledged frame from the one named, with the same VC, sequence number,
-words and CRC. The abandoned frame's words return to the queue and its credit is given back. New frames start
+words and CRC. A frame that an ACK releases while it is being replayed is the one exception: its region may be
+written again while it is read, so it can leave with other words and a CRC computed over them, and the far end
+drops it as a duplicate. The abandoned frame's words return to the queue and its credit is given back. New frames start
 again after the replay.
 
 The ACK time-out is 4,096 core cycles (34.7 us). An acknowledgement needs at most one maximum frame time on the far
@@ -346,8 +348,8 @@ replays nothing.
 A replayed frame's SDF is written as soon as its frame-table entry is loaded. The transmitter issues a retry
 buffer read only when it can take the word that returns, one read at a time, so a control word that wins the
 selection never overwrites a frame word in the pipeline. That gives one word every 6 cycles, well above the
-lane's one word every 9.44 cycles. A frame that an ACK releases during its own replay is still read and sent; the
-far end drops it as a duplicate, so its content does not matter. A new frame takes its frame-table
+lane's one word every 9.44 cycles. A frame that an ACK releases during its own replay is still read and sent, as
+above. A new frame takes its frame-table
 entry and sequence number at its EDF, so a frame that is abandoned uses neither.
 
 A frame leaves the retry buffer only when it is acknowledged.
@@ -516,7 +518,8 @@ Protocol models
 The rules above were checked in two Murphi models before the frame layer was written, as the models document
 describes. The models showed that a NACK for every frame error gives the NACK storm of the review, that an SDF
 inside a frame must not draw a NACK, and that the replay pipeline needs either a stall or one read at a time. The
-rules above include all three.
+rules above include all three. The fourth finding, a frame released by an ACK during its own replay, is handled by
+the far end's duplicate rule rather than by keeping the region, which the model's fix would do.
 
 Triplication and error reporting
 --------------------------------
