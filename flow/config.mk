@@ -56,10 +56,9 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
-export HOLD_SLACK_MARGIN = 0.1
-
-# Decap cells break rule M1.b, so the rows are filled with fill cells alone.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export USE_FILL = 1
 
 export NUM_CORES = 8
+
+# clock tree and routing
+include $(LAYOUT_DIR)/clock_tree.mk
+include $(LAYOUT_DIR)/routing.mk

@@ -1,0 +1,220 @@
+# Density fill of the chip GDS
+
+import argparse
+import multiprocessing
+import re
+import sys
+import time
+
+import klayout.db as db
+
+# GDS layers of the kit: drawing is datatype 0, pins 2, filler 22 and no-fill 23
+ACTIV = 1
+GATPOLY = 5
+CONT = 6
+TRANS = 26
+NWELL = 31
+EDGESEAL = 39
+NO_METAL_FILL = 160
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+          "TopMetal1": 126, "TopMetal2": 134}
+FILLER = 22
+NOFILL = 23
+
+# Metal squares as side, pitch and space to other metal of the layer, in microns. The spaces keep
+# a margin over the kit's filler rules (0.42 um on Metal1 to Metal5, 3 um on the top metals).
+METAL_FILL = {"Metal1": (2.6, 3.4, 0.6), "Metal2": (2.6, 3.4, 0.6), "Metal3": (2.6, 3.4, 0.6),
+              "Metal4": (2.6, 3.4, 0.6), "Metal5": (2.6, 3.4, 0.6),
+              "TopMetal1": (6.0, 10.0, 3.5), "TopMetal2": (6.0, 10.0, 3.5)}
+
+# small metal squares for the gaps: side and pitch
+SMALL_FILL = (1.2, 2.0)
+
+# Activ squares of 3.4 um at a pitch of 4.6 um, each with a GatPoly filler strip across it,
+# held 0.6 um from Activ, 1.2 um from GatPoly and contacts, and 1.1 um from n-well edges and
+# transistor markers. The kit's Activ density rule (35%) needs them outside every cell.
+ACTIV_SIDE = 3.4
+ACTIV_PITCH = 4.6
+GATPOLY_STRIP = (0.0, 0.4, 3.4, 3.0)
+
+# Tiles are filled apart, 8 at a time; a square that crosses a tile edge is left out. The keep-out
+# is filled like the rest of the die, since the density rules hold there too.
+TILE = 200.0
+WORKERS = 8
+
+# global densities of the kit's rules: lowest and highest share of the die
+LIMITS = {"Activ": (0.35, 0.55), "GatPoly": (0.15, 1.0), "Metal1": (0.35, 0.60), "Metal2": (0.35, 0.60),
+          "Metal3": (0.35, 0.60), "Metal4": (0.35, 0.60), "Metal5": (0.35, 0.60),
+          "TopMetal1": (0.25, 0.70), "TopMetal2": (0.25, 0.70)}
+NUMBERS = dict(METALS, Activ=ACTIV, GatPoly=GATPOLY)
+
+state = {}
+
+
+def message(text):
+    print(f"metal_fill: {text}", flush=True)
+
+
+def read_die(path):
+    """Die box of the DEF, in microns."""
+    units = None
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("DIEAREA") and units is not None:
+            return [int(value) / units for value in re.findall(r"-?\d+", line)][:4]
+    sys.exit(f"metal_fill: FAIL: no UNITS or DIEAREA in {path}")
+
+
+def start_worker(path, top_name):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.cell(top_name)
+    seal = db.Region(top.begin_shapes_rec(layout.layer(EDGESEAL, 0)))
+    seal.merge()
+    state.update(layout=layout, top=top, dbu=layout.dbu,
+                 inside=seal.holes() - seal.sized(round(5.0 / layout.dbu)))
+
+
+def shapes_near(number, datatypes, box):
+    region = db.Region()
+    for datatype in datatypes:
+        index = state["layout"].find_layer(number, datatype)
+        if index is not None:
+            region.insert(state["top"].begin_shapes_rec_touching(index, box))
+    return region & db.Region(box)
+
+
+def squares_inside(free, tile, side, pitch):
+    """Lower left corners of the squares on the die's pitch grid that lie wholly in the region."""
+    grid = db.Region()
+    x = -(-tile.left // pitch) * pitch
+    while x + side <= tile.right:
+        y = -(-tile.bottom // pitch) * pitch
+        while y + side <= tile.top:
+            grid.insert(db.Box(x, y, x + side, y + side))
+            y += pitch
+        x += pitch
+    return [(polygon.bbox().left, polygon.bbox().bottom) for polygon in grid.inside(free).each()]
+
+
+def fill_tile(tile_coordinates):
+    dbu = state["dbu"]
+    tile = db.Box(*tile_coordinates)
+    near = tile.enlarged(round(5.0 / dbu), round(5.0 / dbu))
+    inside = state["inside"] & db.Region(tile)
+    result = {"squares": {}, "drawn": {}}
+    for name, number in NUMBERS.items():
+        result["drawn"][name] = shapes_near(number, [0], tile).merged().area()
+    if inside.is_empty():
+        return result
+
+    # Activ fill keeps out of every cell, metal fill out of the SRAMs and the kit's no-fill marks
+    cells = db.Region()
+    blocks = shapes_near(NO_METAL_FILL, [0], near) + shapes_near(TRANS, [0], near).sized(round(1.0 / dbu))
+    for instance in state["top"].each_overlapping_inst(near):
+        if instance.cell.name.startswith("sealring"):
+            continue
+        cells.insert(instance.bbox())
+        if instance.cell.name.startswith("RM_IHPSG13"):
+            blocks.insert(instance.bbox())
+
+    # Activ with GatPoly
+    nwell = shapes_near(NWELL, [0], near)
+    blocked = (cells + shapes_near(ACTIV, [0, 2, NOFILL], near).sized(round(0.6 / dbu))
+               + shapes_near(GATPOLY, [0, 2, NOFILL], near).sized(round(1.2 / dbu))
+               + shapes_near(CONT, [0], near).sized(round(1.2 / dbu))
+               + shapes_near(TRANS, [0], near).sized(round(1.1 / dbu))
+               + (nwell.sized(round(1.1 / dbu)) - nwell.sized(round(-1.1 / dbu))))
+    result["squares"]["Activ"] = squares_inside(inside - blocked, tile, round(ACTIV_SIDE / dbu),
+                                                round(ACTIV_PITCH / dbu))
+
+    # metals, then smaller squares in the gaps that the large ones leave on Metal1 to Metal5
+    for name, number in METALS.items():
+        side, pitch, space = METAL_FILL[name]
+        free = inside - blocks - shapes_near(number, [0, 2, NOFILL], near).sized(round(space / dbu))
+        large = squares_inside(free, tile, round(side / dbu), round(pitch / dbu))
+        result["squares"][name] = large
+        if name.startswith("Top"):
+            continue
+        taken = db.Region([db.Box(x, y, x + round(side / dbu), y + round(side / dbu)) for x, y in large])
+        free -= taken.sized(round((pitch - side) / dbu))
+        small_side, small_pitch = SMALL_FILL
+        result["squares"][name + " small"] = squares_inside(free, tile, round(small_side / dbu),
+                                                            round(small_pitch / dbu))
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="fill the chip GDS to the kit's density rules")
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--top", default="sibillini_chip")
+    options = parser.parse_args()
+    start = time.time()
+
+    layout = db.Layout()
+    layout.read(options.input)
+    top = layout.cell(options.top)
+    if top is None:
+        sys.exit(f"metal_fill: FAIL: no cell {options.top} in {options.input}")
+    if layout.find_layer(EDGESEAL, 0) is None:
+        sys.exit("metal_fill: FAIL: no seal ring (EdgeSeal) in the input")
+    dbu = layout.dbu
+    die_box = db.Box(*[round(value / dbu) for value in read_die(options.def_file)])
+    message(f"die {die_box.width() * dbu:.1f} um, {options.input}")
+
+    # fill the tiles in parallel
+    step = round(TILE / dbu)
+    tiles = [(x, y, min(x + step, die_box.right), min(y + step, die_box.top))
+             for x in range(die_box.left, die_box.right, step) for y in range(die_box.bottom, die_box.top, step)]
+    with multiprocessing.Pool(WORKERS, start_worker, (options.input, options.top)) as pool:
+        results = pool.map(fill_tile, tiles, chunksize=1)
+    message(f"{len(tiles)} tiles of {TILE:g} um filled in {time.time() - start:.0f} s")
+
+    # fill cells, one per layer
+    activ_side = round(ACTIV_SIDE / dbu)
+    shapes = {"Activ": [(ACTIV, db.Box(0, 0, activ_side, activ_side)),
+                        (GATPOLY, db.Box(*[round(value / dbu) for value in GATPOLY_STRIP]))]}
+    for name, number in METALS.items():
+        side = round(METAL_FILL[name][0] / dbu)
+        shapes[name] = [(number, db.Box(0, 0, side, side))]
+        if not name.startswith("Top"):
+            side = round(SMALL_FILL[0] / dbu)
+            shapes[name + " small"] = [(number, db.Box(0, 0, side, side))]
+    added = {name: 0.0 for name in NUMBERS}
+    for name, cell_shapes in shapes.items():
+        cell = layout.create_cell(f"sibillini_fill_{name.lower().replace(' ', '_')}")
+        for number, box in cell_shapes:
+            cell.shapes(layout.layer(number, FILLER)).insert(box)
+        count = 0
+        for result in results:
+            for x, y in result["squares"].get(name, []):
+                top.insert(db.CellInstArray(cell.cell_index(), db.Trans(db.Vector(x, y))))
+                count += 1
+        for number, box in cell_shapes:
+            added[{value: key for key, value in NUMBERS.items()}[number]] += count * box.area()
+        message(f"{name}: {count} squares")
+
+    # Judge global density over the die, drawn shapes and fill, as the kit's rules do.
+    die_area = die_box.area()
+    failures = []
+    message(f"{'layer':<10} {'drawn %':>8} {'with fill %':>12}")
+    for name in NUMBERS:
+        drawn = sum(result["drawn"][name] for result in results)
+        density = (drawn + added[name]) / die_area
+        message(f"{name:<10} {100 * drawn / die_area:>8.1f} {100 * density:>12.1f}")
+        low, high = LIMITS[name]
+        if not low <= density <= high:
+            failures.append(f"{name} density {100 * density:.1f}% outside {100 * low:.0f} to {100 * high:.0f}%")
+
+    layout.write(options.output)
+    message(f"wrote {options.output} in {time.time() - start:.0f} s")
+    for failure in failures:
+        message(f"FAIL: {failure}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
