@@ -1,4 +1,4 @@
-# Layout rules: the stock flow on laypnr through placement
+# Layout rules: the stock flow on laypnr from the netlist to the GDS
 
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
@@ -23,9 +23,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(FLOW_STAGES))/1_2_yosys.v \
   -o $(abspath $(FLOW_STAGES))/1_2_yosys.sdc
 
+# Each stage hashes the scripts and settings of its own; a change redoes that stage and those after.
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/chip_size.py \
   flow/pad_ring.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/make_tracks.tcl \
-  flow/fastroute.tcl flow/write_def.tcl tools/layout.mk
+  flow/scan_stitch.tcl flow/fastroute.tcl flow/write_def.tcl
+CTS_INPUTS := flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl
+ROUTE_INPUTS := flow/routing.mk flow/fastroute.tcl
+GDS_INPUTS := flow/metal_fill.py
 
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -38,6 +42,12 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 $(FLOW_DIR)/inputs.sha256: $(LAYOUT_NETLIST)
 $(FLOW_DIR)/inputs.sha256: STAGE_TOOLS = laypnr --version
 $(FLOW_DIR)/inputs.sha256: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
+$(FLOW_DIR)/cts/inputs.sha256: STAGE_TOOLS = laypnr --version
+$(FLOW_DIR)/cts/inputs.sha256: STAGE_INPUTS = $(CTS_INPUTS)
+$(FLOW_DIR)/route/inputs.sha256: STAGE_TOOLS = laypnr --version
+$(FLOW_DIR)/route/inputs.sha256: STAGE_INPUTS = $(ROUTE_INPUTS)
+$(FLOW_DIR)/gds/inputs.sha256: STAGE_TOOLS = klayout -v
+$(FLOW_DIR)/gds/inputs.sha256: STAGE_INPUTS = $(GDS_INPUTS)
 
 # write a saved stage's DEF and netlist
 define save_stage
@@ -77,9 +87,82 @@ $(LAYOUT_IMAGE): $(PLACED_DEF) flow/layout_image.tcl
 	@test -s $@ || { tail -20 $(SAVED_DIR)/layout_image.log; exit 1; }
 	@echo "picture: $@, $$(stat -c %s $@) bytes"
 
+# clock trees, timing repair with the built trees and legalization
+$(SAVED_DIR)/cts.odb: $(SAVED_DIR)/placed.odb $(FLOW_DIR)/cts/inputs.sha256
+	@echo "clock tree: $(FLOW_STAGES)"
+	rm -f $(FLOW_STAGES)/4_* $(FLOW_STAGES)/5_* $(FLOW_STAGES)/6_*
+	$(ORFS) do-cts
+	$(call save_stage,4_cts,cts)
+	@grep -h -E "FLW-004|^(worst slack|tns)" $(FLOW_LOGS)/4_1_cts.log || true
+
+$(SAVED_DIR)/cts.def: $(SAVED_DIR)/cts.odb
+
+# global route with repair and antenna repair; the router stops on any overflow
+$(SAVED_DIR)/global_routed.odb: $(SAVED_DIR)/cts.odb $(FLOW_DIR)/route/inputs.sha256
+	@echo "global route: $(FLOW_STAGES)"
+	rm -f $(FLOW_STAGES)/5_* $(FLOW_STAGES)/6_*
+	$(ORFS) do-5_1_grt
+	$(call save_stage,5_1_grt,global_routed)
+	@grep -h -E "^\[INFO GRT-0096\]|Total overflow|^(worst slack|tns)" $(FLOW_LOGS)/5_1_grt.log || true
+
+# detailed route on Metal1 to Metal5, then fill cells
+$(SAVED_DIR)/routed.odb: $(SAVED_DIR)/global_routed.odb
+	@echo "detailed route: $(FLOW_STAGES)"
+	rm -f $(FLOW_STAGES)/5_2_* $(FLOW_STAGES)/5_3_* $(FLOW_STAGES)/5_route* $(FLOW_STAGES)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_stage,5_route,routed)
+	@grep -h -E "DRT-0199|violations" $(FLOW_LOGS)/5_2_route.log | tail -3 || true
+
+$(SAVED_DIR)/routed.def: $(SAVED_DIR)/routed.odb
+
+# Final database and reports. The router's extraction refuses the chip port nets, which join pad and
+# bond pad by abutment alone (RCX-0577), so the report times on global-route estimates and
+# sign-off extracts the layout itself.
+$(SAVED_DIR)/final.odb: $(SAVED_DIR)/routed.odb
+	@echo "final: $(FLOW_STAGES)"
+	rm -f $(FLOW_STAGES)/6_*
+	$(ORFS) RCX_RULES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call save_stage,6_final,final)
+
+$(SAVED_DIR)/final.def $(SAVED_DIR)/final.v: $(SAVED_DIR)/final.odb
+
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_SIZE = $(word 4,$(shell grep -m1 "^DIEAREA" $(SAVED_DIR)/final.def | tr -d '()'))
+
+# GDS merged with the SRAM and pad layouts, the kit's seal ring and metal fill in the top cell
+$(SAVED_DIR)/final.gds: $(SAVED_DIR)/final.odb $(FLOW_DIR)/gds/inputs.sha256
+	@echo "GDS: $(FLOW_STAGES)"
+	$(ORFS) do-gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$(( $(DIE_SIZE) / 1000 )) -rd height=$$(( $(DIE_SIZE) / 1000 )) \
+	  -rd input=$(FLOW_STAGES)/6_final.gds -rd output=$(SAVED_DIR)/sealed.gds > $(SAVED_DIR)/sealring.log 2>&1 || { tail -20 $(SAVED_DIR)/sealring.log; exit 1; }
+	python3 flow/metal_fill.py --input $(SAVED_DIR)/sealed.gds --def $(SAVED_DIR)/final.def \
+	  --output $@ > $(SAVED_DIR)/metal_fill.log 2>&1 || { tail -20 $(SAVED_DIR)/metal_fill.log; exit 1; }
+	@tail -12 $(SAVED_DIR)/metal_fill.log
+
+# picture of the routed chip, drawn by the open tool from the DEF
+ROUTED_IMAGE ?= doc/layout_routed.png
+$(ROUTED_IMAGE): $(SAVED_DIR)/routed.def flow/routed_image.tcl
+	TECH_LEF=$(word 1,$(LAYOUT_LEFS)) SC_LEF=$(word 2,$(LAYOUT_LEFS)) \
+	  ADDITIONAL_LEFS="$(wordlist 3,$(words $(LAYOUT_LEFS)),$(LAYOUT_LEFS))" \
+	  STAGE_DEF=$(SAVED_DIR)/routed.def IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/routed_image.tcl > $(SAVED_DIR)/routed_image.log 2>&1
+	@test -s $@ || { tail -20 $(SAVED_DIR)/routed_image.log; exit 1; }
+	@echo "picture: $@, $$(stat -c %s $@) bytes"
+
 floorplan: $(SAVED_DIR)/floorplan.odb
 
 place: $(SAVED_DIR)/placed.odb $(LAYOUT_IMAGE)
+
+cts: $(SAVED_DIR)/cts.odb
+
+global-route: $(SAVED_DIR)/global_routed.odb
+
+route: $(SAVED_DIR)/routed.odb $(ROUTED_IMAGE)
+
+final: $(SAVED_DIR)/final.def
+
+gds: $(SAVED_DIR)/final.gds
 
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py $(LAYOUT_LEFS)
 
@@ -107,4 +190,4 @@ check-floorplan: $(PLACED_DEF)
 	  grep -o "FAILED  every core supply pad has a strap toward the ring: u_pad_v[a-z_0-9]*" $(SAVED_DIR)/bad_straps.log
 	@echo "check-floorplan: layout passed, all three bad inputs failed"
 
-.PHONY: floorplan place check-floorplan
+.PHONY: floorplan place cts global-route route final gds check-floorplan
