@@ -23,12 +23,26 @@ NOFILL = 23
 
 # Metal squares as side, pitch and space to other metal of the layer, in microns. The spaces keep
 # a margin over the kit's filler rules (0.42 um on Metal1 to Metal5, 3 um on the top metals).
-METAL_FILL = {"Metal1": (2.6, 3.4, 0.6), "Metal2": (2.6, 3.4, 0.6), "Metal3": (2.6, 3.4, 0.6),
-              "Metal4": (2.6, 3.4, 0.6), "Metal5": (2.6, 3.4, 0.6),
+METAL_FILL = {"Metal1": (2.6, 3.4, 0.45), "Metal2": (2.6, 3.4, 0.45), "Metal3": (2.6, 3.4, 0.45),
+              "Metal4": (2.6, 3.4, 0.45), "Metal5": (2.6, 3.4, 0.45),
               "TopMetal1": (6.0, 10.0, 3.5), "TopMetal2": (6.0, 10.0, 3.5)}
 
-# small metal squares for the gaps: side and pitch
-SMALL_FILL = (1.2, 2.0)
+# Small metal squares, and then bars along the routing tracks, for the gaps between wires: side and
+# pitch, and width, length and pitch across and along the tracks. The bars lift Metal2 and Metal3
+# over the kit's 25% in every 800 um window of the core's middle, where the routing leaves few gaps
+# wide enough for a square.
+SMALL_FILL = (1.0, 1.6)
+BAR_FILL = (0.4, 2.0, 0.96, 2.6)
+VERTICAL = ("Metal2", "Metal4")
+
+# Metal2 and Metal3 are filled in the core's middle beyond what squares reach: after the large
+# squares, what is left is cut into pieces of at most 4 um, 0.6 um apart, without parts narrower
+# than 0.3 um or pieces under 1 um2. The squares alone left these layers at 19% to 25% in the
+# kit's 800 um windows there.
+CUT_LAYERS = ("Metal2", "Metal3")
+CUT_FILL = (4.0, 4.6)
+CUT_MIN_WIDTH = 0.3
+CUT_MIN_AREA = 1.0
 
 # Activ squares of 3.4 um at a pitch of 4.6 um, each with a GatPoly filler strip across it,
 # held 0.6 um from Activ, 1.2 um from GatPoly and contacts, and 1.1 um from n-well edges and
@@ -85,17 +99,45 @@ def shapes_near(number, datatypes, box):
     return region & db.Region(box)
 
 
-def squares_inside(free, tile, side, pitch):
-    """Lower left corners of the squares on the die's pitch grid that lie wholly in the region."""
+def squares_inside(free, tile, side, pitch, height=None, pitch_y=None):
+    """Lower left corners of the squares or bars on the die's pitch grid that lie wholly in the region."""
+    height = side if height is None else height
+    pitch_y = pitch if pitch_y is None else pitch_y
     grid = db.Region()
     x = -(-tile.left // pitch) * pitch
     while x + side <= tile.right:
-        y = -(-tile.bottom // pitch) * pitch
-        while y + side <= tile.top:
-            grid.insert(db.Box(x, y, x + side, y + side))
-            y += pitch
+        y = -(-tile.bottom // pitch_y) * pitch_y
+        while y + height <= tile.top:
+            grid.insert(db.Box(x, y, x + side, y + height))
+            y += pitch_y
         x += pitch
     return [(polygon.bbox().left, polygon.bbox().bottom) for polygon in grid.inside(free).each()]
+
+
+def cut_pieces(free, tile):
+    """The free region cut by a grid of gaps into pieces of at most a cell each, less slivers and specks."""
+    dbu = state["dbu"]
+    cell, pitch = [round(value / dbu) for value in CUT_FILL]
+    grid = db.Region()
+    x = -(-tile.left // pitch) * pitch
+    while x < tile.right:
+        y = -(-tile.bottom // pitch) * pitch
+        while y < tile.top:
+            grid.insert(db.Box(x, y, x + cell, y + cell))
+            y += pitch
+        x += pitch
+    half_width = round(CUT_MIN_WIDTH / 2 / dbu)
+    pieces = (free & grid & db.Region(tile)).sized(-half_width).sized(half_width) & free
+    pieces = pieces.with_area(round(CUT_MIN_AREA / dbu / dbu), None, False)
+    return [polygon.to_s() for polygon in pieces.each()]
+
+
+def bar(name):
+    """Width, height, pitch across and along of the bars on a layer, in microns."""
+    across, along, pitch_across, pitch_along = BAR_FILL
+    if name in VERTICAL:
+        return across, along, pitch_across, pitch_along
+    return along, across, pitch_along, pitch_across
 
 
 def fill_tile(tile_coordinates):
@@ -103,7 +145,7 @@ def fill_tile(tile_coordinates):
     tile = db.Box(*tile_coordinates)
     near = tile.enlarged(round(5.0 / dbu), round(5.0 / dbu))
     inside = state["inside"] & db.Region(tile)
-    result = {"squares": {}, "drawn": {}}
+    result = {"squares": {}, "pieces": {}, "drawn": {}}
     for name, number in NUMBERS.items():
         result["drawn"][name] = shapes_near(number, [0], tile).merged().area()
     if inside.is_empty():
@@ -138,10 +180,18 @@ def fill_tile(tile_coordinates):
         if name.startswith("Top"):
             continue
         taken = db.Region([db.Box(x, y, x + round(side / dbu), y + round(side / dbu)) for x, y in large])
+        if name in CUT_LAYERS:
+            free -= taken.sized(round((pitch - side) / dbu))
+            result["pieces"][name] = cut_pieces(free, tile)
+            continue
         free -= taken.sized(round((pitch - side) / dbu))
         small_side, small_pitch = SMALL_FILL
-        result["squares"][name + " small"] = squares_inside(free, tile, round(small_side / dbu),
-                                                            round(small_pitch / dbu))
+        small = squares_inside(free, tile, round(small_side / dbu), round(small_pitch / dbu))
+        result["squares"][name + " small"] = small
+        taken = db.Region([db.Box(x, y, x + round(small_side / dbu), y + round(small_side / dbu)) for x, y in small])
+        free -= taken.sized(round((small_pitch - small_side) / dbu))
+        width, height, pitch_x, pitch_y = [round(value / dbu) for value in bar(name)]
+        result["squares"][name + " bar"] = squares_inside(free, tile, width, pitch_x, height, pitch_y)
     return result
 
 
@@ -183,19 +233,34 @@ def main():
         if not name.startswith("Top"):
             side = round(SMALL_FILL[0] / dbu)
             shapes[name + " small"] = [(number, db.Box(0, 0, side, side))]
+            width, height = [round(value / dbu) for value in bar(name)[:2]]
+            shapes[name + " bar"] = [(number, db.Box(0, 0, width, height))]
     added = {name: 0.0 for name in NUMBERS}
     for name, cell_shapes in shapes.items():
+        corners = [corner for result in results for corner in result["squares"].get(name, [])]
+        count = len(corners)
+        if count == 0:
+            continue
         cell = layout.create_cell(f"sibillini_fill_{name.lower().replace(' ', '_')}")
         for number, box in cell_shapes:
             cell.shapes(layout.layer(number, FILLER)).insert(box)
-        count = 0
-        for result in results:
-            for x, y in result["squares"].get(name, []):
-                top.insert(db.CellInstArray(cell.cell_index(), db.Trans(db.Vector(x, y))))
-                count += 1
+        for x, y in corners:
+            top.insert(db.CellInstArray(cell.cell_index(), db.Trans(db.Vector(x, y))))
         for number, box in cell_shapes:
             added[{value: key for key, value in NUMBERS.items()}[number]] += count * box.area()
         message(f"{name}: {count} squares")
+
+    # pieces of the cut layers, drawn in the top cell
+    for name in CUT_LAYERS:
+        layer = layout.layer(METALS[name], FILLER)
+        count = 0
+        for result in results:
+            for text in result["pieces"].get(name, []):
+                polygon = db.Polygon.from_s(text)
+                top.shapes(layer).insert(polygon)
+                added[name] += polygon.area()
+                count += 1
+        message(f"{name} pieces: {count}")
 
     # Judge global density over the die, drawn shapes and fill, as the kit's rules do.
     die_area = die_box.area()
