@@ -40,6 +40,11 @@ hold buffers            517 after the tree, 123 after global route
 wire length             3.17 m (Metal2 0.89 m, Metal3 1.17 m)
 ======================  ===================================================
 
+The project's trunk check, given a parasitics file of the trunk net from the router's extraction, finds the
+rule ``clock_trunk`` at 0.4 um (twice the minimum) on Metal2 to Metal5 and 0.74% of the DC limit at 1.25
+times the current, but fails on 13 segments that the router wrote as TAPER where the wire meets the pins
+of the pad, the first inverter, the test clock multiplexer and an antenna diode.
+
 Clock insertion on extracted wires
 ----------------------------------
 
@@ -67,29 +72,42 @@ change that, so the final report now times on global-route estimates, and sign-o
 own.
 
 The fill adds Activ squares with a GatPoly strip outside every cell, and metal squares on Metal1 to
-TopMetal2 away from the SRAMs, in tiles of 200 um filled by 8 processes in about 3 minutes. A first version
-on the whole die at once took 29 minutes.
+TopMetal2 away from the SRAMs, in tiles of 200 um filled by 8 processes in about 4 minutes. A first version
+on the whole die at once took 29 minutes. With fill kept out of the pads as well, Metal2 reached only 31.1%,
+so metal fill now also goes into the pad cells, clear of their metal and of the kit's no-fill marks.
+
+The kit's density deck (``run_drc.py --density_only``) then passed every global rule but failed the 800 um
+windows of the core's middle on Metal2 and Metal3 (rules M2Fil.h and M3Fil.h, 25% at least):
+
+.. code-block:: text
+
+   M2Fil.h  window (800.000,1200.000) - (1600.000,2000.000)  ratio_percent : 18.921
+   M3Fil.h  window (800.000,1200.000) - (1600.000,2000.000)  ratio_percent : 21.443
+
+There the wires leave strips of about 1.3 um between them, too narrow for a square. Smaller squares and bars
+along the tracks added under 2%. Cutting what is left after the large squares into pieces of at most 4 um
+raised that window to 41.7% on Metal2 and 41.0% on Metal3.
 
 ==========  ==========  ===========  ==============
 Layer       Drawn %     With fill %  Kit's limit %
 ==========  ==========  ===========  ==============
-Activ       29.0        38.2         35 to 55
-GatPoly     9.0         16.0         at least 15
-Metal1      27.7        46.2         35 to 60
-Metal2      17.3        40.7         35 to 60
-Metal3      33.7        48.6         35 to 60
-Metal4      33.1        51.2         35 to 60
-Metal5      31.1        54.0         35 to 60
+Activ       29.0        38.3         35 to 55
+GatPoly     8.9         16.0         at least 15
+Metal1      27.7        47.7         35 to 60
+Metal2      17.3        50.7         35 to 60
+Metal3      33.7        57.7         35 to 60
+Metal4      33.0        53.3         35 to 60
+Metal5      31.1        55.8         35 to 60
 TopMetal1   34.5        44.3         25 to 70
 TopMetal2   29.4        40.4         25 to 70
 ==========  ==========  ===========  ==============
 
-These are the fill script's own figures over the die. With fill kept out of the pads as well, Metal2 reached
-only 31.1%, so metal fill now also goes into the pad cells, clear of their metal and of the kit's no-fill
-marks.
+These are the fill script's own figures over the die. With this fill the kit's density deck passed, every
+global and window rule, in 612 s on 8 threads.
 
 Run times on 8 threads: floorplan 10 s, placement 30 s, clock tree 22 s, global route 9 s, detailed route
-14 s, GDS merge 11 s, seal ring 10 s, fill 3 minutes.
+14 s, GDS merge 11 s, seal ring 10 s, fill 4 minutes; the whole flow from the netlist to the filled GDS about 10
+minutes.
 
-Not run: the kit's full DRC and LVS, the strict antenna deck, and sign-off. The keep-out is filled like the
+Not run: the kit's full DRC and LVS (only its density rules), the strict antenna deck, and sign-off. The keep-out is filled like the
 rest of the die, which the monitor's integration will have to undo there.
