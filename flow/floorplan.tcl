@@ -115,9 +115,14 @@ foreach first $macros {
 
 # Keep the northeast corner free of cells and signal wires for the total-dose monitor; the
 # supply grid on the top metals runs on over it.
+# Its west and south edges fall on the site and row grid, so that the rows and rails cut there end on
+# the manufacturing grid; it grows by less than a site and a row for that.
 set keepout_edge [expr {$core_width / 5.0}]
-set keepout_x0 [expr {$core_x + $core_width - $keepout_edge}]
-set keepout_y0 [expr {$core_y + $core_height - $keepout_edge}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set keepout_x0 [expr {$core_x + floor(($core_width - $keepout_edge) / $site_width) * $site_width}]
+set keepout_y0 [expr {$core_y + floor(($core_height - $keepout_edge) / $row_height) * $row_height}]
 set keepout_x1 [expr {$core_x + $core_width}]
 set keepout_y1 [expr {$core_y + $core_height}]
 create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]

@@ -131,4 +131,23 @@ foreach name [dict values $::pad_by_name] {
 }
 place_io_terminals $pad_pins
 
+# keep one terminal a port, on its bond pad, since the router's checker takes one pin a port
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] < 2} {
+    continue
+  }
+  set widest [lindex $bpins 0]
+  foreach bpin $bpins {
+    if {[[$bpin getBBox] area] > [[$widest getBBox] area]} {
+      set widest $bpin
+    }
+  }
+  foreach bpin $bpins {
+    if {$bpin ne $widest} {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+
 remove_io_rows
