@@ -44,7 +44,7 @@ def arguments():
     parser.add_argument("--out", default="build/checks/power_grid")
     options = parser.parse_args()
     if options.macro_lef is None:
-        options.macro_lef = sorted(glob.glob(f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef")) + [f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef", f"{flow_home}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
+        options.macro_lef = sorted(glob.glob(f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef")) + [f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef", f"{flow_home}/platforms/ihp-sg13g2/lef/bondpad_70x70.lef", f"{flow_home}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
     if options.pad_cell is None:
         options.pad_cell = [f"{options.power}=sg13g2_IOPadVdd", f"{options.ground}=sg13g2_IOPadVss"]
     return options
