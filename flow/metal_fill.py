@@ -27,22 +27,19 @@ METAL_FILL = {"Metal1": (2.6, 3.4, 0.45), "Metal2": (2.6, 3.4, 0.45), "Metal3": 
               "Metal4": (2.6, 3.4, 0.45), "Metal5": (2.6, 3.4, 0.45),
               "TopMetal1": (6.0, 10.0, 3.5), "TopMetal2": (6.0, 10.0, 3.5)}
 
-# Small metal squares, and then bars along the routing tracks, for the gaps between wires: side and
-# pitch, and width, length and pitch across and along the tracks. The bars lift Metal2 and Metal3
-# over the kit's 25% in every 800 um window of the core's middle, where the routing leaves few gaps
-# wide enough for a square.
+# small metal squares for the gaps between wires, side and pitch
 SMALL_FILL = (1.0, 1.6)
-BAR_FILL = (0.4, 2.0, 0.96, 2.6)
-VERTICAL = ("Metal2", "Metal4")
 
 # Metal2 and Metal3 are filled in the core's middle beyond what squares reach: after the large
-# squares, what is left is cut into pieces of at most 4 um, 0.6 um apart, without parts narrower
-# than 0.3 um or pieces under 1 um2. The squares alone left these layers at 19% to 25% in the
-# kit's 800 um windows there.
+# squares, what is left is cut into pieces of at most 4 um, 0.6 um apart, and each piece gives its
+# largest rectangle of at least the kit's 1 um filler width and 1 um2. The squares alone left these
+# layers at 19% to 25% in the kit's 800 um windows there. Whole pieces, with their jogs and slopes,
+# broke the kit's filler width and space rules.
 CUT_LAYERS = ("Metal2", "Metal3")
 CUT_FILL = (4.0, 4.6)
-CUT_MIN_WIDTH = 0.3
+CUT_MIN_WIDTH = 1.0
 CUT_MIN_AREA = 1.0
+CUT_SPACE = 0.45
 
 # Activ squares of 3.4 um at a pitch of 4.6 um, each with a GatPoly filler strip across it,
 # held 0.6 um from Activ, 1.2 um from GatPoly and contacts, and 1.1 um from n-well edges and
@@ -51,7 +48,9 @@ ACTIV_SIDE = 3.4
 ACTIV_PITCH = 4.6
 GATPOLY_STRIP = (0.0, 0.4, 3.4, 3.0)
 
-# Tiles are filled apart, 8 at a time; a square that crosses a tile edge is left out. The keep-out
+# Tiles are filled apart, 8 at a time. Metal fill keeps half its space to other metal inside each
+# tile edge, because the tiles do not see each other's fill. Without it, squares and pieces of two
+# tiles came closer than the kit's filler space or merged past its 5 um filler size. The keep-out
 # is filled like the rest of the die, since the density rules hold there too.
 TILE = 200.0
 WORKERS = 8
@@ -99,23 +98,21 @@ def shapes_near(number, datatypes, box):
     return region & db.Region(box)
 
 
-def squares_inside(free, tile, side, pitch, height=None, pitch_y=None):
-    """Lower left corners of the squares or bars on the die's pitch grid that lie wholly in the region."""
-    height = side if height is None else height
-    pitch_y = pitch if pitch_y is None else pitch_y
+def squares_inside(free, tile, side, pitch):
+    """Lower left corners of the squares on the die's pitch grid that lie wholly in the region."""
     grid = db.Region()
     x = -(-tile.left // pitch) * pitch
     while x + side <= tile.right:
-        y = -(-tile.bottom // pitch_y) * pitch_y
-        while y + height <= tile.top:
-            grid.insert(db.Box(x, y, x + side, y + height))
-            y += pitch_y
+        y = -(-tile.bottom // pitch) * pitch
+        while y + side <= tile.top:
+            grid.insert(db.Box(x, y, x + side, y + side))
+            y += pitch
         x += pitch
     return [(polygon.bbox().left, polygon.bbox().bottom) for polygon in grid.inside(free).each()]
 
 
 def cut_pieces(free, tile):
-    """The free region cut by a grid of gaps into pieces of at most a cell each, less slivers and specks."""
+    """Largest rectangle of each piece that a grid of gaps cuts from the free region."""
     dbu = state["dbu"]
     cell, pitch = [round(value / dbu) for value in CUT_FILL]
     grid = db.Region()
@@ -126,18 +123,26 @@ def cut_pieces(free, tile):
             grid.insert(db.Box(x, y, x + cell, y + cell))
             y += pitch
         x += pitch
-    half_width = round(CUT_MIN_WIDTH / 2 / dbu)
-    pieces = (free & grid & db.Region(tile)).sized(-half_width).sized(half_width) & free
-    pieces = pieces.with_area(round(CUT_MIN_AREA / dbu / dbu), None, False)
-    return [polygon.to_s() for polygon in pieces.each()]
+    width = round(CUT_MIN_WIDTH / dbu)
+    area = round(CUT_MIN_AREA / dbu / dbu)
+    pieces = []
+    for polygon in (free & grid & db.Region(tile)).each():
+        best = None
+        for mode in (db.Polygon.TD_htrapezoids, db.Polygon.TD_vtrapezoids):
+            for part in polygon.decompose_trapezoids(mode):
+                box = part.bbox()
+                if part.area() != box.area() or min(box.width(), box.height()) < width:
+                    continue
+                if best is None or box.area() > best.area():
+                    best = box
+        if best is not None and best.area() >= area:
+            pieces.append(best)
 
-
-def bar(name):
-    """Width, height, pitch across and along of the bars on a layer, in microns."""
-    across, along, pitch_across, pitch_along = BAR_FILL
-    if name in VERTICAL:
-        return across, along, pitch_across, pitch_along
-    return along, across, pitch_along, pitch_across
+    # Drop the rare pairs that two parts of one cell leave closer than the filler space, where the
+    # free region narrows to a slit between two corners.
+    region = db.Region(pieces)
+    close = region.space_check(round(CUT_SPACE / dbu)).polygons()
+    return [polygon.to_s() for polygon in region.not_interacting(close).each()]
 
 
 def fill_tile(tile_coordinates):
@@ -174,7 +179,9 @@ def fill_tile(tile_coordinates):
     # metals, then smaller squares in the gaps that the large ones leave on Metal1 to Metal5
     for name, number in METALS.items():
         side, pitch, space = METAL_FILL[name]
-        free = inside - blocks - shapes_near(number, [0, 2, NOFILL], near).sized(round(space / dbu))
+        edge = round(space / 2 / dbu)
+        free = (inside & db.Region(tile.enlarged(-edge, -edge))) - blocks
+        free -= shapes_near(number, [0, 2, NOFILL], near).sized(round(space / dbu))
         large = squares_inside(free, tile, round(side / dbu), round(pitch / dbu))
         result["squares"][name] = large
         if name.startswith("Top"):
@@ -188,10 +195,6 @@ def fill_tile(tile_coordinates):
         small_side, small_pitch = SMALL_FILL
         small = squares_inside(free, tile, round(small_side / dbu), round(small_pitch / dbu))
         result["squares"][name + " small"] = small
-        taken = db.Region([db.Box(x, y, x + round(small_side / dbu), y + round(small_side / dbu)) for x, y in small])
-        free -= taken.sized(round((small_pitch - small_side) / dbu))
-        width, height, pitch_x, pitch_y = [round(value / dbu) for value in bar(name)]
-        result["squares"][name + " bar"] = squares_inside(free, tile, width, pitch_x, height, pitch_y)
     return result
 
 
@@ -233,8 +236,6 @@ def main():
         if not name.startswith("Top"):
             side = round(SMALL_FILL[0] / dbu)
             shapes[name + " small"] = [(number, db.Box(0, 0, side, side))]
-            width, height = [round(value / dbu) for value in bar(name)[:2]]
-            shapes[name + " bar"] = [(number, db.Box(0, 0, width, height))]
     added = {name: 0.0 for name in NUMBERS}
     for name, cell_shapes in shapes.items():
         corners = [corner for result in results for corner in result["squares"].get(name, [])]

@@ -137,6 +137,68 @@ proc depth_box {side pad_edge near far low high} {
   }
 }
 
+# Return the strap's span, as {low high}, fitted to the net's own wires on the layer within the
+# given box and the free span {first last}. A wire less than the layer's spacing away is joined by
+# widening the strap to it, since the notch between them breaks the spacing rule, or where that
+# leaves the free span, the strap steps back to the spacing. A wire that runs with the strap over
+# most of its depth would widen the joined metal past the width that needs a slit, so the strap
+# gives way to it.
+proc own_net_span {net layer box along_x low high first last} {
+  set spacing [ord::microns_to_dbu [expr {$layer == "TopMetal1" ? 1.64 : 2.0}]]
+  set slit_free [ord::microns_to_dbu 28.0]
+  lassign $box x0 y0 x1 y1
+  set depth [expr {$along_x ? $y1 - $y0 : $x1 - $x0}]
+  set near {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] != $layer} {
+        continue
+      }
+      if {$along_x} {
+        set overlap [expr {min($y1, [$shape yMax]) - max($y0, [$shape yMin])}]
+        set from [$shape xMin]
+        set to [$shape xMax]
+      } else {
+        set overlap [expr {min($x1, [$shape xMax]) - max($x0, [$shape xMin])}]
+        set from [$shape yMin]
+        set to [$shape yMax]
+      }
+      if {$overlap <= 0 || $to < $low - $spacing || $from > $high + $spacing} {
+        continue
+      }
+      lappend near [list $from $to $overlap]
+    }
+  }
+
+  # give way to parallel wires of the net
+  foreach wire $near {
+    lassign $wire from to overlap
+    if {$overlap < $depth / 2} {
+      continue
+    }
+    if {max($high, $to) - min($low, $from) <= $slit_free} {
+      continue
+    }
+    if {$from + $to > $low + $high} {
+      set low [expr {max($low, max($high, $to) - $slit_free)}]
+    } else {
+      set high [expr {min($high, min($low, $from) + $slit_free)}]
+    }
+  }
+
+  # join wires of the net that leave a notch
+  foreach wire $near {
+    lassign $wire from to overlap
+    if {$from > $high && $from - $high < $spacing} {
+      set high [expr {$from <= $last ? $from : $from - $spacing}]
+    }
+    if {$to < $low && $low - $to < $spacing} {
+      set low [expr {$to >= $first ? $to : $to + $spacing}]
+    }
+  }
+  return [list $low $high]
+}
+
 # draw a supply box
 proc supply_box {net layer box} {
   set swire [odb::dbSWire_create [[ord::get_db_block] findNet $net] ROUTED]
@@ -189,6 +251,7 @@ foreach {inst net} $pad_straps {
   set width [expr {min($strap_width, $to - $from)}]
   set low [expr {$middle - $width / 2}]
   set high [expr {$middle + $width / 2}]
+  lassign [own_net_span $net $layer $probe $along_x $low $high $from $to] low high
   supply_box $net $layer [depth_box $side $pad_edge $inside $reach $low $high]
 
   # TopMetal1 landing on the VSS rail under a TopMetal2 strap
