@@ -135,7 +135,14 @@ def cut_pieces(free, tile):
                     continue
                 if best is None or box.area() > best.area():
                     best = box
-        if best is not None and best.area() >= area:
+        if best is None:
+            continue
+
+        # pull the piece in to the 5 nm drawing grid, since edges of the free region need not lie on it
+        step = round(0.005 / dbu)
+        best = db.Box(-(-best.left // step) * step, -(-best.bottom // step) * step,
+                      best.right // step * step, best.top // step * step)
+        if min(best.width(), best.height()) >= width and best.area() >= area:
             pieces.append(best)
 
     # Drop the rare pairs that two parts of one cell leave closer than the filler space, where the
