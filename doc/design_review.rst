@@ -21,7 +21,7 @@ of the plan.
      - serious
      - Normal words enter the FIFO only with free entries to spare, the NACK abandons the current frame, and the
        loop is recounted at 9 cycles.
-     - Retry-loop assertion in the frame layer in every run; ``test=errors`` (NACK mid-frame at normal fill).
+     - Retry-loop assertion in the frame layer in every run; ``test=nack_storm`` (NACK mid-frame at normal fill).
    * - R2
      - A slow packet on VC 0 opens a frame that no rule closes, and the line idles for about 51 us while other VCs
        wait.
@@ -41,7 +41,7 @@ of the plan.
      - serious
      - One NACK per error, then silent drops until the expected number arrives; duplicates are dropped and
        acknowledged again.
-     - Message model, naive rule shows the storm; ``test=errors`` with back-to-back frames after a corrupted one.
+     - Message model, naive rule shows the storm; ``test=nack_storm`` with back-to-back frames after a corrupted one.
    * - R5
      - Counting non-idle slots passes replays, NACK storms and short frames at 100%.
      - minor
@@ -59,22 +59,22 @@ of the plan.
        without an end, and the next packet is forwarded as its tail.
      - serious
      - All three break the packet: EEP at the output, discard to the end at the input, output VC freed.
-     - ``test=broken``.
+     - ``test=soft_reset`` (port resets) and ``test=broken`` (uncorrectable word).
    * - R8
      - At N = 8 two lost FCTs stop a VC for good, and wormhole ownership blocks the path.
      - serious
      - Each FCT carries the cumulative count and is repeated in idle slots.
-     - Message model with FCT loss; ``test=errors`` (corrupted FCTs).
+     - Message model with FCT loss; ``test=nack_storm`` (corrupted FCTs).
    * - R9
      - Soft-reset bits become scan flops, and shift data reaches the ports' asynchronous resets.
      - serious
      - Every internal reset except ``rst_n`` is held inactive while ``test_mode`` is high.
-     - Scan shift simulation through every chain with random register contents.
+     - Scan shift simulation through every chain from random register contents (``make check-scan``).
    * - R10
      - One-word frames allow 256 unacknowledged frames, more than an 8-bit go-back-N sequence can tell apart.
      - minor
      - At most two unacknowledged frames per VC and a frame table of 2N entries.
-     - ``test=wrap`` (one-word packets through a sequence wrap); message model.
+     - ``test=sequence_wrap`` (one-word packets through a sequence wrap); message model.
    * - R11
      - A 2,250 um die holds 20 pads a side, not 22.
      - serious
@@ -133,21 +133,21 @@ of the plan.
      - serious
      - The copies are kept through synthesis, scan and repair; the final netlist is checked for three registers
        per protected bit, and the ``UPSET`` register flips one copy so the bench can see the voter act.
-     - ``test=ecc_tmr`` (upset via ``UPSET``); netlist copy count in ``make signoff``.
+     - ``test=ecc`` (upset of every set bit via ``UPSET``); netlist copy count in ``make signoff``.
    * - S4
      - One upset in the single core reset synchronizer clears all three copies of every protected register at once.
      - serious
      - Three reset synchronizers per domain, one for each copy; the majority resets the rest.
-     - ``test=resets``; netlist copy count.
+     - ``test=chip_reset`` and ``test=reset_phase``; netlist copy count.
    * - S5
      - A corrected routing-table word is never written back, so a second upset years later makes it
        uncorrectable.
      - serious
      - A scrubber reads every entry in idle cycles and writes back corrected words, with SPI writes first.
-     - ``test=ecc_tmr`` (single error injected into the table, scrub count).
+     - ``test=ecc`` (single error injected into the table, scrub count).
    * - S6
      - With normal words leaving one FIFO entry free, an ACK can take that entry in cycle 5, and the first replayed
        word waits until cycle 12.
      - serious
      - Normal words need three free entries, control words two, the first replayed word one.
-     - Retry-loop assertion; replay pipeline model; ``test=errors``.
+     - Retry-loop assertion; replay pipeline model; ``test=broken``.
