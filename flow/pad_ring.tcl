@@ -131,10 +131,11 @@ foreach name [dict values $::pad_by_name] {
 }
 place_io_terminals $pad_pins
 
-# keep one terminal a port, on its bond pad, since the router's checker takes one pin a port
+# keep one pin a signal port, on its bond pad, since the router's checker takes one pin a port;
+# supply ports keep a pin on every supply pad
 foreach bterm [[ord::get_db_block] getBTerms] {
   set bpins [$bterm getBPins]
-  if {[llength $bpins] < 2} {
+  if {[$bterm getSigType] in {POWER GROUND} || [llength $bpins] < 2} {
     continue
   }
   set widest [lindex $bpins 0]

@@ -49,8 +49,14 @@ first synthesis, which gave 63,967 logic cells at four channels (run 001); two c
   pin access.
 - The locked routing limit puts every signal at or below Metal5; the 63 chip ports are bond pads, whose pin
   shapes lie on TopMetal2. The item stays in `signoff/pending` with that reason.
-- DRC: fill-rule markers of the project's own metal fill and 11 TopMetal1 spacing markers at the VSS ring to pad
-  straps (see `signoff/pending` for the counts). The extra DRC rules were left out of the final run for time.
+- DRC: run full2 found 1,573 markers, all from the project's own scripts (1,552 Metal3 fill pieces off the 5 nm
+  grid, 11 TopMetal1 notches at the VSS pad straps, 10 fill pieces over 5 um wide). The strap and fill scripts
+  were then fixed: the router reports 0 markers, and the kit's fill, TopMetal1 and density rules gave 0 on a
+  private rebuild (run 009), but the sign-off DRC on the rebuilt layout did not finish before this landing. The
+  extra DRC rules were left out of the sign-off for time.
+- The layout at the landing commit also gives every supply port a pin on each of its six pads again; a rebuild
+  between runs had kept one. Sign-off's IR on that rebuild fed each rail from one pad and still passed; the IR
+  figures above are from full2, fed from all six.
 - Six mutants of the 30 survive; each is listed in `signoff/pending` with the reason no pin-level test reaches it.
 - Flat timing across a hierarchy does not apply: the chip is one level with no hardened partition.
 
