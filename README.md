@@ -54,9 +54,10 @@ first synthesis, which gave 63,967 logic cells at four channels (run 001); two c
   were then fixed: the router reports 0 markers, and the kit's fill, TopMetal1 and density rules gave 0 on a
   private rebuild (run 009), but the sign-off DRC on the rebuilt layout did not finish before this landing. The
   extra DRC rules were left out of the sign-off for time.
-- The layout at the landing commit also gives every supply port a pin on each of its six pads again; a rebuild
-  between runs had kept one. Sign-off's IR on that rebuild fed each rail from one pad and still passed; the IR
-  figures above are from full2, fed from all six.
+- The layout at the landing commit gives every supply port a pin on each of its six pads again (a rebuild between
+  runs had kept one). On it, run full4 (`--only ir,grid,slack,placement`) passed all four, with setup +1.216 ns,
+  hold +0.043 ns and an IR drop of 0.22% fed from the six pads of each rail. The table's IR and EM figures are
+  from full2; the own EM check has not run on the landing layout.
 - Six mutants of the 30 survive; each is listed in `signoff/pending` with the reason no pin-level test reaches it.
 - Flat timing across a hierarchy does not apply: the chip is one level with no hardened partition.
 
