@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(FLOW_STAGES))/1_2_yosys.sdc
 
 # Each stage hashes the scripts and settings of its own; a change redoes that stage and those after.
-FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/chip_size.py \
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk \
   flow/pad_ring.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/make_tracks.tcl \
   flow/scan_stitch.tcl flow/fastroute.tcl flow/write_def.tcl
 CTS_INPUTS := flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl
