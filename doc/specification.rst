@@ -585,9 +585,14 @@ Each port side has one pad each of ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``, an
 three ``VSS``, one ``IOVDD`` and one ``IOVSS``.
 
 The pad rows stand 140 um inside the die edge and each corner cell is 180 um, so 22 pads of 80 um need a die of at
-least 2,400 um, and with the 1 um fillers that keep supply pads apart, 2,422 um. The core utilization is 53% at RTL
-freeze, and it sets the die here: the placed cells (about 0.95 mm2 from synthesis, plus scan and repair) and the
-0.69 mm2 of SRAM give a core of 1,845 x 1,837 um and a die of 2,565 um. Each port's two SRAMs face a region of that port's own
+least 2,400 um, and with the 1 um fillers that keep supply pads apart, 2,422 um. The outline was fixed at RTL freeze
+at 53% core utilization. The frozen netlist's standard cells take 1.116 mm2 once every flip-flop is a scan
+flip-flop, and the seven SRAMs take 0.691 mm2, so a 53% core is 1,846.4 um square. The core stands 360 um inside
+the die edge (140 um pad row inset, 180 um pad, 40 um to the core), which gives a die of 2,567 um, larger than
+the 2,422 um of the pad ring. The core edges are put on the site and row grid, at 1,846.56 x 1,840.86 um from
+(360.00, 362.88) um. These figures stand in the layout settings. The die is not recomputed from later netlists and
+never grows. Repair and the clock trees raise the placed utilization to about 56%.
+Each port's two SRAMs face a region of that port's own
 logic with their pins toward it. The router and crossbar sit in the centre, the configuration port and clock entry
 in the north. A square of one fifth of the core edge in the northeast corner is kept free of cells and signal
 wires for the total-dose monitor.

@@ -33,12 +33,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export DONT_USE_CELLS = sg13g2_IOPad*
 export DONT_BUFFER_PORTS = 1
 
-# die from the pad ring or 53% core utilization, whichever is larger
-CHIP_SIZE := $(shell python3 $(LAYOUT_DIR)/chip_size.py --utilization 53 \
-  --netlist $(SYNTH_NETLIST_FILES) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
-  $(ADDITIONAL_LEFS))
-export DIE_AREA = $(wordlist 1,4,$(CHIP_SIZE))
-export CORE_AREA = $(wordlist 5,8,$(CHIP_SIZE))
+# Outline fixed at RTL freeze: 53% core utilization gives a die of 2,567 um, above the
+# 2,422 um that the pad ring needs. The core edges lie on the site and row grid.
+export DIE_AREA = 0 0 2567 2567
+export CORE_AREA = 360.00 362.88 2206.56 2203.74
 
 # floorplan hooks
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/pad_ring.tcl
