@@ -107,3 +107,15 @@ EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
 early: $$(EARLY_INPUT)
 	@echo "early sign-off on $(EARLY_INPUT)"
 	signoff run signoff/sibillini.toml --early $(EARLY_INPUT)
+
+# router alone in the simulator, one word per cycle per crossbar output
+ROUTER_FILES := rtl/sibillini_pkg.sv rtl/router.sv rtl/router_input.sv rtl/router_output.sv rtl/round_robin_arbiter.sv
+ROUTER_BURST_DIR := $(BUILD)/unit/router_burst
+
+test-router-burst:
+	@mkdir -p $(ROUTER_BURST_DIR)
+	printf "%s\n" $(abspath $(ROUTER_FILES) tests/unit/router_burst_tb.sv) > $(ROUTER_BURST_DIR)/files.f
+	poppy sim -f $(ROUTER_BURST_DIR)/files.f --top router_burst_tb --threads 4 | tee $(ROUTER_BURST_DIR)/run.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	@grep -qx "BENCH PASS" $(ROUTER_BURST_DIR)/run.log
+	@! grep -q "BENCH FAIL" $(ROUTER_BURST_DIR)/run.log
