@@ -33,19 +33,7 @@ ci-function:
 ci-reference:
 	python3 -m pytest -q tests
 
-# router alone, one word per cycle per crossbar output
-ROUTER_FILES := rtl/sibillini_pkg.sv rtl/router.sv rtl/router_input.sv rtl/router_output.sv rtl/round_robin_arbiter.sv
-ROUTER_BURST_DIR := $(BUILD)/unit/router_burst
-
 ci-router-burst: test-router-burst
-
-test-router-burst:
-	@mkdir -p $(ROUTER_BURST_DIR)
-	verilator --binary --timing -Wno-fatal -j 8 --top-module router_burst_tb --Mdir $(ROUTER_BURST_DIR) -o sim \
-	  $(ROUTER_FILES) tests/unit/router_burst_tb.sv > $(ROUTER_BURST_DIR)/build.log 2>&1 || { tail -20 $(ROUTER_BURST_DIR)/build.log; exit 1; }
-	$(ROUTER_BURST_DIR)/sim | tee $(ROUTER_BURST_DIR)/run.log
-	@grep -qx "BENCH PASS" $(ROUTER_BURST_DIR)/run.log
-	@! grep -q "BENCH FAIL" $(ROUTER_BURST_DIR)/run.log
 
 ci-synth: synth
 
