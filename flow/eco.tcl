@@ -1,0 +1,364 @@
+# Post-route timing ECO
+
+set_thread_count $::env(NUM_CORES)
+set output_dir [file dirname $::env(ECO_OUTPUT)]
+
+# read the corners with cells, pads and SRAMs
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $library
+}
+
+# read the routed layout
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+# Time every mode at both corners, so that the repairs of one mode cannot break another unseen.
+set ::clock_tree_built 1
+set scenes {}
+foreach {mode sdc} $::env(ECO_MODES) {
+  read_sdc -mode $mode $sdc
+}
+foreach {mode sdc} $::env(ECO_MODES) {
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+    lappend scenes ${mode}_$corner
+  }
+}
+
+# set wire values, cells and routing layers
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] fastroute.tcl]
+
+# Return setup and hold WNS and TNS of each scene.
+proc timing_figures {} {
+  set figures {}
+  foreach scene $::scenes {
+    dict set figures $scene [list \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  return $figures
+}
+
+# Return the pins that miss a slew, load or fanout limit, the output pads left out. These drive
+# the 10 pF board load, past their Liberty limit but inside their tables, which sign-off accepts.
+proc limit_misses {} {
+  set report [file join $::output_dir eco_limits.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set misses {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin] && ![string match *u_pad_*/pad $pin]} {
+      lappend misses $pin
+    }
+  }
+  close $file
+  return [lsort -unique $misses]
+}
+
+# Extract the routed wires for the timer, without the port nets. These join pad and bond pad by
+# abutment, and the extraction prices the bond pad's metal as 1.9 pF of wire, which sign-off
+# leaves out as well. The port nets keep their global-route estimates.
+proc read_extraction {} {
+  set spef [file join $::output_dir eco_extracted.spef]
+  extract_parasitics -ext_model_file $::env(ECO_EXTRACTION_RULES)
+  write_spef $spef.all
+  set input [open $spef.all]
+  set output [open $spef w]
+  set net_lines {}
+  set port_net 0
+  while {[gets $input line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set net_lines [list $line]
+      set port_net 0
+    } elseif {[llength $net_lines] > 0} {
+      lappend net_lines $line
+      if {[string match {\*P *} $line]} {
+        set port_net 1
+      }
+      if {$line eq "*END"} {
+        if {!$port_net} {
+          puts $output [join $net_lines \n]
+        }
+        set net_lines {}
+      }
+    } else {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  read_spef $spef
+  file delete $spef.all $spef
+}
+
+# Return the master, place and orientation of every cell, and the pins of every signal net.
+proc layout_state {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+# time the input on extracted wires
+read_extraction
+set extracted_before [timing_figures]
+
+# Estimate from the global routes for the repairs. Once the router has extracted, its estimates
+# follow the extraction rules, so every estimate of this session is taken on the same model.
+estimate_parasitics -global_routing
+set estimated_before [timing_figures]
+set misses_before [limit_misses]
+
+# Return the count of filler cells.
+proc filler_count {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# take out the fillers and note the layout
+set fillers_removed [filler_count]
+remove_fillers
+lassign [layout_state] cells_before nets_before
+
+global_route -start_incremental
+
+# repair slew, load and fanout
+if {[llength $misses_before] > 0} {
+  repair_design
+} else {
+  puts "ECO: no pin misses a slew, load or fanout limit, nothing for repair_design"
+}
+
+# Repair setup only where it fails: on a routed layout with slack everywhere the repair would still
+# resize cells on paths that meet, and each of them costs a reroute.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set worst_setup [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]]
+if {$worst_setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose {*}$::env(ECO_SETUP_ARGS)
+} else {
+  puts [format "ECO: worst setup slack %.3f ns meets the margin of %.3f ns, nothing to repair" $worst_setup $setup_margin]
+}
+
+# repair hold
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose {*}$::env(ECO_HOLD_ARGS)
+
+# sort the cells into kept, resized, added and removed
+set added {}
+set resized {}
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend added $inst
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } else {
+    lappend kept $inst
+  }
+}
+set removed [expr {[dict size $cells_before] - [llength $kept] - [llength $resized]}]
+
+# legalize the new and resized cells alone
+set locked {}
+foreach inst $kept {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# find the cells that moved and the nets whose pins changed or moved
+lassign [layout_state] cells_after nets_after
+set moved 0
+set changed_cells {}
+foreach inst [concat $added $resized $kept] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    dict set changed_cells $name 1
+    continue
+  }
+  lassign [dict get $cells_before $name] master location orient
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
+    dict set changed_cells $name 1
+  } elseif {$master ne [[$inst getMaster] getName]} {
+    dict set changed_cells $name 1
+  }
+}
+set changed_nets {}
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set changed_nets $name 1
+    continue
+  }
+  foreach pin $pins {
+    set cell [string range $pin 0 [string last / $pin]-1]
+    if {[dict exists $changed_cells $cell]} {
+      dict set changed_nets $name 1
+      break
+    }
+  }
+}
+
+# take the wires off the changed nets
+set wires_destroyed 0
+dict for {name flag} $changed_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires_destroyed
+  }
+}
+
+global_route -end_incremental
+
+# time the repaired layout on global-route estimates
+estimate_parasitics -global_routing
+set estimated_after [timing_figures]
+set misses_after [limit_misses]
+
+# count the nets that detailed routing must wire
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+  }
+}
+
+# route with the flow's settings of detailed routing
+set route_args [list -output_drc [file join $output_dir eco_route_drc.rpt] -verbose 1 -drc_report_iter_step 5]
+foreach {variable option} {DETAILED_ROUTE_END_ITERATION -droute_end_iter OR_SEED -or_seed \
+  VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend route_args $option $::env($variable)
+  }
+}
+detailed_route {*}$route_args
+
+# repair antennas as the flow's detailed routing does
+set antenna_rounds 0
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+incr antenna_rounds
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+set antenna_violations [check_antennas -report_file [file join $output_dir eco_antennas.rpt]]
+
+# count the cells that antenna repair added
+set antenna_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_after [$inst getName]]} {
+    incr antenna_cells
+  }
+}
+
+# fill the rows again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+set fillers_placed [filler_count]
+
+# check the finished wiring
+set marker_report [file join $output_dir eco_markers.rpt]
+drt::check_drc -output_file $marker_report
+set file [open $marker_report]
+set markers [regexp -all -line {^violation type} [read $file]]
+close $file
+set routed [design_is_routed]
+set clean [expr {$markers == 0 && $antenna_violations == 0 && $routed}]
+
+# Time the finished layout on extracted wires. The extraction refuses a layout with shorts.
+set extracted_after {}
+if {$clean} {
+  read_extraction
+  set extracted_after [timing_figures]
+}
+
+# Return the report's lines of one set of timing figures.
+proc timing_lines {label figures} {
+  set lines {}
+  dict for {scene values} $figures {
+    lappend lines [format "%-30s %-11s %9.3f %9.3f %9.3f %9.3f" $label $scene {*}$values]
+  }
+  return $lines
+}
+
+# write the report
+set cell_kinds {}
+foreach inst $added {
+  dict incr cell_kinds [[$inst getMaster] getName]
+}
+set lines [list "ECO of $::env(ECO_INPUT)" ""]
+lappend lines [format "%-30s %d" "cells added" [llength $added]]
+dict for {master count} $cell_kinds {
+  lappend lines [format "  %-28s %d" $master $count]
+}
+lappend lines [format "%-30s %d" "antenna cells added" $antenna_cells]
+lappend lines [format "%-30s %d" "cells resized" [llength $resized]]
+lappend lines [format "%-30s %d" "cells removed" $removed]
+lappend lines [format "%-30s %d" "cells moved" $moved]
+lappend lines [format "%-30s %d" "nets with pins changed" [dict size $changed_nets]]
+lappend lines [format "%-30s %d" "wires taken off" $wires_destroyed]
+lappend lines [format "%-30s %d" "nets rerouted" $unwired]
+lappend lines [format "%-30s %d before, %d after" "fillers" $fillers_removed $fillers_placed]
+lappend lines [format "%-30s %d before, %d after" "pins over a limit (no pads)" [llength $misses_before] [llength $misses_after]]
+lappend lines ""
+lappend lines [format "%-30s %-11s %9s %9s %9s %9s" "timing, ns" "scene" "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+lappend lines {*}[timing_lines "before, global-route estimate" $estimated_before]
+lappend lines {*}[timing_lines "after, global-route estimate" $estimated_after]
+lappend lines {*}[timing_lines "before, extracted" $extracted_before]
+if {$clean} {
+  lappend lines {*}[timing_lines "after, extracted" $extracted_after]
+} else {
+  lappend lines "after, extracted               not timed, the layout has faults"
+}
+lappend lines ""
+lappend lines [format "%-30s %d" "router markers" $markers]
+lappend lines [format "%-30s %d" "antenna violations" $antenna_violations]
+lappend lines [format "%-30s %s" "all nets routed" [expr {$routed ? "yes" : "no"}]]
+set report [open $::env(ECO_REPORT) w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
+# keep the layout only if it is clean
+if {!$clean} {
+  write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
+  utl::error FLW 50 "ECO left $markers router markers, $antenna_violations antenna violations and [expr {$routed ? "no" : "some"}] open nets."
+}
+write_db $::env(ECO_OUTPUT)
