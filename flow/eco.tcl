@@ -347,7 +347,15 @@ if {$clean} {
 } else {
   lappend lines "after, extracted               not timed, the layout has faults"
 }
+set final_figures $estimated_after
+if {$clean} {
+  set final_figures $extracted_after
+}
+set setup_met [expr {[tcl::mathfunc::min {*}[lmap values [dict values $final_figures] {lindex $values 0}]] >= 0}]
+set hold_met [expr {[tcl::mathfunc::min {*}[lmap values [dict values $final_figures] {lindex $values 2}]] >= 0}]
 lappend lines ""
+lappend lines [format "%-30s %s" "setup met in every scene" [expr {$setup_met ? "yes" : "no"}]]
+lappend lines [format "%-30s %s" "hold met in every scene" [expr {$hold_met ? "yes" : "no"}]]
 lappend lines [format "%-30s %d" "router markers" $markers]
 lappend lines [format "%-30s %d" "antenna violations" $antenna_violations]
 lappend lines [format "%-30s %s" "all nets routed" [expr {$routed ? "yes" : "no"}]]
