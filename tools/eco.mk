@@ -8,9 +8,10 @@ ECO_DIR ?= $(SAVED_DIR)
 ECO_STATE ?= $(FLOW_DIR)/eco
 ECO_INPUTS := flow/eco.tcl flow/eco.mk flow/routing.mk flow/fastroute.tcl constraints/func.sdc constraints/shift.sdc tools/eco.mk
 
-# Without -few_cells, laypnr's setup repair also sizes cells on paths that meet, and without
-# -skip_cell_moves its repairs move cells for shorter wires. On a routed layout each costs a reroute.
-ECO_SETUP_ARGS := -few_cells -skip_cell_moves
+# Without -skip_cell_moves, laypnr's repairs move kept cells for shorter wires, and each costs a
+# reroute. -few_cells is left out: it gained nothing on a setup miss of 0.26 ns, where the full
+# repair took back 0.1 ns.
+ECO_SETUP_ARGS := -skip_cell_moves
 ECO_HOLD_ARGS := -skip_cell_moves
 
 $(ECO_STATE)/inputs.sha256: STAGE_TOOLS = laypnr --version
