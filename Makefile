@@ -62,24 +62,8 @@ OWN_CHECKS := check-scan check-tmr check-reset-x check-em check-trunk check-cloc
 signoff: signoff-run
 	tests/ci_steps.sh $(OWN_CHECKS)
 
-# hand-off views: GDS, netlist, abstract, timing views and parasitics by corner, constraints, pad list, maps
-HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-FINAL_RESULTS := $(BUILD)/flow/results
-
-handoff: $(SIGNOFF_DB)/final.odb $(FINAL_RESULTS)/final.gds $(FINAL_RESULTS)/final.v
-	@mkdir -p $(HANDOFF)
-	cp $(FINAL_RESULTS)/final.gds $(FINAL_RESULTS)/final.v constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	python3 flow/pad_list.py $(FINAL_RESULTS)/final.def $(HANDOFF)/pad_list.csv
-	FINAL_ODB=$(SIGNOFF_DB)/final.odb HANDOFF_DIR=$(HANDOFF) openroad -exit -no_init flow/handoff_abstract.tcl > $(HANDOFF)/abstract.log 2>&1
-	# write each corner's views in a session of its own, so no view takes another corner's delays
-	for corner in $(HANDOFF_CORNERS); do \
-	  FINAL_ODB=$(SIGNOFF_DB)/final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_SDC=constraints/func.sdc \
-	    openroad -exit -no_init flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	  tail -1 $(HANDOFF)/$$corner.log; \
-	done
-	-cp $(BUILD)/checks/power_grid/*.png $(HANDOFF)/ 2>/dev/null
-	@ls $(HANDOFF)
+# hand-off views from the final database
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,43 +1,332 @@
 Integration notes
 =================
 
-Sibillini-RTR is delivered as a complete die with its pad ring and seal ring. This note tells you what the hand-off
-contains and what the board and the system software must provide.
+Sibillini-RTR is delivered as one flat die of 2,567 x 2,567 um in IHP SG13G2, with its pad ring of 83 pads, bond
+pads, seal ring and metal fill. You connect it to three 8b/10b SerDes parts over 50 MHz lane buses, to an SPI host
+for configuration, to a 118 MHz core clock and to the core and I/O supplies. This note gives what the board and
+the system software must provide, and lists the hand-off views with the run that made each one.
+
+The chip is not yet signed off. The open items are listed under Status in the project overview.
+
+Runs
+----
+
+Every figure below names the run that gave it. The final layout is the one built with the flow of commit
+``6b9df21``, as the hashes of its stage inputs show.
+
+=======================  ==================================================================================
+Run                      What it is
+=======================  ==================================================================================
+hand-off build           ``make handoff`` on the final layout, which writes every view into ``build/handoff``
+sign-off ``handoff``     the parasitics, power and ir checks of sign-off on the final layout, started by the
+                         hand-off build
+sign-off ``full4``       the placement, grid, slack and ir checks of sign-off on the final layout
+sign-off ``full2``       the first whole sign-off (run 010), on the older layout of commit ``f3779e6``; its
+                         bench runs are on the RTL, which is unchanged since
+EM check                 the project's own IR and EM check (``make check-em``) on sign-off ``handoff``
+scan check               the project's own scan shift simulation (``make check-scan``) on the final netlist
+equivalence check        the proof of the final netlist against the RTL in functional mode
+=======================  ==================================================================================
 
 Hand-off views
 --------------
 
-=========================  ==========================================================================
-View                       Contents
-=========================  ==========================================================================
-GDS                        the filled chip with seal ring, top cell ``sibillini_chip``
-netlist                    the final Verilog netlist with scan chains, clock trees and fill removed
-LEF                        the die outline with its 83 bond pads
-Liberty                    the chip's timing at the slow, typical and fast corners
-SPEF                       parasitics of the final layout at each corner
-SDC                        ``constraints/func.sdc`` and ``constraints/shift.sdc``
-pad list                   the pads in ring order with side, signal and cell
-IR and EM maps             drop and current density at 1.25 times the sustained workload's power
-=========================  ==========================================================================
+``make handoff`` builds every view from the final database into ``build/handoff``. No view is committed. The build
+stops at the first step that fails. At its end it checks that each view exists and is not empty and that the pad
+list has 83 rows, and it writes ``manifest.txt`` with the commit and a checksum of each view. On the final layout
+the whole build took 9 minutes, 7 of them in the sign-off run.
 
-``make handoff`` builds every view into ``build/handoff`` from the committed sources.
+==============================  ==================================================  ===========================
+File                            Contents                                            Made by
+==============================  ==================================================  ===========================
+``sibillini_chip.gds``          filled and sealed GDS, top cell ``sibillini_chip``  layout flow (the GDS that
+                                                                                    sign-off reads)
+``sibillini_chip.v``            final netlist with scan chains, clock trees, fill   layout flow (the netlist of
+                                and antenna cells                                   the equivalence check)
+``sibillini_chip_lvs.v``        netlist with every physical cell (bond pads, pad    hand-off build
+                                corners, I/O fillers, fill, antenna cells) and
+                                the supply pins, for LVS
+``sibillini_chip.lef``          abstract of the die with the 83 bond pads as pins   hand-off build
+``sibillini_chip_CORNER.lib``   timing model in functional mode at each corner      hand-off build
+``sibillini_chip_CORNER.spef``  parasitics of the final layout at each corner       sign-off ``handoff``
+``func.sdc``, ``shift.sdc``     constraints of each mode as sign-off reads them     committed constraints
+``pad_list.csv``                side, order, cell, signal and bond pad centre of    hand-off build
+                                every pad
+``ir_map.png``, ``em_map.png``  IR drop and EM maps at 1.25 times the peak          EM check
+                                workload power
+``power_grid.txt``              power, window, rail currents, worst drop and        hand-off build, from
+                                current per rail                                    sign-off ``handoff``
+==============================  ==================================================  ===========================
 
-Board
------
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, with the pads at 3.0, 3.3 and 3.6 V
+and the SRAMs at -55 C in the fast corner. Note the following when you read the views:
 
-- ``core_clk`` must run at 118 MHz or less in operation, and at 20 MHz in scan shift. ``lane_clk`` is the 50 MHz
-  clock shared with the three SerDes parts. The two are asynchronous.
-- Each SerDes must drive its symbols between 2 ns and 11 ns after the rising edge of ``lane_clk`` at the chip's
-  pin, and must sample the chip's symbols 12 ns after that edge. The chip's outputs are rated for 10 pF.
-- ``rst_n`` must be held low for at least 1 us. It may be released at any time.
-- ``test_mode`` and ``scan_enable`` must be tied low in operation.
-- The SPI host runs mode 0 at 10 MHz or less and keeps ``spi_cs_n`` high for at least 200 ns between
-  transactions.
+- Each timing model is written in an OpenROAD session of its own, with only that corner's Liberty and parasitics,
+  built clock trees and the functional SDC without its ``set_driving_cell`` line. The clock pins see an ideal edge,
+  so you add your own clock driver's slew. The three sessions of the hand-off build gave the same worst slacks as
+  sign-off ``full4``, a setup slack of +1.216, +3.924 and +5.405 ns and a hold slack of +0.144, +0.083 and
+  +0.043 ns at the slow, typical and fast corners.
+- The parasitics are sign-off's own. Sign-off extracts the layout once with the kit's OpenRCX rules and scales
+  the capacitance by 1.12 at the slow corner and by 0.88 at the fast one (``*C_UNIT``), which gives 523, 467 and
+  411 pF of wire. The kit's separate minimum, nominal and maximum rule files were tried in OpenROAD's extraction
+  and gave 2.4 times that capacitance (1,267 pF, and a setup slack of -5.30 ns at the slow corner), so they are
+  not used.
+- The 63 chip port nets have no ``*D_NET`` in the parasitics. Each joins its pad and bond pad by abutment and has
+  no wire, which is also why the router's extraction refused them. Another 73 nets with a single pin and no wire
+  have none either.
+- The abstract keeps only the bond pads as pins, on TopMetal2. It covers the whole die from Metal1 to TopMetal2
+  with obstructions, over the pins too.
+- The LVS netlist is written from the final database and has not been run through LVS itself. Sign-off's LVS, which
+  compares the GDS with the database, passed in ``full2`` on the older layout.
+
+Clocks
+------
+
+``core_clk`` runs at 118 MHz (8.474 ns) in operation and at 20 MHz in scan shift. ``lane_clk`` is the 50 MHz clock
+that the board shares between the chip and the three SerDes parts. The two clocks are asynchronous to each other,
+and each one drives a single pad input of about 0.24 pF (timing models of the hand-off build).
+
+The lane buses are system-synchronous. Every lane pin is timed against ``lane_clk`` at the chip's own pin, and the
+SerDes times its side against ``lane_clk`` at its pin. Any skew of ``lane_clk`` between the two pins, and the
+data trace delay, therefore come out of the slack in the next section. Route ``lane_clk`` to the chip and to each
+SerDes so that the edges arrive together within that slack.
+
+Lane pin timing
+---------------
+
+Each SerDes drives its symbols between 2 ns and 11 ns after a rising edge of ``lane_clk``, so that a receive bit is
+valid at the chip's pin from 11 ns to 22 ns after the edge. The chip's transmit symbols must be valid 12 ns after
+the edge (20 ns less the SerDes' 8 ns output delay) into a 10 pF load. The table gives the worst slack of each bus in
+sign-off ``full4``, with the SDC's 3% setup uncertainty, 50 ps hold uncertainty, 5% on-chip variation and a drive
+4 buffer on every input, ``lane_clk`` included.
+
+===============  ==========  ===================  ===========  ==========  ==========
+Bus              Direction   Budget at the pin    Setup, slow  Hold, slow  Hold, fast
+===============  ==========  ===================  ===========  ==========  ==========
+``p1_rx_data``   in          11 ns max, 2 ns min  +7.99 ns     +0.96 ns    +1.47 ns
+``p2_rx_data``   in          11 ns max, 2 ns min  +7.86 ns     +0.82 ns    +1.38 ns
+``p3_rx_data``   in          11 ns max, 2 ns min  +7.90 ns     +0.96 ns    +1.38 ns
+``p1_tx_data``   out         12 ns into 10 pF     +3.38 ns     +6.50 ns    +2.54 ns
+``p2_tx_data``   out         12 ns into 10 pF     +3.59 ns     +6.37 ns    +2.50 ns
+``p3_tx_data``   out         12 ns into 10 pF     +3.35 ns     +6.33 ns    +2.48 ns
+===============  ==========  ===================  ===========  ==========  ==========
+
+Each bus includes its K flag (``pK_rx_k``, ``pK_tx_k``).
+
+The smallest margin is the receive hold at the slow corner, 0.82 ns on port 2. The chip's ``lane_clk`` edge may lag
+the SerDes' edge by at most that much plus the receive data trace delay. On the transmit side the SerDes' clock may
+lead the chip's by up to 3.35 ns less the trace delay, and lag it by up to 2.48 ns plus the trace delay.
+
+The timing models give the same pins with an ideal clock edge and no board driver:
+
+==========  =========================================  =========================================
+Bus         Slow corner                                Fast corner
+==========  =========================================  =========================================
+receive     setup at most 0.22 ns, hold at most 0.94   setup at most -0.05 ns, hold at most
+            ns after the ``lane_clk`` edge             0.49 ns
+transmit    clock-to-out 6.49 to 7.37 ns at 10 pF,     clock-to-out 2.57 to 3.14 ns at 10 pF
+            0.17 ns more for each further pF
+==========  =========================================  =========================================
+
+Output load
+-----------
+
+Every output is a 16 mA pad, timed into 10 pF. The pads' Liberty gives a limit of 2.1 pF, but its tables reach
+15 pF, so the timing above holds at 10 pF. Above 10 pF the clock-to-out grows by about 0.17 ns for each pF at
+the slow corner (timing model of the hand-off build), and the transmit slack shrinks by as much.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through synchronizers in each clock domain, so you may release
+it at any time. Hold it low for at least 1 us (50 ``lane_clk`` cycles) with both clocks running. Each SpaceFibre
+port also has a lane soft reset and a core soft reset in ``SOFT_RESET`` (address 0x01). Writing a 1 starts a pulse
+of 256 core cycles (2.17 us), which clears itself, and reading the register shows the pulses in progress.
+
+=======================  =========================================================  ==========================
+Reset                    Clears                                                     Minimum length
+=======================  =========================================================  ==========================
+``rst_n``                every register of both domains, SRAM pointers, link        1 us, with both clocks
+                         states                                                     running
+lane soft reset, port K  the lane interface and both crossing FIFOs of port K       256 core cycles, made by
+                                                                                    the chip
+core soft reset, port K  frame layer, receive and retry buffers, both crossing      256 core cycles, made by
+                         FIFOs and the router state of port K                       the chip
+=======================  =========================================================  ==========================
+
+Either soft reset of a port takes its link down, and the far end sees the link lost. An SPI transaction is
+accepted only after ``spi_cs_n`` has been high for two core cycles after the core reset ends. The bench runs
+``test=chip_reset``, ``test=soft_reset`` and ``test=reset_phase`` in sign-off ``full2`` apply each reset at its
+minimum length, alone and in mid-traffic.
+
+SPI
+---
+
+The SPI slave works in mode 0, in which ``spi_sclk`` idles low, the chip samples ``spi_mosi`` on the rising edge and
+changes ``spi_miso`` on the falling edge. ``spi_sclk`` may run up to 10 MHz, since all three inputs are sampled by
+``core_clk`` through synchronizers. Keep ``spi_cs_n`` high for at least 200 ns between transactions. A transaction
+is 40 bits, most significant first (a write flag, a 7-bit register address and 32 data bits), and ``spi_miso`` is
+low while ``spi_cs_n`` is high. The bench's SPI host runs at 10 MHz in every run of sign-off ``full2``.
+
+Supplies
+--------
+
+The core supply is 1.2 V (1.08 V at the slow corner) and the I/O supply 3.3 V (3.0 V at the slow corner). Each
+side has one pad of each rail, and the north side two more ``VDD`` and two more ``VSS`` pads. The currents are
+those of the peak workload (all ports at line rate both ways, one port replaying its retry buffer) at the slow
+corner, 83.51 mW in all, of which 51.85 mW is the core and 31.66 mW the pads, counted from 105,752 to 205,752 ns
+of the workload run (sign-off ``handoff``).
+
+=========  ====  ==================  ==========================  ======================================
+Rail       Pads  Voltage             Current at the workload     Drop and EM at 1.25 times the workload
+=========  ====  ==================  ==========================  ======================================
+``VDD``    6     1.2 V, 1.08 V slow  48.0 mA, 8.0 mA a pad       0.275% drop, 12.8% of the EM limit
+``VSS``    6     ground              48.0 mA, 8.0 mA a pad       0.229% drop, 11.4% of the EM limit
+``IOVDD``  4     3.3 V, 3.0 V slow   at most 10.6 mA             not analysed
+``IOVSS``  4     ground              at most 10.6 mA             not analysed
+=========  ====  ==================  ==========================  ======================================
+
+The core current is the core power over 1.08 V, shared by six pads a rail (8.0 mA a pad on average). Sign-off does
+not split the pads' power between their core and I/O supplies, so the I/O figure assumes that all of it comes from
+the 3.0 V supply. The drops and EM shares come from the EM check, against limits of 2% and 35% of the LEF's DC
+limit, and the worst EM segment of each rail is a Metal1 cell rail. ``power_grid.txt`` gives these figures with
+the worst segment of every layer.
+
+Pads
+----
+
+The pads are numbered clockwise from the northwest corner, west to east along the north side, north to south along
+the east side, east to west along the south side and south to north along the west side. Port 1 is on the west
+side, port 2 on the south and port 3 on the east, and the clocks, SPI, reset and test pads are on the north side.
+The table gives the bond pad centres of the final layout (hand-off build). After a rebuild of the layout,
+``pad_list.csv`` is the reference.
+
+===  =====  =================  ===================  ======  ======
+No.  Side   Signal             Pad cell             Bond x  Bond y
+===  =====  =================  ===================  ======  ======
+1    north  ``VDD``            sg13g2_IOPadVdd      377.0   2462.0
+2    north  ``rst_n``          sg13g2_IOPadIn       490.0   2462.0
+3    north  ``spi_sclk``       sg13g2_IOPadIn       603.0   2462.0
+4    north  ``spi_cs_n``       sg13g2_IOPadIn       717.0   2462.0
+5    north  ``VSS``            sg13g2_IOPadVss      830.0   2462.0
+6    north  ``spi_mosi``       sg13g2_IOPadIn       943.0   2462.0
+7    north  ``spi_miso``       sg13g2_IOPadOut16mA  1057.0  2462.0
+8    north  ``core_clk``       sg13g2_IOPadIn       1170.0  2462.0
+9    north  ``VDD``            sg13g2_IOPadVdd      1284.0  2462.0
+10   north  ``lane_clk``       sg13g2_IOPadIn       1397.0  2462.0
+11   north  ``test_mode``      sg13g2_IOPadIn       1510.0  2462.0
+12   north  ``scan_enable``    sg13g2_IOPadIn       1624.0  2462.0
+13   north  ``VSS``            sg13g2_IOPadVss      1737.0  2462.0
+14   north  ``IOVDD``          sg13g2_IOPadIOVdd    1850.0  2462.0
+15   north  ``VDD``            sg13g2_IOPadVdd      1964.0  2462.0
+16   north  ``IOVSS``          sg13g2_IOPadIOVss    2077.0  2462.0
+17   north  ``VSS``            sg13g2_IOPadVss      2190.0  2462.0
+18   east   ``p3_rx_k``        sg13g2_IOPadIn       2462.0  2203.0
+19   east   ``p3_rx_data[7]``  sg13g2_IOPadIn       2462.0  2116.0
+20   east   ``p3_rx_data[6]``  sg13g2_IOPadIn       2462.0  2028.0
+21   east   ``p3_rx_data[5]``  sg13g2_IOPadIn       2462.0  1940.0
+22   east   ``p3_rx_data[4]``  sg13g2_IOPadIn       2462.0  1853.0
+23   east   ``p3_rx_data[3]``  sg13g2_IOPadIn       2462.0  1765.0
+24   east   ``p3_rx_data[2]``  sg13g2_IOPadIn       2462.0  1678.0
+25   east   ``IOVDD``          sg13g2_IOPadIOVdd    2462.0  1590.0
+26   east   ``p3_rx_data[1]``  sg13g2_IOPadIn       2462.0  1502.0
+27   east   ``p3_rx_data[0]``  sg13g2_IOPadIn       2462.0  1415.0
+28   east   ``VSS``            sg13g2_IOPadVss      2462.0  1327.0
+29   east   ``p3_tx_k``        sg13g2_IOPadOut16mA  2462.0  1240.0
+30   east   ``p3_tx_data[7]``  sg13g2_IOPadOut16mA  2462.0  1152.0
+31   east   ``VDD``            sg13g2_IOPadVdd      2462.0  1065.0
+32   east   ``p3_tx_data[6]``  sg13g2_IOPadOut16mA  2462.0  977.0
+33   east   ``p3_tx_data[5]``  sg13g2_IOPadOut16mA  2462.0  889.0
+34   east   ``IOVSS``          sg13g2_IOPadIOVss    2462.0  802.0
+35   east   ``p3_tx_data[4]``  sg13g2_IOPadOut16mA  2462.0  714.0
+36   east   ``p3_tx_data[3]``  sg13g2_IOPadOut16mA  2462.0  627.0
+37   east   ``p3_tx_data[2]``  sg13g2_IOPadOut16mA  2462.0  539.0
+38   east   ``p3_tx_data[1]``  sg13g2_IOPadOut16mA  2462.0  451.0
+39   east   ``p3_tx_data[0]``  sg13g2_IOPadOut16mA  2462.0  364.0
+40   south  ``p2_rx_k``        sg13g2_IOPadIn       2203.0  105.0
+41   south  ``p2_rx_data[7]``  sg13g2_IOPadIn       2116.0  105.0
+42   south  ``p2_rx_data[6]``  sg13g2_IOPadIn       2028.0  105.0
+43   south  ``p2_rx_data[5]``  sg13g2_IOPadIn       1940.0  105.0
+44   south  ``p2_rx_data[4]``  sg13g2_IOPadIn       1853.0  105.0
+45   south  ``p2_rx_data[3]``  sg13g2_IOPadIn       1765.0  105.0
+46   south  ``p2_rx_data[2]``  sg13g2_IOPadIn       1678.0  105.0
+47   south  ``IOVDD``          sg13g2_IOPadIOVdd    1590.0  105.0
+48   south  ``p2_rx_data[1]``  sg13g2_IOPadIn       1502.0  105.0
+49   south  ``p2_rx_data[0]``  sg13g2_IOPadIn       1415.0  105.0
+50   south  ``VSS``            sg13g2_IOPadVss      1327.0  105.0
+51   south  ``p2_tx_k``        sg13g2_IOPadOut16mA  1240.0  105.0
+52   south  ``p2_tx_data[7]``  sg13g2_IOPadOut16mA  1152.0  105.0
+53   south  ``VDD``            sg13g2_IOPadVdd      1065.0  105.0
+54   south  ``p2_tx_data[6]``  sg13g2_IOPadOut16mA  977.0   105.0
+55   south  ``p2_tx_data[5]``  sg13g2_IOPadOut16mA  889.0   105.0
+56   south  ``IOVSS``          sg13g2_IOPadIOVss    802.0   105.0
+57   south  ``p2_tx_data[4]``  sg13g2_IOPadOut16mA  714.0   105.0
+58   south  ``p2_tx_data[3]``  sg13g2_IOPadOut16mA  627.0   105.0
+59   south  ``p2_tx_data[2]``  sg13g2_IOPadOut16mA  539.0   105.0
+60   south  ``p2_tx_data[1]``  sg13g2_IOPadOut16mA  451.0   105.0
+61   south  ``p2_tx_data[0]``  sg13g2_IOPadOut16mA  364.0   105.0
+62   west   ``p1_tx_data[0]``  sg13g2_IOPadOut16mA  105.0   364.0
+63   west   ``p1_tx_data[1]``  sg13g2_IOPadOut16mA  105.0   451.0
+64   west   ``p1_tx_data[2]``  sg13g2_IOPadOut16mA  105.0   539.0
+65   west   ``p1_tx_data[3]``  sg13g2_IOPadOut16mA  105.0   627.0
+66   west   ``p1_tx_data[4]``  sg13g2_IOPadOut16mA  105.0   714.0
+67   west   ``IOVSS``          sg13g2_IOPadIOVss    105.0   802.0
+68   west   ``p1_tx_data[5]``  sg13g2_IOPadOut16mA  105.0   889.0
+69   west   ``p1_tx_data[6]``  sg13g2_IOPadOut16mA  105.0   977.0
+70   west   ``VDD``            sg13g2_IOPadVdd      105.0   1065.0
+71   west   ``p1_tx_data[7]``  sg13g2_IOPadOut16mA  105.0   1152.0
+72   west   ``p1_tx_k``        sg13g2_IOPadOut16mA  105.0   1240.0
+73   west   ``VSS``            sg13g2_IOPadVss      105.0   1327.0
+74   west   ``p1_rx_data[0]``  sg13g2_IOPadIn       105.0   1415.0
+75   west   ``p1_rx_data[1]``  sg13g2_IOPadIn       105.0   1502.0
+76   west   ``IOVDD``          sg13g2_IOPadIOVdd    105.0   1590.0
+77   west   ``p1_rx_data[2]``  sg13g2_IOPadIn       105.0   1678.0
+78   west   ``p1_rx_data[3]``  sg13g2_IOPadIn       105.0   1765.0
+79   west   ``p1_rx_data[4]``  sg13g2_IOPadIn       105.0   1853.0
+80   west   ``p1_rx_data[5]``  sg13g2_IOPadIn       105.0   1940.0
+81   west   ``p1_rx_data[6]``  sg13g2_IOPadIn       105.0   2028.0
+82   west   ``p1_rx_data[7]``  sg13g2_IOPadIn       105.0   2116.0
+83   west   ``p1_rx_k``        sg13g2_IOPadIn       105.0   2203.0
+===  =====  =================  ===================  ======  ======
+
+Test mode and scan
+------------------
+
+Tie ``test_mode`` and ``scan_enable`` low in operation. The functional constraints and the equivalence check
+assume both low.
+
+Every register is a scan flop in one of 24 chains. Chain b of port K enters on ``pK_rx_data[b]`` and leaves on
+``pK_tx_data[b]`` while ``test_mode`` is high. To shift the chains:
+
+1. Hold ``rst_n`` high for the whole test. In test mode the reset synchronizers are bypassed, so ``rst_n`` would
+   clear every register at once.
+2. Set ``test_mode`` high. ``core_clk`` then clocks every register, the lane registers too, and ``lane_clk`` is not
+   used.
+3. Set ``scan_enable`` high and shift with ``core_clk`` at 20 MHz (50 ns). Change each scan input between 2 ns and
+   20 ns after the rising edge, and sample each scan output from 30 ns after the edge up to the next one. 473
+   cycles fill the longest chain.
+4. To capture, set ``scan_enable`` low for one ``core_clk`` cycle, with ``test_mode`` still high, then shift the
+   result out while the next pattern shifts in.
+
+Sign-off ``full4`` times the shift mode with +2.73 ns of setup slack at the slow corner and +0.043 ns of hold slack
+at the fast one. The capture cycle is not timed by sign-off, because only the functional and shift modes are
+constrained. The scan check shifted random bits through every chain of the final netlist for 1,294 cycles at 50 ns
+and found each chain intact at its traced length. Each chain also holds one lockup latch where it passes from the
+``lane_clk`` tree to the ``core_clk`` tree, which adds no shift cycle.
+
+======  =====  =====  =====  =====  =====  =====  =====  =====
+Port    b = 0  1      2      3      4      5      6      7
+======  =====  =====  =====  =====  =====  =====  =====  =====
+1       471    471    472    471    472    471    472    471
+2       471    471    471    472    471    472    471    472
+3       473    471    471    471    471    471    471    472
+======  =====  =====  =====  =====  =====  =====  =====  =====
+
+The chain lengths are scan flops per chain from the scan check, 11,313 in all.
 
 Software
 --------
 
-After reset, you must write every routing table entry that will be used, because the SRAM content is undefined
-at power-up. The links start on their own once both ends are out of reset. Read ``LINK_STATUS`` to see them
-active, and read ``TMR_STATUS``, ``ECC_COUNT_i`` and ``PORT_STATS_K`` from time to time to watch upsets and link
-errors.
+After reset, you must write every routing table entry that will be used, because the SRAM content is undefined at
+power-up. The links start on their own once both ends are out of reset. Read ``LINK_STATUS`` to see them active,
+and read ``TMR_STATUS``, ``ECC_COUNT_i`` and ``PORT_STATS_K`` from time to time to watch upsets and link errors.
