@@ -25,10 +25,67 @@ proc driver_pin {net} {
 
 estimate_parasitics -placement
 
+# Drive the core_clk tree from an entry buffer on the top row next to the pad, so that the trunk
+# from the pad is a short wire that the layout draws at double width. The test clock of the lane
+# clock multiplexer goes onto the entry buffer's output.
+set clock_pad [$block findInst u_pad_core_clk]
+set trunk_net [[$clock_pad findITerm p2c] getNet]
+set core [$block getCoreArea]
+if {[[$clock_pad getBBox] yMin] < [$core yMax]} {
+  utl::error FLW 49 "The core_clk pad is not in the north row."
+}
+set trunk_loads {}
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend trunk_loads [timing_pin $iterm]
+  }
+}
+set entry_buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $trunk_loads -buffer_name core_clock_entry \
+  -net_name core_clock_entry]
+set entry_buffer [$block findInst [get_full_name $entry_buffer]]
+if {$entry_buffer == "NULL" || [[$entry_buffer findITerm A] getNet] != $trunk_net} {
+  utl::error FLW 50 "The core_clk entry buffer is not on the pad's net [$trunk_net getName]."
+}
+$entry_buffer rename core_clock_entry
+set entry_net [[$entry_buffer findITerm X] getNet]
+
+# Put the entry buffer on the top row with its input pin as near as the rows allow to the pad
+# pin's x, since an SRAM may stand under the pad.
+set trunk_x [expr {([[[$clock_pad findITerm p2c] getBBox] xMin] + [[[$clock_pad findITerm p2c] getBBox] xMax]) / 2}]
+set input_box [[[$entry_buffer getMaster] findMTerm A] getBBox]
+set input_offset [expr {([$input_box xMin] + [$input_box xMax]) / 2}]
+set buffer_width [[$entry_buffer getMaster] getWidth]
+set top_row NULL
+set entry_x 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] != [$core yMax]} {
+    continue
+  }
+  set site_width [[$row getSite] getWidth]
+  set sites [expr {round(double($trunk_x - $input_offset - [$row_box xMin]) / $site_width)}]
+  set last [expr {([$row_box dx] - $buffer_width) / $site_width}]
+  set sites [expr {max(0, min($sites, $last))}]
+  set x [expr {[$row_box xMin] + $sites * $site_width}]
+  if {$top_row == "NULL" || abs($x + $input_offset - $trunk_x) < abs($entry_x + $input_offset - $trunk_x)} {
+    set top_row $row
+    set entry_x $x
+  }
+}
+if {$top_row == "NULL"} {
+  utl::error FLW 51 "No row ends at the top of the core."
+}
+$entry_buffer setOrient [$top_row getOrient]
+$entry_buffer setLocation $entry_x [[$top_row getBBox] yMin]
+$entry_buffer setPlacementStatus FIRM
+$entry_buffer setDoNotTouch 1
+utl::info FLW 52 [format "core_clk entry buffer at (%.2f, %.2f) um, trunk at x %.3f um." \
+  [ord::dbu_to_microns $entry_x] [ord::dbu_to_microns [[$top_row getBBox] yMin]] [ord::dbu_to_microns $trunk_x]]
+
 # put the test clock back on the lane clock multiplexer
 set lane_clock_mux [$block findInst {u_core.u_clock_reset.u_lane_clock_mux.u_cell}]
 $lane_clock_mux setDoNotTouch 0
-[$lane_clock_mux findITerm A1] connect [$block findNet $::lane_clock_mux_test_net]
+[$lane_clock_mux findITerm A1] connect $entry_net
 $lane_clock_mux setDoNotTouch 1
 
 # Hang each SRAM clock pin on the register tree about 0.5 ns before the registers beside it,
@@ -120,14 +177,11 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 45 "Put a buffer behind $gate_buffers clock gates that drove registers directly."
 
-# Route the core_clk trunk from the pad to the first level of branches on double-width wire: the
-# pad's net, each net of the chain of single buffers or inverters that follows it, and the net
-# where the chain first branches. The test clock pin of the lane clock multiplexer hangs on the
-# pad's net and does not count as a branch.
+# Route the chain after the entry buffer on double-width wire as well: each net of the chain of
+# single buffers or inverters that follows it, and the net where the chain first branches.
 create_ndr -name clock_trunk -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
-set root [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
-set trunk [list $root]
-set net $root
+set chain [list $entry_net]
+set net $entry_net
 while {1} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -144,12 +198,12 @@ while {1} {
       set net [$output getNet]
     }
   }
-  lappend trunk $net
+  lappend chain $net
 }
-foreach net $trunk {
+foreach net $chain {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-utl::info FLW 46 "Trunk of [llength $trunk] nets on double-width wire, branching at [$net getName] into [llength $loads] pins."
+utl::info FLW 46 "Clock chain of [llength $chain] nets on double-width wire, branching at [$net getName] into [llength $loads] pins."
 
 # time with the built tree
 set ::clock_tree_built 1
@@ -163,3 +217,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# draw the trunk from the pad to the entry buffer
+source [file join [file dirname [info script]] clock_trunk_draw.tcl]
