@@ -27,8 +27,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk \
   flow/pad_ring.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/make_tracks.tcl \
   flow/scan_stitch.tcl flow/fastroute.tcl flow/write_def.tcl
-CTS_INPUTS := flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl
-ROUTE_INPUTS := flow/routing.mk flow/fastroute.tcl
+CTS_INPUTS := flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/clock_trunk_draw.tcl
+ROUTE_INPUTS := flow/routing.mk flow/fastroute.tcl flow/routing_finish.tcl flow/clock_trunk_land.tcl flow/clock_trunk_wire.tcl
 GDS_INPUTS := flow/metal_fill.py
 
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -118,9 +118,10 @@ $(SAVED_DIR)/routed.def: $(SAVED_DIR)/routed.odb
 # Final database and reports. The router's extraction refuses the chip port nets, which join pad and
 # bond pad by abutment alone (RCX-0577), so the report times on global-route estimates and
 # sign-off extracts the layout itself.
-$(SAVED_DIR)/final.odb: $(SAVED_DIR)/routed.odb
+$(SAVED_DIR)/final.odb: $(SAVED_DIR)/eco.odb
 	@echo "final: $(FLOW_STAGES)"
 	rm -f $(FLOW_STAGES)/6_*
+	cp $(SAVED_DIR)/eco.odb $(FLOW_STAGES)/5_route.odb
 	$(ORFS) RCX_RULES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call save_stage,6_final,final)
 
