@@ -11,6 +11,7 @@ all: place
 # tool commands and stage rules
 include tools/tools.mk
 include tools/layout.mk
+include tools/eco.mk
 
 -include model/model.mk
 
