@@ -43,6 +43,8 @@ CLOCK_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef
 clock_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_$(IO_CORNER_$(1)).lib \
              $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(SRAM_CORNER_$(1)).lib)
 CLOCK_PORTS := 1 p1_rx_* p1_tx_* 2 p2_rx_* p2_tx_* 3 p3_rx_* p3_tx_*
+# Repair and the trees may add up to 8 points to the 53% of the outline, as the floorplan check allows.
+UTILIZATION_LIMIT := 61.0
 CLOCK_REPORTS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS_OUT)/clocks/$(mode)_$(corner).log))
 
 report_mode = $(firstword $(subst _, ,$(1)))
@@ -54,7 +56,7 @@ $(CHECKS_OUT)/clocks/%.log: checks-always
 	@CLOCK_REPORT_MODE=$(call report_mode,$*) CLOCK_REPORT_CORNER=$(call report_corner,$*) \
 	CLOCK_REPORT_ROLE=$(firstword $(subst _, ,$(call report_corner,$*))) \
 	CLOCK_REPORT_DEF=$(FINAL_DEF) CLOCK_REPORT_SPEF=$(SIGNOFF_RUN)/parasitics/$(call report_corner,$*).spef \
-	CLOCK_REPORT_SDC=constraints/$(call report_mode,$*).sdc CLOCK_REPORT_LANE_CLOCK=lane_clk CLOCK_REPORT_LANE_LIMIT_NS=3.0 \
+	CLOCK_REPORT_SDC=constraints/$(call report_mode,$*).sdc CLOCK_REPORT_LANE_CLOCK=lane_clk CLOCK_REPORT_LANE_LIMIT_NS=3.0 CLOCK_REPORT_UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
 	CLOCK_REPORT_PORTS="$(CLOCK_PORTS)" CLOCK_REPORT_LEFS="$(CLOCK_LEFS)" CLOCK_REPORT_LIBS="$(call clock_libs,$(call report_corner,$*))" \
 	openroad -exit -no_init -threads 4 $(CHECKS_DIR)/clock_report.tcl > $@.new 2>&1; status=$$?; \
 	grep "clock_report:" $@.new; mv $@.new $@; exit $$status
@@ -95,17 +97,19 @@ CLOCK_CASES := $(CASES)/clock_report
 clock_case = env CLOCK_REPORT_MODE=case CLOCK_REPORT_CORNER=slow_1p08V_125C CLOCK_REPORT_ROLE=slow \
 	CLOCK_REPORT_DEF=$(CLOCK_CASES)/port_side.def CLOCK_REPORT_SPEF=$(CLOCK_CASES)/$(2) CLOCK_REPORT_SDC=$(CLOCK_CASES)/$(1).sdc \
 	CLOCK_REPORT_LANE_CLOCK=lane_clk CLOCK_REPORT_LANE_LIMIT_NS=3.0 CLOCK_REPORT_PORTS="1 p1_rx_* p1_tx_*" \
+	CLOCK_REPORT_UTILIZATION_LIMIT=$(3) \
 	CLOCK_REPORT_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef" \
 	CLOCK_REPORT_LIBS="$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
 	openroad -exit -no_init -threads 4 $(CHECKS_DIR)/clock_report.tcl
 
 check-own-tests-clocks:
 	@mkdir -p $(CHECKS_OUT)/cases
-	$(call clock_case,plain,port_side.spef) > $(CHECKS_OUT)/cases/clock_report_plain.log 2>&1 || { tail -20 $(CHECKS_OUT)/cases/clock_report_plain.log; exit 1; }
+	$(call clock_case,plain,port_side.spef,$(UTILIZATION_LIMIT)) > $(CHECKS_OUT)/cases/clock_report_plain.log 2>&1 || { tail -20 $(CHECKS_OUT)/cases/clock_report_plain.log; exit 1; }
 	@grep "clock_report:" $(CHECKS_OUT)/cases/clock_report_plain.log
-	$(EXPECT_FAIL) "clock-tree pins over the slew limit" $(call clock_case,tight_slew,port_side.spef)
-	$(EXPECT_FAIL) "lane_clk insertion 3.5.. ns over 3.0 ns" $(call clock_case,slow_tree,port_side.spef)
-	$(EXPECT_FAIL) "missing input" $(call clock_case,plain,absent.spef)
+	$(EXPECT_FAIL) "clock-tree pins over the slew limit" $(call clock_case,tight_slew,port_side.spef,$(UTILIZATION_LIMIT))
+	$(EXPECT_FAIL) "lane_clk insertion 3.5.. ns over 3.0 ns" $(call clock_case,slow_tree,port_side.spef,$(UTILIZATION_LIMIT))
+	$(EXPECT_FAIL) "missing input" $(call clock_case,plain,absent.spef,$(UTILIZATION_LIMIT))
+	$(EXPECT_FAIL) "core utilization .* over 0.0%" $(call clock_case,plain,port_side.spef,0.0)
 
 TMR_CASES := $(CASES)/tmr
 tmr_check = python3 $(CHECKS_DIR)/tmr_copies.py $(TMR_CASES)/$(1).v --rtl $(TMR_CASES)/rtl --out $(CHECKS_OUT)/cases/tmr/$(1).txt

@@ -63,20 +63,26 @@ foreach sdc $sdc_files {
 set_propagated_clock [all_clocks]
 report_parasitic_annotation
 
-# report core utilization
+# judge core utilization: standard cells and SRAMs in the core, without fill
+set utilization_limit [setting CLOCK_REPORT_UTILIZATION_LIMIT]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER PAD PAD_SPACER PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER ENDCAP_PRE}} {
+  set type [$master getType]
+  if {$type eq "CORE_SPACER" || !([string match CORE* $type] || $type eq "BLOCK")} {
     continue
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
-puts [format "clock_report: core utilization %.1f%% (%.0f of %.0f um2, no fill or pads)" \
-  [expr {100.0 * $cell_area / $core_area}] [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}]]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+puts [format "clock_report: core utilization %.1f%% (%.0f of %.0f um2 in cells and SRAMs, no fill), limit %.1f%%" \
+  $utilization [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}] $utilization_limit]
+if {$utilization > $utilization_limit} {
+  fail [format "core utilization %.1f%% over %.1f%%" $utilization $utilization_limit]
+}
 
 # Arrival of the rising clock edge at each register clock pin, so the insertion delay from the pad.
 proc arrivals {pins} {
