@@ -84,14 +84,29 @@ clock shifts all chains at 20 MHz.
 Lane pin budgets
 ~~~~~~~~~~~~~~~~
 
-The lane pins are timed against ``lane_clk`` at its pad. An output must be valid 12 ns after the rising edge (20 ns
-less the SerDes' 8 ns output delay), into 10 pF. The 16 mA pad takes about 4.3 ns into that load at the slow
+The lane pins are timed against the ``lane_clk`` edge as the board drives it, the same edge that clocks the SerDes.
+The board driver is modelled as an ``sg13g2_buf_4`` on every input, which takes about 0.3 ns into the bond pad
+and pad at the slow corner. Every clock figure below counts from that edge, through the driver, the pad and the
+tree to the register clock pins, so the pin budgets and the insertion delay share one definition. An output
+must be valid 12 ns after the rising edge (20 ns less the SerDes' 8 ns output delay), into 10 pF. The 16 mA pad takes about 4.3 ns into that load at the slow
 corner, so the tree, the register and the wire to the pad share about 7.7 ns, and the transmit registers sit near
 their pads. An input arrives 11 ns after the edge at the latest and is held until 2 ns after the next one. The
 2 ns does not scale with the corner, so input hold is hardest at the slow corner, where the tree is slowest. The
 ``lane_clk`` insertion is therefore held to 3.0 ns at the slow corner, and about 1.5 ns of delay lies between each
 lane input pad and its capture register. Setup keeps about 4 ns after that. In scan shift the lane pins are held to
 2 to 20 ns of input delay and 20 ns of output delay against the 50 ns clock.
+
+Clock entry and trunk
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``core_clk`` pad drives a single entry buffer (``core_clock_entry``, ``sg13g2_buf_16``) on the top row of the
+core, next to the pad. The route table SRAM stands under the pad, so the buffer sits on the nearest row site
+beside it. The trunk from the pad's ``p2c`` pin to the buffer's input is drawn by the layout scripts, not routed.
+It is 0.4 um wide (twice the minimum of Metal2 and Metal3) on its whole length: down from the pad pin on Metal3,
+along the channel between pad ring and core on Metal3, and down on Metal2 onto the buffer's input. Only the pin
+shapes at its two ends are narrower than the wire. The chain from the entry buffer to the first branching of the
+tree is routed under the same double-width rule. The trunk carries the current of the entry buffer's input, and
+it is held to the same 35% of the DC limit as the supply grid at 1.25 times the workload power.
 
 Crossings between the clocks, and the asynchronous ``rst_n`` and SPI pins, are bounded to 8 ns, which keeps every
 crossing well inside one ``core_clk`` period plus the synchronizer's resolution cycle.
