@@ -115,9 +115,9 @@ $(SAVED_DIR)/routed.odb: $(SAVED_DIR)/global_routed.odb
 
 $(SAVED_DIR)/routed.def: $(SAVED_DIR)/routed.odb
 
-# Final database and reports. The router's extraction refuses the chip port nets, which join pad and
-# bond pad by abutment alone (RCX-0577), so the report times on global-route estimates and
-# sign-off extracts the layout itself.
+# Final database and reports from the ECO's output. The router's extraction prices each chip port
+# net with its bond pad's metal, about 1.9 pF that sign-off leaves out, so the report times on
+# global-route estimates and sign-off extracts the layout itself.
 $(SAVED_DIR)/final.odb: $(SAVED_DIR)/eco.odb
 	@echo "final: $(FLOW_STAGES)"
 	rm -f $(FLOW_STAGES)/6_*
