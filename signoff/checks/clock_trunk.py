@@ -42,6 +42,18 @@ def trunk_net(path, driver):
     raise CheckFailed(f"{path}: no net holds {instance} {pin}")
 
 
+def via_other_layer(via, layer, design, technology):
+    """The routing layer of a via that is not the given one."""
+    if via in design.vias:
+        names = list(design.vias[via]["shapes"])
+    else:
+        names = technology.vias[via]["layers"]
+    routing = [other for other in names if technology.layers.get(other, {}).get("type") == "ROUTING"]
+    if len(routing) != 2 or layer not in routing:
+        raise layout_data.NotUnderstood(f"via {via} does not join {layer} to one other routing layer")
+    return routing[1] if routing[0] == layer else routing[0]
+
+
 def wiring(name, tokens, design, technology):
     """Layers used by wire segments, vias placed, and segments whose width is not the rule's."""
     layers = set()
@@ -76,6 +88,8 @@ def wiring(name, tokens, design, technology):
                     if word == "(":
                         _, index = layout_data._point(tokens, index, (0, 0))
                         segment_points += 1
+                        if segment_points >= 2:
+                            layers.add(layer)
                     elif word == "RECT":
                         index = tokens.index(")", index) + 1
                     elif word in ("MASK", "VIRTUAL"):
@@ -83,10 +97,11 @@ def wiring(name, tokens, design, technology):
                     elif word in design.vias or word in technology.vias:
                         vias.append(word)
                         index += 1
+                        # a path goes on from a via on the via's other routing layer
+                        layer = via_other_layer(word, layer, design, technology)
+                        segment_points = 1
                     else:
                         raise layout_data.NotUnderstood(f"net {name}: '{' '.join(tokens[index:index + 5])}' on {layer}")
-                if segment_points >= 2:
-                    layers.add(layer)
                 if index < len(tokens) and tokens[index] == "NEW":
                     index += 1
                     continue

@@ -53,7 +53,7 @@ class Technology:
                 for words in body:
                     self._layer_statement(name, words)
             else:
-                self.vias[name] = {"cuts": {}, "layer": None}
+                self.vias[name] = {"cuts": {}, "layer": None, "layers": []}
                 for words in body:
                     self._via_statement(name, words)
 
@@ -72,6 +72,7 @@ class Technology:
         via = self.vias[name]
         if words[0] == "LAYER":
             via["layer"] = words[1]
+            via["layers"].append(words[1])
         elif words[0] == "RECT" and via["layer"] in self.layers and self.layers[via["layer"]]["type"] == "CUT":
             via["cuts"][via["layer"]] = via["cuts"].get(via["layer"], 0) + 1
 
