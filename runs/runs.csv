@@ -9,3 +9,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 008-first-route-and-gds,detailed route,0.358,0.000,0.068,0,207,63539,1202890,"router extraction at each corner, setup slow, hold worst of slow (+0.181) and fast; global route 3 edges over adjusted capacity, none over real; 196 Off Grid markers at the keep-out rail ends and 11 TopMetal1 spacing at pad straps; lane_clk 4.37 to 4.62 ns at slow, 2.27 ns of it port driver and pad; the kit's density deck passes on the filled GDS"
 010-first-signoff,sign-off,1.216,0.000,0.043,0,1573,65160,1213431,"whole sign-off full2 on the layout of commit f3779e6: 26 checks pass; routing fails only top_layer (bond pads on TopMetal2); drc 1,573 markers (1,552 metal3 fill off grid, 11 TM1.b, 10 fill width); mutants open at 24 of 30; power 83.5 mW; IR 0.82%"
 011-placement-current,detailed placement,0.740,0.000,,0.182,,,,"placement of the current flow (commit 38ee42e and the fill grid fix) at the slow corner with ideal clocks, scan flops and stitched chains: worst slack +0.53 ns after global placement and +0.74 ns after detailed placement, against the bar of -0.42 ns"
+012-landing-drc,sign-off DRC,,,,,0,,,"sign-off drc5 on the landing layout of commit 3116ed8 with the fixed strap and fill scripts: 0 markers with the main deck and density after fill (1,573 in full2); extra rules left out"
