@@ -48,7 +48,10 @@ foreach source [lsort [glob rtl/*.sv]] {
     lappend sources $source
   }
 }
-read_rtl -top sibillini_chip {*}$sources
+
+# Name each bit of an unpacked array by its place in the whole array, element 0 highest, as the
+# sign-off reader of the RTL does. By element, one-bit rows pair with the wrong RTL register.
+read_rtl -top sibillini_chip -arrays registers {*}$sources
 
 # read the functional constraints
 read_sdc $sdc_file

@@ -60,12 +60,13 @@ EQCHECK_PAD_PATTERN := ^( *)sg13g2_IOPadIn( +($(subst $(space),|,$(EQCHECK_HELD_
 $(BUILD)/eqcheck/%/inputs.sha256: STAGE_TOOLS = gatesyn --version; eqcheck --version
 $(BUILD)/eqcheck/%/inputs.sha256: STAGE_INPUTS = $(RTL_FILES) $(EQCHECK_NETLIST) $(SYNTH_DIR)/stages/ladder.txt $(SLOW_LIBS) tools/tools.mk $(EQCHECK_PAD_MODEL)
 
-# prove the netlist against the RTL, functional mode, both clocks
+# Prove the netlist against the RTL, functional mode, both clocks. The reference names array bits over
+# the whole array, as synthesis does, so that registers pair by name.
 $(BUILD)/eqcheck/%/passed: $(BUILD)/eqcheck/%/inputs.sha256 $(SYNTH_NETLIST) $$(EQCHECK_NETLIST) $(EQCHECK_PAD_MODEL)
 	@echo "equivalence: $(EQCHECK_NETLIST) against the RTL"
 	@rm -rf $(@D)/in $@
 	@mkdir -p $(@D)/in
-	gatesyn ref --top sibillini_chip $(addprefix --lib ,$(SLOW_LIBS)) -o $(@D)/in/reference.v --findings $(@D)/in/reference.findings $(RTL_FILES) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	gatesyn ref --top sibillini_chip --names flat $(addprefix --lib ,$(SLOW_LIBS)) -o $(@D)/in/reference.v --findings $(@D)/in/reference.findings $(RTL_FILES) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
 	cp $(EQCHECK_NETLIST) $(@D)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 	cp $(EQCHECK_PAD_MODEL) $(@D)/in/held_pad.v
