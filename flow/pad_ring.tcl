@@ -120,35 +120,49 @@ connect_by_abutment
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-$::env(IO_BONDPAD_SIZE)}]] \
   [dict values $::pad_by_name]
 
-# chip ports on the pads
-set pad_pins {}
+# Put each signal port on the Metal5 shape of its pad's pin, which the kit draws on Metal2 to
+# TopMetal2 under the bond pad. The bond pad stays cell geometry, so no port shape lies above Metal5.
+set block [ord::get_db_block]
+set port_layer [[$block getTech] findLayer Metal5]
 foreach name [dict values $::pad_by_name] {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [$block findInst $name]
   set pad_pin [$inst findITerm pad]
-  if {$pad_pin != "NULL" && [$pad_pin getNet] != "NULL"} {
-    lappend pad_pins [get_pins -of_objects [get_cells $name] -filter "name == pad"]
-  }
-}
-place_io_terminals $pad_pins
-
-# keep one pin a signal port, on its bond pad, since the router's checker takes one pin a port;
-# supply ports keep a pin on every supply pad
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set bpins [$bterm getBPins]
-  if {[$bterm getSigType] in {POWER GROUND} || [llength $bpins] < 2} {
+  if {$pad_pin == "NULL" || [$pad_pin getNet] == "NULL"} {
     continue
   }
-  set widest [lindex $bpins 0]
-  foreach bpin $bpins {
-    if {[[$bpin getBBox] area] > [[$widest getBBox] area]} {
-      set widest $bpin
+  set bterms [[$pad_pin getNet] getBTerms]
+  if {[llength $bterms] != 1} {
+    utl::error FLW 4 "Pad $name drives [llength $bterms] chip ports, one expected."
+  }
+  set bterm [lindex $bterms 0]
+
+  # The kit draws the pin as one rectangle on every layer, so the placed pin's box is its
+  # Metal5 shape. Stop if a master draws it otherwise.
+  set metal5_boxes 0
+  foreach mpin [[$pad_pin getMTerm] getMPins] {
+    set pin_box [$mpin getBBox]
+    foreach box [$mpin getGeometry] {
+      if {[$box xMin] != [$pin_box xMin] || [$box yMin] != [$pin_box yMin] ||
+          [$box xMax] != [$pin_box xMax] || [$box yMax] != [$pin_box yMax]} {
+        utl::error FLW 5 "Pad $name has pin shapes of different sizes."
+      }
+      if {[$box getTechLayer] eq $port_layer} {
+        incr metal5_boxes
+      }
     }
   }
-  foreach bpin $bpins {
-    if {$bpin ne $widest} {
-      odb::dbBPin_destroy $bpin
-    }
+  if {$metal5_boxes != 1} {
+    utl::error FLW 6 "Pad $name has $metal5_boxes Metal5 shapes on its pad pin, one expected."
   }
+  set shape [$pad_pin getBBox]
+
+  # replace any earlier pin of the port
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $port_layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+  $bpin setPlacementStatus FIRM
 }
 
 remove_io_rows
