@@ -10,3 +10,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 010-first-signoff,sign-off,1.216,0.000,0.043,0,1573,65160,1213431,"whole sign-off full2 on the layout of commit f3779e6: 26 checks pass; routing fails only top_layer (bond pads on TopMetal2); drc 1,573 markers (1,552 metal3 fill off grid, 11 TM1.b, 10 fill width); mutants open at 24 of 30; power 83.5 mW; IR 0.82%"
 011-placement-current,detailed placement,0.740,0.000,,0.182,,,,"placement of the current flow (commit 38ee42e and the fill grid fix) at the slow corner with ideal clocks, scan flops and stitched chains: worst slack +0.53 ns after global placement and +0.74 ns after detailed placement, against the bar of -0.42 ns"
 012-landing-drc,sign-off DRC,,,,,0,,,"sign-off drc5 on the landing layout of commit 3116ed8 with the fixed strap and fill scripts: 0 markers with the main deck and density after fill (1,573 in full2); extra rules left out"
+013-ports-trunk-eco,ECO and sign-off,1.259,0.000,0.076,0,0,,1210700,"layout of commit 996637d rebuilt with ports on the pad pins' Metal5 shapes, a drawn core_clk trunk to an entry buffer and the ECO stage (108 cells added): routing, LVS, DRC, slack, clocks and electrical pass in sign-off trunk-a and trunk-drc; lane_clk insertion 2.59 to 2.82 ns slow"
