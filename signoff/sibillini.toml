@@ -57,12 +57,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain passing between the lane_clk and core_clk trees holds its bit for half a cycle"
 
-# The equivalence check proves the final netlist equal to the RTL; the register match of the rtl check
-# stops at arrays that synthesis renames (two-dimensional state) and trims (constant high bits of credits).
-[[retimed]]
-registers = ["u_core.u_router.*", "u_core.u_config_port.*", "u_core.g_port[*].u_frame_layer.*", "u_core.g_port[*].u_rx_buffer.*", "u_core.g_port[*].u_retry_buffer.*"]
-reason = "synthesis renames and trims these registers; the project's equivalence check proves the final netlist equal to the RTL"
-
 # The extra rules take over an hour on this die; a release leaves them out over 10,000 cells.
 [decks]
 extra_rules = false
