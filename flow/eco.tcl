@@ -279,6 +279,35 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
 }
 set antenna_violations [check_antennas -report_file [file join $output_dir eco_antennas.rpt]]
 
+# Return the router markers that the whole chip's check finds, and write them to a file.
+proc router_markers {report} {
+  drt::check_drc -output_file $report
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# While markers remain, at most three more times, take the wires off the nets at each marker and
+# route them afresh. A plain further call left a spacing knot at an SRAM's pins as it was.
+set route_calls 1
+set marker_report [file join $output_dir eco_markers.rpt]
+while {[router_markers $marker_report] > 0 && $route_calls < 4} {
+  set file [open $marker_report]
+  set marker_nets [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  global_route -start_incremental
+  foreach name $marker_nets {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  incr route_calls
+}
+
 # count the cells that antenna repair added
 set antenna_cells 0
 foreach inst [$block getInsts] {
@@ -294,11 +323,7 @@ check_placement
 set fillers_placed [filler_count]
 
 # check the finished wiring
-set marker_report [file join $output_dir eco_markers.rpt]
-drt::check_drc -output_file $marker_report
-set file [open $marker_report]
-set markers [regexp -all -line {^violation type} [read $file]]
-close $file
+set markers [router_markers [file join $output_dir eco_markers.rpt]]
 set routed [design_is_routed]
 set clean [expr {$markers == 0 && $antenna_violations == 0 && $routed}]
 
@@ -356,6 +381,7 @@ set hold_met [expr {[tcl::mathfunc::min {*}[lmap values [dict values $final_figu
 lappend lines ""
 lappend lines [format "%-30s %s" "setup met in every scene" [expr {$setup_met ? "yes" : "no"}]]
 lappend lines [format "%-30s %s" "hold met in every scene" [expr {$hold_met ? "yes" : "no"}]]
+lappend lines [format "%-30s %d" "detailed route calls" $route_calls]
 lappend lines [format "%-30s %d" "router markers" $markers]
 lappend lines [format "%-30s %d" "antenna violations" $antenna_violations]
 lappend lines [format "%-30s %s" "all nets routed" [expr {$routed ? "yes" : "no"}]]
