@@ -11,3 +11,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 011-placement-current,detailed placement,0.740,0.000,,0.182,,,,"placement of the current flow (commit 38ee42e and the fill grid fix) at the slow corner with ideal clocks, scan flops and stitched chains: worst slack +0.53 ns after global placement and +0.74 ns after detailed placement, against the bar of -0.42 ns"
 012-landing-drc,sign-off DRC,,,,,0,,,"sign-off drc5 on the landing layout of commit 3116ed8 with the fixed strap and fill scripts: 0 markers with the main deck and density after fill (1,573 in full2); extra rules left out"
 013-ports-trunk-eco,ECO and sign-off,1.259,0.000,0.076,0,0,,1210700,"layout of commit 996637d rebuilt with ports on the pad pins' Metal5 shapes, a drawn core_clk trunk to an entry buffer and the ECO stage (108 cells added): routing, LVS, DRC, slack, clocks and electrical pass in sign-off trunk-a and trunk-drc; lane_clk insertion 2.59 to 2.82 ns slow"
+014-register-names,rtl check,,,,,,53751,952516,"synthesis names unpacked array bits over the whole array as the RTL reader does: rtl check passes with no [[retimed]] entry (11,311 of 11,313 registers proved, 2 undecided CRC bits on 64 random runs); 450 registers differed before"
+015-mutant-tests,mutants,,,,,,,,"new bench checks for mutants 9, 10, 11 and 12: 28 of 30 caught (bar 26), 17 of 20 in control logic; 2 and 29 survive, unreachable at the pins"

@@ -1,0 +1,36 @@
+Tests for the surviving mutants
+===============================
+
+The mutant check of run full2 caught 24 of 30 mutants, against a bar of 26. Each survivor got a better test in
+the bench; the RTL and the draw stayed as they were. Run ``mut-helper`` (bench and mutants, 4 threads) gave
+28 of 30 overall (93.3%) and 17 of 20 in control logic (85%).
+
+============  =================================================  ==========================================  ======
+Mutant        Change                                             New check (run)                             Caught
+============  =================================================  ==========================================  ======
+9             arm kept when an SPI write of INJECT meets the     ``check_inject_against_spi`` (``ecc``)      yes
+              buffer write that used it
+10            receive FIFO entry 1 written with entry 0          ``check_full_crossing`` (``ordering``)      yes
+11            buffer writes go on after a frame fault            ``check_fault_stops_writes`` (``ordering``)  yes
+12            injection spent flag ignored                       ``check_full_crossing`` (``ordering``)      yes
+2             queued count not reset                             none                                        no
+29            one copy of a lane reset synchronizer stuck        none                                        no
+              inactive
+============  =================================================  ==========================================  ======
+
+The receive crossing FIFO never fills in normal operation, so the bench holds the core clock while an eight-word
+frame fills it, at each of the eight start entries; on release the words must leave in order with no frame error,
+and an armed error must mark exactly one word. The INJECT test places the 40th SCLK edge of the SPI write on a
+counted core cycle after the held clock restarts, found by a sweep. The frame-fault test has the far end send one
+frame past its credit into a full region.
+
+Two mutants survive. The queued count (2) is also cleared on every clock while the link is down, and the link is
+down through and after every reset, so the missing reset shows only before the first clock edge. The stuck copy of
+a lane reset synchronizer (29) reloads the voted value of the other two on the next lane edge; only the voter's
+mismatch flag differs, and its reporting path is itself held in reset then. The mutant check simulates a flat
+netlist with renamed internals, so assertions bound to internal state do not reach it.
+
+Two more control mutants were caught with new checks: frame starts taking turns between two loaded VCs
+(``check_vc_turns``, ``slow_vc``) and SPI table writes that must not cancel a scrubber write-back
+(``check_scrub_against_spi``, ``routing``). Simulated bench time rose from 12.01 ms to 13.31 ms. Gate-level
+simulation of the final bench passed 24 of 24 on both netlists (``mut-helper-gatesim``).
