@@ -31,18 +31,18 @@ either link can be lost, and a data word can be corrupted. A corrupted SDF, EDF,
 check byte and is discarded, so the model treats it as lost. A corrupted data word fails the frame CRC at the
 EDF. The other direction of a real link only delays these words, which the model already allows.
 
-==============================  ====================  ==================================================
-Quantity                        Model                 Design (N = 4)
-==============================  ====================  ==================================================
-virtual channels                2                     4
-unacknowledged frames per VC    2                     2
-frame table                     4 entries             8 entries
-maximum frame                   2 words               64 words
-receive region and credit       2 words, unit 1 word  64 words, unit 16 words
-sequence numbers                modulo 10             modulo 256
-credit counts                   modulo 8              modulo 256
-link faults                     1 per delivered frame unbounded
-==============================  ====================  ==================================================
+==============================  ======================  ==================================================
+Quantity                        Model                   Design (N = 4)
+==============================  ======================  ==================================================
+virtual channels                2                       4
+unacknowledged frames per VC    2                       2
+frame table                     4 entries               8 entries
+maximum frame                   2 words                 64 words
+receive region and credit       2 words, unit 1 word    64 words, unit 16 words
+sequence numbers                modulo 10               modulo 256
+credit counts                   modulo 8                modulo 256
+link faults                     1 per delivered frame   unbounded
+==============================  ======================  ==================================================
 
 A data word carries a tag that counts the words of its VC modulo 3, which does not divide the region size.
 The model checks:

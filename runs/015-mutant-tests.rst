@@ -5,18 +5,16 @@ The mutant check of run full2 caught 24 of 30 mutants, against a bar of 26. Each
 the bench; the RTL and the draw stayed as they were. Run ``mut-helper`` (bench and mutants, 4 threads) gave
 28 of 30 overall (93.3%) and 17 of 20 in control logic (85%).
 
-============  =================================================  ==========================================  ======
-Mutant        Change                                             New check (run)                             Caught
-============  =================================================  ==========================================  ======
-9             arm kept when an SPI write of INJECT meets the     ``check_inject_against_spi`` (``ecc``)      yes
-              buffer write that used it
-10            receive FIFO entry 1 written with entry 0          ``check_full_crossing`` (``ordering``)      yes
-11            buffer writes go on after a frame fault            ``check_fault_stops_writes`` (``ordering``)  yes
-12            injection spent flag ignored                       ``check_full_crossing`` (``ordering``)      yes
-2             queued count not reset                             none                                        no
-29            one copy of a lane reset synchronizer stuck        none                                        no
-              inactive
-============  =================================================  ==========================================  ======
+======  ========================================================================  ===========================================  ======
+Mutant  Change                                                                    New check (run)                              Caught
+======  ========================================================================  ===========================================  ======
+9       arm kept when an SPI write of INJECT meets the buffer write that used it  ``check_inject_against_spi`` (``ecc``)       yes
+10      receive FIFO entry 1 written with entry 0                                 ``check_full_crossing`` (``ordering``)       yes
+11      buffer writes go on after a frame fault                                   ``check_fault_stops_writes`` (``ordering``)  yes
+12      injection spent flag ignored                                              ``check_full_crossing`` (``ordering``)       yes
+2       queued count not reset                                                    none                                         no
+29      one copy of a lane reset synchronizer stuck inactive                      none                                         no
+======  ========================================================================  ===========================================  ======
 
 The receive crossing FIFO never fills in normal operation, so the bench holds the core clock while an eight-word
 frame fills it, at each of the eight start entries; on release the words must leave in order with no frame error,
