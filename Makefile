@@ -54,9 +54,11 @@ $(SIGNOFF_DB)/%.odb: $(BUILD)/flow/results/%.def flow/def_to_odb.tcl
 	STAGE_DEF=$< STAGE_ODB=$@ openroad -exit -no_init flow/def_to_odb.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	@tail -1 $(@D)/$*.log
 
-# the whole sign-off, then the project's own checks
+# The whole sign-off, then the project's own checks. SIGNOFF_ARGS can add --release and --record.
+SIGNOFF_ARGS ?=
+
 signoff-run: $(SIGNOFF_DB)/final.odb $(BUILD)/flow/results/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
 
 OWN_CHECKS := check-scan check-tmr check-reset-x check-em check-trunk check-clocks check-own-tests check-own-tests-scan
 
