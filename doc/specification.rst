@@ -8,8 +8,8 @@ internal port (port 0) is the configuration port, which you reach over SPI. The 
 flat die with a pad ring of 83 pads, a core clocked at 118 MHz, seven single-port SRAMs and about 30,000 standard
 cells.
 
-Every port and register is listed in the interface description, which gives the outcome wherever two requests can
-meet on one resource. This document explains how the switch works and derives its sizes.
+Every port and register is listed in Sibillini-RTR interface, which also gives the outcome wherever two requests
+can meet on one resource.
 
 Overview
 --------
@@ -57,8 +57,8 @@ credit unit                        16 words               16         16
 initial credit per VC              256 / (16 N) units     8          4
 =================================  =====================  =========  =========
 
-N was chosen from the first synthesis. At N = 4 the netlist held about 64,000 logic cells, and at N = 2 about
-51,000, so N = 2 comes nearest the planned 30,000 cells with the function whole. At N = 2 a receive region holds two
+N was chosen from the first synthesis runs. At N = 4 the netlist held about 64,000 logic cells, and at N = 2 about
+50,500, so N = 2 comes nearest the planned 30,000 cells with the function whole. At N = 2 a receive region holds two
 maximum frames, so the transmitter can send a second frame on a VC before the credit for the first returns.
 
 A receive region holds at least one maximum frame and a retry region at least two, and at most two frames per VC
@@ -88,8 +88,8 @@ The lane pins are timed against the ``lane_clk`` edge as the board drives it, th
 The board driver is modelled as an ``sg13g2_buf_4`` on every input, which takes about 0.3 ns into the bond pad
 and pad at the slow corner. Every clock figure below counts from that edge, through the driver, the pad and the
 tree to the register clock pins, so the pin budgets and the insertion delay share one definition. An output
-must be valid 12 ns after the rising edge (20 ns less the SerDes' 8 ns output delay), into 10 pF. The 16 mA pad takes about 4.3 ns into that load at the slow
-corner, so the tree, the register and the wire to the pad share about 7.7 ns, and the transmit registers sit near
+must be valid 12 ns after the rising edge (20 ns less the SerDes' 8 ns output delay), into 10 pF. The 16 mA pad
+takes about 4.3 ns into that load at the slow corner, so the tree, the register and the wire to the pad share about 7.7 ns, and the transmit registers sit near
 their pads. An input arrives 11 ns after the edge at the latest and is held until 2 ns after the next one. The
 2 ns does not scale with the corner, so input hold is hardest at the slow corner, where the tree is slowest. The
 ``lane_clk`` insertion is therefore held to 3.0 ns at the slow corner, and about 1.5 ns of delay lies between each
@@ -321,19 +321,22 @@ SDF inside a frame                                     drop the open frame witho
 =====================================================  ===================================================
 
 The outstanding mark clears when a frame with sequence E is committed. So each error costs one NACK, and the frames
-that were already in flight behind the bad one are dropped without drawing more NACKs (the NACK storm of the plan
-review). If the NACK itself is lost, the transmitter's ACK time-out replays the same frames.
+that were already in flight behind the bad one are dropped without drawing more NACKs (the NACK storm of finding R4
+in Design review). If the NACK itself is lost, the transmitter's ACK time-out replays the same frames.
 
 A dropped frame is removed by restoring the region's write pointer to its value at the SDF.
 
 These cases count as frame errors:
 
-- an SDF inside a frame: the open frame is dropped without a NACK, and the new frame is received from this SDF.
-  After a lost EDF and a time-out, that SDF is often the replay itself, and a NACK would abandon a good frame
-  later; a frame that is really missing shows at the next EDF or by the far end's time-out;
-- data words outside a frame: one error for the run of such words, which are dropped up to the next SDF or EDF;
-- an EDF with no data word after its SDF;
-- more than M data words, or a word for a full region: writing stops, and the error is counted at the EDF.
+- an SDF inside a frame, which drops the open frame without a NACK and starts the new frame at this SDF
+- a run of data words outside a frame, counted once and dropped up to the next SDF or EDF
+- an EDF with no data word after its SDF
+- more than M data words, or a word for a full region, after which writing stops and the error is counted at the
+  EDF
+
+An SDF inside a frame draws no NACK because, after a lost EDF and a time-out, that SDF is often the replay itself,
+and a NACK would abandon a good frame later. A frame that is really missing shows at the next EDF or by the far
+end's time-out.
 
 A frame that is committed before a pending NACK has been sent cancels that NACK. A NACK carries E and an ACK
 carries E - 1 as they stand when the word is written into the transmit FIFO.
@@ -364,8 +367,8 @@ A replayed frame's SDF is written as soon as its frame-table entry is loaded. Th
 buffer read only when it can take the word that returns, one read at a time, so a control word that wins the
 selection never overwrites a frame word in the pipeline. That gives one word every 6 cycles, well above the
 lane's one word every 9.44 cycles. A frame that an ACK releases during its own replay is still read and sent, as
-above. A new frame takes its frame-table
-entry and sequence number at its EDF, so a frame that is abandoned uses neither.
+above. A new frame takes its frame-table entry and sequence number at its EDF, so a frame that is abandoned uses
+neither.
 
 A frame leaves the retry buffer only when it is acknowledged.
 
@@ -389,10 +392,10 @@ Cycle  Stage
 9      write into the transmit crossing FIFO
 =====  ==================================================================
 
-One cycle is spare. At the pins the bench measured 581 ns from the NACK to the first replayed SDF, which includes
-the words already queued in the transmit FIFO. The transmit crossing FIFO always keeps an entry for this word: normal words (SDF, data, EDF)
-are written only while at least three entries are free, control words (ACK, NACK, FCT) while at least two are
-free, and the first replayed word needs one. An assertion in the frame layer checks the bound in every
+One cycle is spare. At the pins the bench's workload run measured 581 ns from the NACK to the first replayed SDF,
+which includes the words already queued in the transmit FIFO. The transmit crossing FIFO keeps an entry for this
+word. Normal words (SDF, data, EDF) are written only while at least three entries are free, control words (ACK,
+NACK, FCT) while at least two are free, and the first replayed word needs one. An assertion in the frame layer checks the bound in every
 simulation.
 
 Credit
@@ -407,7 +410,7 @@ nothing else waits, at most one repeat every 152 core cycles (16 word times).
 Both ends take the initial count as granted when the link becomes active, so no FCT is needed to start. The
 transmitter may send data words on a VC while the words it has sent since link initialization are fewer than 16
 times the latest count. Words of a replayed frame are not counted again. An FCT whose count lies behind the current
-one is ignored: a count is taken when (count - current) mod 256 is below 128.
+one is ignored, so a count is taken only when (count - current) mod 256 is below 128.
 
 Control word priority
 ~~~~~~~~~~~~~~~~~~~~~
@@ -512,8 +515,8 @@ will be used. Lookups from the four router inputs, SPI accesses and the scrubber
 order: SPI, lookups round-robin, scrubber.
 
 The scrubber walks the table in idle cycles, one entry every 1,024 cycles on average, so the whole table is read
-every 2.2 ms. Only a single-bit error is written back, and errors are never injected into a write-back. It reads each entry and writes back the
-corrected word when a single-bit error is found, so that upsets cannot accumulate to an uncorrectable word. An SPI
+every 2.2 ms. It writes back the corrected word only when it finds a single-bit error, so that upsets cannot
+accumulate to an uncorrectable word, and an armed error is never injected into a write-back. An SPI
 write to the entry being scrubbed wins, and the scrubber's write-back is then skipped.
 
 SEC-DED
@@ -530,8 +533,8 @@ the write has been made.
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The rules above were checked in two Murphi models before the frame layer was written, as the models document
-describes. The models showed that a NACK for every frame error gives the NACK storm of the review, that an SDF
+The rules above were checked in two Murphi models before the frame layer was written, as Protocol models
+describes. The models showed that a NACK for every frame error gives the NACK storm of finding R4 in Design review, that an SDF
 inside a frame must not draw a NACK, and that the replay pipeline needs either a stall or one read at a time. The
 rules above include all three. The fourth finding, a frame released by an ACK during its own replay, is handled by
 the far end's duplicate rule rather than by keeping the region, which the model's fix would do.
@@ -588,7 +591,7 @@ where a chain passes between the ``lane_clk`` and ``core_clk`` trees, and no cha
 synchronizer. Clock gates are the kit's gate with a test enable, driven by ``scan_enable``. Synthesis reduces the RTL's scan
 output multiplexer to a gate that holds the transmit data low in test mode, so the stitching puts a multiplexer
 in front of each of the 24 transmit data pads, selected by ``test_mode``. With 11,313 flip-flops the chains hold
-470 to 473 flip-flops each, and each passes once from the ``lane_clk`` tree to the ``core_clk`` tree through a
+471 to 473 flip-flops each, and each passes once from the ``lane_clk`` tree to the ``core_clk`` tree through a
 lockup latch.
 
 Floorplan
@@ -607,8 +610,8 @@ the die edge (140 um pad row inset, 180 um pad, 40 um to the core), which gives 
 the 2,422 um of the pad ring. The core edges are put on the site and row grid, at 1,846.56 x 1,840.86 um from
 (360.00, 362.88) um. These figures stand in the layout settings. The die is not recomputed from later netlists and
 never grows. Repair and the clock trees raise the placed utilization to about 56%.
-Each port's two SRAMs face a region of that port's own
-logic with their pins toward it. The router and crossbar sit in the centre, the configuration port and clock entry
+
+Each port's two SRAMs face a region of that port's logic with their pins toward it. The router and crossbar sit in the centre, the configuration port and clock entry
 in the north. A square of one fifth of the core edge in the northeast corner is kept free of cells and signal
 wires for the total-dose monitor.
 
