@@ -1,7 +1,8 @@
 Sibillini-RTR interface
 =======================
 
-This is what you see at the pins and registers of Sibillini-RTR. The behaviour behind it is in the specification.
+This is what you see at the pins and registers of Sibillini-RTR. The behaviour behind it is described in
+Sibillini-RTR specification.
 
 Chip ports
 ----------
@@ -18,14 +19,15 @@ Port                        Dir    Pad             Function
 ``spi_miso``                out    output 16 mA    SPI data out, low while ``spi_cs_n`` is high
 ``test_mode``               in     input           scan test mode; 0 in normal operation
 ``scan_enable``             in     input           scan shift enable; 0 in normal operation
-``pK_rx_data[7:0]``         in     input           symbol from the SerDes of port K (K = 1, 2, 3); scan input b in test
+``pK_rx_data[7:0]``         in     input           symbol from the SerDes of port K (K = 1, 2, 3); scan input b in test mode
 ``pK_rx_k``                 in     input           K flag of that symbol
 ``pK_tx_data[7:0]``         out    output 16 mA    symbol to the SerDes of port K; scan output b in test mode
 ``pK_tx_k``                 out    output 16 mA    K flag of that symbol
 ==========================  =====  ==============  =====================================================================
 
-The lane pins are timed against ``lane_clk`` at its pad: inputs are valid from 11 ns to 22 ns after a rising edge
-(2 ns hold, 11 ns maximum input delay), and outputs are valid 12 ns after the rising edge into 10 pF. Reset and SPI
+The lane pins are timed against the ``lane_clk`` edge as the board drives it. Inputs are valid from 11 ns to 22 ns
+after a rising edge (11 ns maximum input delay, 2 ns hold), and outputs are valid 12 ns after the rising edge into
+10 pF. Reset and SPI
 are asynchronous and synchronized inside.
 
 Registers
@@ -95,7 +97,7 @@ two inputs with words for one output on different VCs       the output grants on
 a replay read and a crossbar write at one retry buffer      the replay read wins; the write waits in the FIFO
 a frame word and a router read at one receive buffer        the frame word write wins; the read goes in the next cycle
 a soft reset of a port while traffic flows                  the link goes down; open packets through that port are
-                                                            broken as the specification describes
+                                                            broken as in Sibillini-RTR specification, Broken packets
 a counter increment and a clear in the same cycle           the clear wins, and that increment is lost
 an SPI write of ``INJECT`` and a write that uses an armed    the pattern takes the written value, and the arm bit of
 error in the same cycle                                     that SRAM is cleared; arm it again to inject once more
