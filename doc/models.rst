@@ -1,8 +1,8 @@
 Protocol models
 ===============
 
-The frame layer's acknowledgement, replay and credit rules are checked by two Murphi models before its RTL is
-written, and the router's forwarding rules by a Python reference model. The Murphi models run in the checker
+The frame layer's acknowledgement, replay and credit rules were checked by two Murphi models before its RTL was
+written, and the router's forwarding rules are given by a Python reference model. The Murphi models run in the checker
 rumur (Debian package ``rumur``), which you install yourself. Nothing in the build installs it.
 
 Running the models
@@ -32,13 +32,13 @@ check byte and is discarded, so the model treats it as lost. A corrupted data wo
 EDF. The other direction of a real link only delays these words, which the model already allows.
 
 ==============================  ======================  ==================================================
-Quantity                        Model                   Design (N = 4)
+Quantity                        Model                   Design (N = 2)
 ==============================  ======================  ==================================================
-virtual channels                2                       4
+virtual channels                2                       2
 unacknowledged frames per VC    2                       2
-frame table                     4 entries               8 entries
+frame table                     4 entries               4 entries
 maximum frame                   2 words                 64 words
-receive region and credit       2 words, unit 1 word    64 words, unit 16 words
+receive region and credit       2 words, unit 1 word    128 words, unit 16 words
 sequence numbers                modulo 10               modulo 256
 credit counts                   modulo 8                modulo 256
 link faults                     1 per delivered frame   unbounded
@@ -102,7 +102,7 @@ replay pipeline     17,326,624    103 s     no error
 Counterexamples
 ---------------
 
-Each row is a rule of the first release of the specification that a model showed to be wrong. The case file
+Each row is an earlier rule of the specification that a model showed to be wrong. The case file
 lists the trace, one event per line, for the testbench to replay.
 
 ================  ===============================================  ==========================================
@@ -128,8 +128,8 @@ early_release     an ACK that arrives during a time-out replay     an acknowledg
 The design takes the fixes of nack_storm and stale_nack as they stand. For word_lost it issues one read at a time
 instead of keeping a skid queue, which gives the same guarantee. For early_release it does not keep the region:
 a frame that an ACK releases during its own replay may leave with other words and a fresh CRC, and the far end
-drops it as a duplicate. The bench checks all four cases at the pins in its ``nack_storm`` run, and reports the
-changed duplicates of the fourth as a figure.
+drops it as a duplicate. The bench checks all four cases at the pins in its ``nack_storm`` run, and for the fourth it logs
+how many duplicates left with other words.
 
 Decisions the models fix
 ------------------------
