@@ -19,7 +19,7 @@ const
   NACK_RULE : 1;
 
   -- SDF_RULE 1 drops a frame that a new SDF interrupts without a NACK, 0 treats it
-  -- as a frame error that draws a NACK (the first release of the specification)
+  -- as a frame error that draws a NACK (an earlier rule of the specification)
   SDF_RULE : 1;
 
 type
@@ -201,8 +201,8 @@ end;
 -- rotation to the receiver's view
 
 -- every comparison in the model is a modular distance, so each state is stored
--- rotated to expected 0, expect_tag 0 and granted REGION_WORDS; states that differ
--- only by a rotation are then one state, and the link still wraps
+-- rotated to expected 0, expect_tag 0 and granted REGION_WORDS. States that differ
+-- only by a rotation are then one state, and the link still wraps.
 procedure rotate_sequences();
 var
   shift : seq_t;
@@ -480,9 +480,9 @@ begin
 end;
 
 -- the time-out stands for 4,096 cycles without a release, so it fires only when no
--- acknowledgement of a sent frame can still come: no replay is in progress, a frame
--- has been sent whole, no EDF is on the link and no ACK or NACK is pending or on the
--- link; a new frame may be half sent
+-- acknowledgement of a sent frame can still come. That is when no replay is in
+-- progress, a frame has been sent whole, no EDF is on the link and no ACK or NACK
+-- is pending or on the link. A new frame may be half sent.
 rule "ACK time-out"
   !replaying & table_count > (tx_in_frame ? 1 : 0) &
   !ack_pending & !nack_pending &
@@ -539,9 +539,9 @@ begin
   forward_pop();
   switch word.kind
   case SDF:
-    -- a new SDF inside a frame drops the open frame and opens its own; a NACK here
-    -- would answer every abandoned frame, and a lost frame still shows at the next
-    -- EDF by its sequence number or by the time-out
+    -- A new SDF inside a frame drops the open frame and opens its own without a
+    -- NACK, which would answer every abandoned frame. A lost frame still shows at
+    -- the next EDF by its sequence number or by the time-out.
     if rx_open then
       close_rx_frame();
       if SDF_RULE = 0 then

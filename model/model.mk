@@ -20,7 +20,7 @@ $(MODEL_DIR)/%.c: model/%.m
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
-# run a checker; a time-out, a crash or anything but a full pass fails
+# run a checker, failing on a time-out, a crash or any incomplete search
 $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 	@echo "model: checking $* (at most $(MODEL_TIMEOUT) s)"
 	@status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
@@ -30,7 +30,7 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 	fi
 	@touch $@
 
-# variants with one rule set back to the first specification
+# build variants with one earlier rule
 $(MODEL_DIR)/nack_storm.m: VARIANT_RULE = NACK_RULE
 $(MODEL_DIR)/stale_nack.m: VARIANT_RULE = SDF_RULE
 $(MODEL_DIR)/word_lost.m: VARIANT_RULE = CREDIT_RULE

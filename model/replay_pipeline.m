@@ -13,8 +13,8 @@ const
   LANE_MAX : 10;
 
   -- CREDIT_RULE 1 issues a read only when the skid queue can take every word in
-  -- flight, 0 checks only the FIFO room at issue and has no skid queue (the first
-  -- release of the specification)
+  -- flight, 0 checks only the FIFO room at issue and has no skid queue (an
+  -- earlier rule of the specification)
   CREDIT_RULE : 1;
 
   -- RELEASE_RULE 1 keeps an acknowledged frame's region until its last read has
@@ -121,7 +121,7 @@ var
   order_known : boolean;
   far_expected : seq_t;
 
--- helpers
+-- sequence and queue functions
 
 function next_seq(seq : seq_t) : seq_t;
 begin
@@ -177,7 +177,7 @@ end;
 -- frame table release
 
 -- the router keeps every region full, so the write FIFO refills a slot as soon as
--- its frame is released; it must not be read or still be read then
+-- its frame is released. The slot must then be neither read nor still in a read.
 procedure free_entry(entry : entry_t);
 var
   v : vc_t;
@@ -196,8 +196,8 @@ begin
 end;
 
 -- every stored sequence number counts from the oldest frame, so a release turns
--- the whole state by one; a frame released with words still in flight keeps a
--- number behind the window that no live frame has
+-- the whole state by one. A frame released with words still in flight keeps a
+-- number behind the window that no live frame has.
 procedure rotate_window();
 begin
   for i := 0 to TABLE_SIZE-2 do
@@ -530,8 +530,7 @@ begin
     end;
   end;
 
-  -- frame-table lookup of the word decoded last cycle; an ACK outside the window
-  -- of live frames is ignored
+  -- look up the word decoded last cycle
   if lookup.valid then
     distance := lookup.seq;
     if lookup.kind = ACK then
