@@ -1,4 +1,4 @@
-# Own sign-off checks
+# Project sign-off checks
 
 .PHONY: checks-always check-em check-trunk check-clocks check-tmr check-own-tests check-own-tests-em check-own-tests-trunk check-own-tests-clocks check-own-tests-tmr check-python-packages
 
@@ -65,7 +65,7 @@ checks-always:
 
 check-clocks: $(CLOCK_REPORTS)
 
-# see each own check fail on its bad inputs
+# see each check fail on its bad inputs
 check-own-tests: check-own-tests-em check-own-tests-trunk check-own-tests-clocks check-own-tests-tmr
 	@echo "own check tests: every check failed on its bad inputs"
 

@@ -1,4 +1,4 @@
-# LEF and DEF readers for the own checks
+# LEF and DEF readers
 
 import re
 
