@@ -395,7 +395,7 @@ Cycle  Stage
 One cycle is spare. At the pins the bench's workload run measured 581 ns from the NACK to the first replayed SDF,
 which includes the words already queued in the transmit FIFO. The transmit crossing FIFO keeps an entry for this
 word. Normal words (SDF, data, EDF) are written only while at least three entries are free, control words (ACK,
-NACK, FCT) while at least two are free, and the first replayed word needs one. An assertion in the frame layer checks the bound in every
+NACK, FCT) while at least two are free, and the first replayed word needs one. An assertion in the frame layer checks the bound in every RTL
 simulation.
 
 Credit
