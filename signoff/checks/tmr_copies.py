@@ -76,7 +76,7 @@ def group(registers):
     """Copies of each register bit, keyed by the name with its copy letter or index taken out."""
     groups = collections.defaultdict(dict)
     for name in registers:
-        # Synthesis appends a '$' suffix with the register kind; the bit's name is what precedes it.
+        # Synthesis appends '$' and the register kind to a bit's name, so the name is what precedes it.
         base = name.split("$")[0]
         signals = list(COPY_SIGNAL.finditer(base))
         blocks = list(COPY_BLOCK.finditer(base))
