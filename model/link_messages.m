@@ -14,12 +14,12 @@ const
   FAULT_LIMIT : 1;
   REPLAYS_PER_FAULT : 2;
 
-  -- NACK_RULE 1 is the specification's rule (one NACK per error, then silent drops),
+  -- NACK_RULE 1 is the rule in force (one NACK per error, then silent drops),
   -- 0 is the naive rule (a NACK for every frame error)
   NACK_RULE : 1;
 
   -- SDF_RULE 1 drops a frame that a new SDF interrupts without a NACK, 0 treats it
-  -- as a frame error that draws a NACK (an earlier rule of the specification)
+  -- as a frame error that draws a NACK (the rule as first written)
   SDF_RULE : 1;
 
 type

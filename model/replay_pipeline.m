@@ -13,8 +13,8 @@ const
   LANE_MAX : 10;
 
   -- CREDIT_RULE 1 issues a read only when the skid queue can take every word in
-  -- flight, 0 checks only the FIFO room at issue and has no skid queue (an
-  -- earlier rule of the specification)
+  -- flight, 0 checks only the FIFO room at issue and has no skid queue (the
+  -- rule as first written)
   CREDIT_RULE : 1;
 
   -- RELEASE_RULE 1 keeps an acknowledged frame's region until its last read has
