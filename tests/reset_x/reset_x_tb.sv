@@ -25,7 +25,7 @@ module reset_x_tb;
   always #(CORE_HALF_NS) core_clk = ~core_clk;
   always #(LANE_HALF_NS) lane_clk = ~lane_clk;
 
-  // Idle lanes and an idle SPI master hold every input at a known level.
+  // Idle lanes and an idle SPI host hold every input at a known level.
   sibillini_chip u_chip (
     .core_clk    (core_clk),
     .lane_clk    (lane_clk),
