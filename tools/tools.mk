@@ -98,7 +98,7 @@ $(BUILD)/eqcheck/%/passed: $(BUILD)/eqcheck/%/inputs.sha256 $(SYNTH_NETLIST) $$(
 	  if [ $$status -ne 0 ]; then echo "equivalence failed: exit $$status (only 0 passes)"; exit 1; fi
 	@touch $@
 
-eqcheck: $$(EQCHECK_DIR)/passed
+equivalence: $$(EQCHECK_DIR)/passed
 
 # The layout sets PLACED_DEF; before a placement exists the synthesized netlist is judged.
 PLACED_DEF ?= $(BUILD)/flow/results/placed.def
