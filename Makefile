@@ -4,7 +4,7 @@ BUILD ?= build
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/sibillini.toml
 
-.PHONY: all ci handoff signoff-run test-router-burst test sim model synth floorplan place check-floorplan eqcheck early signoff gds clean
+.PHONY: all ci handoff signoff-run test-router-burst test sim model synth floorplan place check-floorplan equivalence early signoff gds clean
 
 all: place
 
@@ -21,14 +21,14 @@ include signoff/checks/scan.mk
 include tools/checks.mk
 
 # continuous integration, the README's test command
-CI_STEPS := ci-function ci-reference ci-router-burst ci-synth ci-place ci-eqcheck ci-early ci-floorplan
+CI_STEPS := ci-function ci-reference ci-router-burst ci-synth ci-place ci-equivalence ci-early ci-floorplan
 
 ci:
 	tests/ci_steps.sh $(CI_STEPS)
 
-# bench, design and mutants through sign-off
+# bench, coverage, design and mutants through sign-off
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # reference model tests
 ci-reference:
@@ -40,7 +40,7 @@ ci-synth: synth
 
 ci-place: place
 
-ci-eqcheck: eqcheck
+ci-equivalence: equivalence
 
 ci-early: early
 
