@@ -18,7 +18,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_enable]
 
 # The tester holds rst_n inactive while the chains shift, because the bypassed synchronizers would
-# otherwise let it clear every register; the functional mode times it.
+# otherwise let it clear every register. The functional mode times it.
 set_case_analysis 1 [get_ports rst_n]
 
 # derate for on-chip variation

@@ -26,8 +26,8 @@ MACRO_CHANNEL = 40.0
 ROUTING_LAYERS = ("Metal1", "Metal5")
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 
-# The plan's macro table: unit, orientation and the lower left corner in the core, from the
-# core's width and height, the macro's footprint and the plan's coordinates for a core of
+# The floorplan's macro table: unit, orientation and the lower left corner in the core, from the
+# core's width and height, the macro's footprint and the floorplan's coordinates for a core of
 # 1,600 um, which scale with the core.
 PLAN_EDGE = 1600.0
 MACRO_TABLE = [
@@ -271,7 +271,7 @@ def main():
     check(pin_count == 63, f"{pin_count} signal pins, 63 expected")
     check(not wrong_side, "signal pins on their sides" + (": " + ", ".join(wrong_side[:5]) if wrong_side else ""))
 
-    # macros per the plan's table
+    # macros per the floorplan's table
     macros = [c for c in components if c["class"].startswith("BLOCK")]
     check(len(macros) == len(MACRO_TABLE), f"{len(macros)} SRAMs, {len(MACRO_TABLE)} expected")
     scale = core_height / PLAN_EDGE
@@ -290,7 +290,7 @@ def main():
         check(macro["orientation"] == orientation,
               f"{macro['name']} is {macro['orientation']}, {orientation} expected")
         check(abs(got_x - want_x) <= tolerance and abs(got_y - want_y) <= tolerance,
-              f"{macro['name']} at ({got_x:.1f}, {got_y:.1f}) in the core, plan ({want_x:.1f}, {want_y:.1f})")
+              f"{macro['name']} at ({got_x:.1f}, {got_y:.1f}) in the core, floorplan ({want_x:.1f}, {want_y:.1f})")
         check(all(v % 5 == 0 for v in macro["raw"]), f"{macro['name']} on the manufacturing grid")
     narrowest = (math.inf, "", "")
     for index, first in enumerate(macros):

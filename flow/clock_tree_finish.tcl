@@ -90,8 +90,8 @@ $lane_clock_mux setDoNotTouch 1
 
 # Hang each SRAM clock pin on the register tree about 0.5 ns before the registers beside it,
 # which gives the SRAM inputs hold margin and its read data time. The pin goes onto the branch
-# that clocks the nearest of those registers, as many levels up as the lead takes.
-set sram_lead 0.5
+# that clocks the nearest of those registers, as many levels up as the early arrival needs.
+set sram_early 0.5
 foreach name $::sram_clock_pins {
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm A_CLK]
@@ -124,7 +124,7 @@ foreach name $::sram_clock_pins {
     utl::error FLW 42 "No register beside SRAM $name."
   }
   set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$register_arrival - $sram_lead}]
+  set target [expr {$register_arrival - $sram_early}]
 
   # climb the nearest register's branch, keeping the count of inverters even
   set net [$nearest getNet]

@@ -113,7 +113,7 @@ foreach first $macros {
   }
 }
 
-# Keep the northeast corner free of cells and signal wires for the total-dose monitor; the
+# Keep the northeast corner free of cells and signal wires for the total-dose monitor. The
 # supply grid on the top metals runs on over it.
 # Its west and south edges fall on the site and row grid, so that the rows and rails cut there end on
 # the manufacturing grid; it grows by less than a site and a row for that.
