@@ -2,7 +2,7 @@ Tests for the surviving mutants
 ===============================
 
 The mutant check of run full2 caught 24 of 30 mutants, against a bar of 26. Each survivor got a better test in
-the bench; the RTL and the draw stayed as they were. Run ``mut-helper`` (bench and mutants, 4 threads) gave
+the bench. The RTL and the draw stayed as they were. A sign-off run of the bench and mutants (4 threads) gave
 28 of 30 overall (93.3%) and 17 of 20 in control logic (85%).
 
 ======  ========================================================================  ===========================================  ======
@@ -28,7 +28,12 @@ a lane reset synchronizer (29) reloads the voted value of the other two on the n
 mismatch flag differs, and its reporting path is itself held in reset then. The mutant check simulates a flat
 netlist with renamed internals, so assertions bound to internal state do not reach it.
 
-Two more control mutants were caught with new checks: frame starts taking turns between two loaded VCs
-(``check_vc_turns``, ``slow_vc``) and SPI table writes that must not cancel a scrubber write-back
-(``check_scrub_against_spi``, ``routing``). Simulated bench time rose from 12.01 ms to 13.31 ms. Gate-level
-simulation of the final bench passed 24 of 24 on both netlists (``mut-helper-gatesim``).
+The control logic has a draw of its own, of 20 mutants. Two more of them were caught with new checks: frame starts
+taking turns between two loaded VCs (``check_vc_turns``, ``slow_vc``) and SPI table writes that must not cancel a
+scrubber write-back (``check_scrub_against_spi``, ``routing``). Three control mutants survive. The scrub pointer
+change (93) is caught up within 16 cycles of reset release, while the link is still down. The port 0 change (100)
+sits on an input that is never down, in operations that never read, and no path to it was found. The spilled last
+word change (107) needs an output failure in the exact cycle that the word is issued, which no test aims at.
+
+Simulated bench time rose from 12.01 ms to 13.31 ms. Gate-level simulation passed all 12 bench runs on both
+netlists (24 items).
