@@ -604,7 +604,7 @@ three ``VSS``, one ``IOVDD`` and one ``IOVSS``.
 
 The pad rows stand 140 um inside the die edge and each corner cell is 180 um, so 22 pads of 80 um need a die of at
 least 2,400 um, and with the 1 um fillers that keep supply pads apart, 2,422 um. The outline was fixed at RTL freeze
-at 53% core utilization. The frozen netlist's standard cells take 1.116 mm2 once every flip-flop is a scan
+at 53% core utilization. Summed from the kit's cell sizes over the synthesized netlist at freeze, the standard cells take 1.116 mm2 once every flip-flop is a scan
 flip-flop, and the seven SRAMs take 0.691 mm2, so a 53% core is 1,846.4 um square. The core stands 360 um inside
 the die edge (140 um pad row inset, 180 um pad, 40 um to the core), which gives a die of 2,567 um, larger than
 the 2,422 um of the pad ring. The core edges are put on the site and row grid, at 1,846.56 x 1,840.86 um from
