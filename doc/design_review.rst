@@ -8,45 +8,51 @@ of the plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 28 24
+   :widths: 5 28 7 24 20 16
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Outcome on the frozen RTL
    * - R1
      - A NACK at line rate finds the transmit crossing FIFO full until cycle 11 or 12, and the frame being sent
        needs a closing word first, so the 10-cycle retry loop fails.
      - serious
      - Normal words enter the FIFO only with free entries to spare, the NACK abandons the current frame, and the
        loop is recounted at 9 cycles.
-     - Retry-loop assertion in the frame layer in every run; ``test=nack_storm`` (NACK mid-frame at normal fill).
+     - Retry-loop assertion in the frame layer in every run, ``test=nack_storm`` (NACK mid-frame at normal fill).
+     - Met. The assertion held in every bench run of the closing sign-off, and ``test=nack_storm`` passed.
    * - R2
      - A slow packet on VC 0 opens a frame that no rule closes, and the line idles for about 51 us while other VCs
        wait.
      - serious
      - A frame closes when its VC queue is empty and starts only on a full frame, an EOP or a 640-cycle wait.
      - ``test=slow_vc``.
+     - Met. ``test=slow_vc`` passed (``slow_vc_rate_pct`` 94.9).
    * - R3
      - Transmit and replay reads share the retry buffer's single port with crossbar writes, and two outputs can
        grant one input whose buffer serves one read a cycle.
      - serious
      - A 12-word write FIFO with credit for words in flight, one VC picked per input before the per-output
        round-robin, and an 8-word receive crossing FIFO.
-     - Router burst unit bench (one word per cycle per output); ``test=workload`` with a replay.
+     - Router burst unit bench (one word per cycle per output), ``test=workload`` with a replay.
+     - Met. The router burst bench moved 0.954 and 0.956 words per cycle per output, and ``test=workload`` passed.
    * - R4
      - Frame 5 is corrupted with frame 6 in flight. Frame 6 draws a second NACK, which restarts the replay, and
        every duplicate draws another NACK.
      - serious
-     - One NACK per error, then silent drops until the expected number arrives; duplicates are dropped and
+     - One NACK per error, then silent drops until the expected number arrives. Duplicates are dropped and
        acknowledged again.
-     - Message model, naive rule shows the storm; ``test=nack_storm`` with back-to-back frames after a corrupted one.
+     - Message model, naive rule shows the storm, ``test=nack_storm`` with back-to-back frames after a corrupted one.
+     - Met. ``test=nack_storm`` passed in the closing sign-off. The message model was last run at RTL freeze (``make model``), not in the closing run.
    * - R5
      - Counting non-idle slots passes replays, NACK storms and short frames at 100%.
      - minor
      - ``line_rate_pct`` counts first-time payload words against slots less control words, scaled by (M + 2)/M.
      - ``test=workload`` (``FIGURE line_rate_pct``, goal at least 99).
+     - Met. Line rate 99.94% in ``test=workload``, goal at least 99%.
    * - R6
      - A core soft reset of port 2 restarts its sequence numbers and credit while the far end keeps its own, and
        both ends NACK each other forever.
@@ -54,100 +60,118 @@ of the plan.
      - Either reset of a port takes the link down, and initialization clears sequence numbers, credit and open
        packets at both ends.
      - ``test=soft_reset``.
+     - Met. ``test=soft_reset`` passed.
    * - R7
      - An input port reset, an output port reset or an uncorrectable buffer word mid-packet leaves the packet
        without an end, and the next packet is forwarded as its tail.
      - serious
      - All three break the packet: EEP at the output, discard to the end at the input, output VC freed.
      - ``test=soft_reset`` (port resets) and ``test=broken`` (uncorrectable word).
+     - Met. ``test=soft_reset`` and ``test=broken`` passed.
    * - R8
      - At N = 8 two lost FCTs stop a VC for good, and wormhole ownership blocks the path.
      - serious
      - Each FCT carries the cumulative count and is repeated in idle slots.
-     - Message model with FCT loss; ``test=nack_storm`` (corrupted FCTs).
+     - Message model with FCT loss, ``test=nack_storm`` (corrupted FCTs).
+     - Met. ``test=nack_storm`` passed. The message model is as for R4.
    * - R9
      - Soft-reset bits become scan flops, and shift data reaches the ports' asynchronous resets.
      - serious
      - Every internal reset except ``rst_n`` is held inactive while ``test_mode`` is high.
      - Scan shift simulation through every chain from random register contents (``make check-scan``).
+     - Met. All 24 chains shift intact from random contents on the final netlist (``make check-scan``).
    * - R10
      - One-word frames allow 256 unacknowledged frames, more than an 8-bit go-back-N sequence can tell apart.
      - minor
      - At most two unacknowledged frames per VC and a frame table of 2N entries.
-     - ``test=sequence_wrap`` (one-word packets through a sequence wrap); message model.
+     - ``test=sequence_wrap`` (one-word packets through a sequence wrap), message model.
+     - Met. ``test=sequence_wrap`` passed.
    * - R11
      - A 2,250 um die holds 20 pads a side, not 22.
      - serious
      - The die is at least 2,400 um, the larger of that and the 53% utilization die.
-     - Floorplan check in CI; placed design.
+     - Floorplan check in CI, placed design.
+     - Met. The die is 2,567 um with 22 pads on three sides and 17 on the north side. The floorplan check passes in CI.
    * - R12
      - With only the fast-corner tree bounded, the lane clock tree is about 3.4 ns at the slow corner and lane input
        hold fails by about 1.4 ns.
      - serious
      - ``lane_clk`` insertion at most 3.0 ns at the slow corner and about 1.5 ns of delay before each lane input
        register.
-     - Sign-off hold at every corner in both modes; port budgets.
+     - Sign-off hold at every corner in both modes, port budgets.
+     - Met. Hold met at every corner in both modes (worst +0.075 ns), ``lane_clk`` insertion 2.58 to 2.87 ns at the slow corner against 3.0 ns.
    * - R13
      - With both port 2 buffers on the south edge, their pins land in the regions of ports 1 and 3.
      - serious
      - The port 2 retry buffer is centred on the south edge facing north, its receive buffer above it facing
        south.
-     - Floorplan check (orientation and pin sides); placed layout picture.
+     - Floorplan check (orientation and pin sides), placed layout picture.
+     - Met. The floorplan check passes (orientation and pin sides), as the placed layout picture shows.
    * - R14
      - Rotated retry buffers have east-west Metal4 supply pins, parallel to Metal5's preferred direction.
      - serious
-     - Metal5 straps over the rotated buffers run north-south; those buffers stand against the core edge.
-     - Sign-off grid check; IR map.
+     - Metal5 straps over the rotated buffers run north-south, and those buffers stand against the core edge.
+     - Sign-off grid check, IR map.
+     - Met. The sign-off grid check passed, with an IR drop of 0.27% at 1.25 times the workload.
    * - R15
      - SRAM inputs need up to 1.05 ns of hold against about 0.35 ns from a register next to the pin.
      - minor
      - SRAM clock pins about 0.5 ns early on the tree, delay cells along the pin edges.
      - Sign-off hold at every corner.
+     - Met. Hold met at every corner, SRAM inputs included.
    * - R16
      - No output pad is rated for the 10 pF board load.
      - minor
      - The pad pins are listed as macro pins in the sign-off configuration, held to the table range.
      - Sign-off electrical check.
+     - Met. Sign-off electrical check passed with the pad pins listed.
    * - R17
      - The SRAM samples its address one cycle after it is registered, so the retry loop is 9 cycles, not 8.
      - minor
      - The loop table is recounted with one cycle spare.
      - Retry-loop assertion (as R1).
+     - Met. The retry-loop assertion held in every bench run.
    * - S1
      - An output link drops mid-packet without a reset. The packet is kept, so after initialization payload is sent
-       first and the far end routes it as a header; if the link stays down the input VC is held for good.
+       first and the far end routes it as a header. If the link stays down the input VC is held for good.
      - serious
      - Loss of an output link breaks its packets like a reset: the retry buffer is emptied, packets for it are
        discarded to their end while it is down, and its VCs restart at a header.
      - ``test=broken`` (cable drop on one port mid-packet).
+     - Met. ``test=broken`` passed.
    * - S2
      - An uncorrectable retry-buffer word in packet A, which the router has already finished, makes the router cut
        packet B short while A leaves with a bad word and a good CRC.
      - serious
-     - The transmitter replaces the bad word with an EEP and skips to that packet's own end; during a replay the
+     - The transmitter replaces the bad word with an EEP and skips to that packet's own end. During a replay the
        link restarts instead.
      - ``test=broken`` (double error injected into a retry buffer).
+     - Met. ``test=broken`` passed.
    * - S3
      - Synthesis merges the three copies of a triplicated register, the voter becomes a wire, and every planned
        check still passes.
      - serious
-     - The copies are kept through synthesis, scan and repair; the final netlist is checked for three registers
+     - The copies are kept through synthesis, scan and repair. The final netlist is checked for three registers
        per protected bit, and the ``UPSET`` register flips one copy so the bench can see the voter act.
-     - ``test=ecc`` (upset of every set bit via ``UPSET``); netlist copy count in ``make signoff``.
+     - ``test=ecc`` (upset of every set bit via ``UPSET``), netlist copy count in ``make signoff``.
+     - Met. ``test=ecc`` passed, and 98 of 98 triplicated bits found in the final netlist (``make check-tmr``).
    * - S4
      - One upset in the single core reset synchronizer clears all three copies of every protected register at once.
      - serious
-     - Three reset synchronizers per domain, one for each copy; the majority resets the rest.
-     - ``test=chip_reset`` and ``test=reset_phase``; netlist copy count.
+     - Three reset synchronizers per domain, one for each copy. The majority resets the rest.
+     - ``test=chip_reset`` and ``test=reset_phase``, netlist copy count.
+     - Met. ``test=chip_reset`` and ``test=reset_phase`` passed, and the copy count is as for S3.
    * - S5
      - A corrected routing-table word is never written back, so a second upset years later makes it
        uncorrectable.
      - serious
      - A scrubber reads every entry in idle cycles and writes back corrected words, with SPI writes first.
      - ``test=ecc`` (single error injected into the table, scrub count).
+     - Met. ``test=ecc`` passed with the scrub count checked.
    * - S6
      - With normal words leaving one FIFO entry free, an ACK can take that entry in cycle 5, and the first replayed
        word waits until cycle 12.
      - serious
      - Normal words need three free entries, control words two, the first replayed word one.
-     - Retry-loop assertion; replay pipeline model; ``test=broken``.
+     - Retry-loop assertion, replay pipeline model, ``test=broken``.
+     - Met. The retry-loop assertion held and ``test=broken`` passed. The replay pipeline model was last run at RTL freeze.
