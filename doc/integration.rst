@@ -4,28 +4,35 @@ Integration notes
 Sibillini-RTR is delivered as one flat die of 2,567 x 2,567 um in IHP SG13G2, with its pad ring of 83 pads, bond
 pads, seal ring and metal fill. You connect it to three 8b/10b SerDes parts over 50 MHz lane buses, to an SPI host
 for configuration, to a 118 MHz core clock and to the core and I/O supplies. This note gives what the board and
-the system software must provide, and lists the hand-off views with the run that made each one.
+the system software must provide, and lists the hand-off views with the run that makes each one.
 
-The chip is not yet signed off. The open items are listed under Status in the project overview.
+Sign-off ``full5`` (run 016) passed every check on the final layout but the figure record, whose table still held
+the figures of the earlier layout. The closing run from a clean checkout (run 017) repeats that sign-off and the
+project's checks, and the project overview gives its verdict under Status.
 
 Runs
 ----
 
-Every figure below names the run that gave it. The final layout is the one built with the flow of commit
-``6b9df21``, as the hashes of its stage inputs show.
+Every figure below names the run that gave it. The final layout has the chip ports on the Metal5 shape of each
+pad's pin, with the bond pads as cell geometry, a drawn double-width ``core_clk`` trunk to an entry buffer, and a
+post-route ECO stage that repairs hold in both modes. It is built from the netlist in which synthesis names array
+bits over the whole array.
 
 =======================  ==================================================================================
 Run                      What it is
 =======================  ==================================================================================
-hand-off build           ``make handoff`` on the final layout, which writes every view into ``build/handoff``
-sign-off ``handoff``     the parasitics, power and ir checks of sign-off on the final layout, started by the
-                         hand-off build
-sign-off ``full4``       the placement, grid, slack and ir checks of sign-off on the final layout
-sign-off ``full2``       the first whole sign-off (run 010), on the older layout of commit ``f3779e6``; its
-                         bench runs are on the RTL, which is unchanged since
-EM check                 the project's own IR and EM check (``make check-em``) on sign-off ``handoff``
-scan check               the project's own scan shift simulation (``make check-scan``) on the final netlist
-equivalence check        the proof of the final netlist against the RTL in functional mode
+sign-off ``full5``       the whole sign-off of the final layout (run 016), with timing in every mode and
+                         corner, power at the workload, IR drop, parasitics, DRC and LVS
+project checks           the project's own checks on ``full5``: the clock report (``lane_clk`` insertion
+                         and port register arrival in each mode and corner), the IR and EM check at 1.25
+                         times the workload power, the scan shift simulation, the triplication check and
+                         the four-state reset simulation, on the final netlist and DEF with
+                         ``full5``'s parasitics and power
+run 013                  the first build of the rebuilt layout (sign-off ``trunk-a`` and ``trunk-drc``),
+                         which passed routing, LVS, DRC, slack, clocks and electrical checks
+closing run              ``make signoff`` from a clean checkout (run 017), which repeats ``full5`` and the
+                         project checks
+hand-off build           ``make handoff``, which writes every view into ``build/handoff``
 =======================  ==================================================================================
 
 Hand-off views
@@ -33,107 +40,136 @@ Hand-off views
 
 ``make handoff`` builds every view from the final database into ``build/handoff``. No view is committed. The build
 stops at the first step that fails. At its end it checks that each view exists and is not empty and that the pad
-list has 83 rows, and it writes ``manifest.txt`` with the commit and a checksum of each view. On the final layout
-the whole build took 9 minutes, 7 of them in the sign-off run.
+list has 83 rows, and it writes ``manifest.txt`` with the commit, the date of the final database and a checksum of
+each view.
+
+The hand-off build has not been run on the final layout. The views that ``build/handoff`` holds come from an
+earlier layout, as their manifest shows, so run ``make handoff`` after ``make signoff`` before you use them. This
+note gives no figure taken from the views.
 
 ==============================  ==================================================  ===========================
 File                            Contents                                            Made by
 ==============================  ==================================================  ===========================
 ``sibillini_chip.gds``          filled and sealed GDS, top cell ``sibillini_chip``  layout flow (the GDS that
                                                                                     sign-off reads)
-``sibillini_chip.v``            final netlist with scan chains, clock trees, fill   layout flow (the netlist of
-                                and antenna cells                                   the equivalence check)
+``sibillini_chip.v``            final netlist with scan chains, clock trees, ECO    layout flow (the netlist
+                                buffers, fill and antenna cells                     that sign-off proves equal
+                                                                                    to the RTL)
 ``sibillini_chip_lvs.v``        netlist with every physical cell (bond pads, pad    hand-off build
                                 corners, I/O fillers, fill, antenna cells) and
                                 the supply pins, for LVS
 ``sibillini_chip.lef``          abstract of the die with the 83 bond pads as pins   hand-off build
-``sibillini_chip_CORNER.lib``   timing model in functional mode at each corner      hand-off build
-``sibillini_chip_CORNER.spef``  parasitics of the final layout at each corner       sign-off ``handoff``
+``sibillini_chip_CORNER.lib``   timing model in functional mode at each corner,     hand-off build
+                                from that corner's parasitics
+``sibillini_chip_CORNER.spef``  parasitics of the final layout at each corner       sign-off run of the
+                                                                                    hand-off build
 ``func.sdc``, ``shift.sdc``     constraints of each mode as sign-off reads them     committed constraints
-``pad_list.csv``                side, order, cell, signal and bond pad centre of    hand-off build
-                                every pad
-``ir_map.png``, ``em_map.png``  IR drop and EM maps at 1.25 times the peak          EM check
-                                workload power
-``power_grid.txt``              power, window, rail currents, worst drop and        hand-off build, from
-                                current per rail                                    sign-off ``handoff``
+``pad_list.csv``                side, order, cell, signal and bond pad centre of    hand-off build, from the
+                                every pad                                           final DEF
+``ir_map.png``, ``em_map.png``  IR drop and EM maps at 1.25 times the peak          IR and EM check on the
+                                workload power                                      hand-off build's sign-off
+                                                                                    run
+``power_grid.txt``              power, window, rail currents, worst drop and        hand-off build, from its
+                                current per rail                                    sign-off run
 ==============================  ==================================================  ===========================
 
-The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, with the pads at 3.0, 3.3 and 3.6 V
-and the SRAMs at -55 C in the fast corner. Note the following when you read the views:
+The hand-off build starts a sign-off run of its own with the parasitics, power and ir checks on the final
+database, which extracts the layout as ``full5`` does. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, with the pads at 3.0, 3.3 and 3.6 V and the SRAMs at -55 C in the fast corner. Note the
+following when you read the views:
 
-- Each timing model is written in an OpenROAD session of its own, with only that corner's Liberty and parasitics,
-  built clock trees and the functional SDC without its ``set_driving_cell`` line. The clock pins see an ideal edge,
-  so you add your own clock driver's slew. The three sessions of the hand-off build gave the same worst slacks as
-  sign-off ``full4``, a setup slack of +1.216, +3.924 and +5.405 ns and a hold slack of +0.144, +0.083 and
-  +0.043 ns at the slow, typical and fast corners.
+- Each timing model is written in an OpenROAD session of its own, with only that corner's Liberty (standard cells,
+  pads and SRAMs) and parasitics, built clock trees and the functional SDC without its ``set_driving_cell`` line.
+  Unlike every other figure of this note, the models count from the chip's own pins with no board driver. Add your
+  own driver's delay to the clock and to each input (the modelled ``sg13g2_buf_4`` takes about 0.3 ns into the
+  bond pad and pad at the slow corner).
 - The parasitics are sign-off's own. Sign-off extracts the layout once with the kit's OpenRCX rules and scales
-  the capacitance by 1.12 at the slow corner and by 0.88 at the fast one (``*C_UNIT``), which gives 523, 467 and
-  411 pF of wire. The kit's separate minimum, nominal and maximum rule files were tried in OpenROAD's extraction
-  and gave 2.4 times that capacitance (1,267 pF, and a setup slack of -5.30 ns at the slow corner), so they are
-  not used.
-- The 63 chip port nets have no ``*D_NET`` in the parasitics. Each joins its pad and bond pad by abutment and has
-  no wire, which is also why the router's extraction refused them. Another 73 nets with a single pin and no wire
-  have none either.
-- The abstract keeps only the bond pads as pins, on TopMetal2. It covers the whole die from Metal1 to TopMetal2
-  with obstructions, over the pins too.
-- The LVS netlist is written from the final database and has not been run through LVS itself. Sign-off's LVS, which
-  compares the GDS with the database, passed in ``full2`` on the older layout.
+  the capacitance by 1.12 at the slow corner and by 0.88 at the fast one (``*C_UNIT``). In ``full5`` this gave
+  514.9, 459.7 and 404.5 pF of wire at the slow, typical and fast corners.
+- The 63 chip port nets have no ``*D_NET`` in the parasitics. Each port lies on the Metal5 shape of its pad's pin
+  and joins the pad and the bond pad with no wire. Another 74 nets have a single pin and no wire (unused SRAM data
+  outputs), and they have none either (``full5``).
+- The abstract replaces the database's ports on the pad pins with the bond pads, so each of the 83 pads has its
+  bond pad as the pin, on TopMetal2. It covers the whole die from Metal1 to TopMetal2 with obstructions, over the
+  pins too.
+- The LVS netlist is written from the final database and has not been run through LVS itself. Sign-off's LVS,
+  which compares the GDS with the database, passed in ``full5`` on the final layout (347,384 instances, 64,879 nets
+  and 67 ports), as it did in run 013.
 
 Clocks
 ------
 
 ``core_clk`` runs at 118 MHz (8.474 ns) in operation and at 20 MHz in scan shift. ``lane_clk`` is the 50 MHz clock
 that the board shares between the chip and the three SerDes parts. The two clocks are asynchronous to each other,
-and each one drives a single pad input of about 0.24 pF (timing models of the hand-off build).
+and each one drives a single pad input of at most 0.24 pF (the pad's Liberty at the slow corner). Inside the chip
+the ``core_clk`` pad drives one entry buffer over a drawn trunk of twice the minimum width (run 013).
 
-The lane buses are system-synchronous. Every lane pin is timed against ``lane_clk`` at the chip's own pin, and the
-SerDes times its side against ``lane_clk`` at its pin. Any skew of ``lane_clk`` between the two pins, and the
-data trace delay, therefore come out of the slack in the next section. Route ``lane_clk`` to the chip and to each
-SerDes so that the edges arrive together within that slack.
+The lane buses are system-synchronous. As in the specification (Lane pin budgets), every clock figure of this
+note counts from the clock edge as the board drives it (for ``lane_clk`` the same edge that clocks the SerDes),
+through a modelled board driver (``sg13g2_buf_4``, about 0.3 ns into the bond pad and pad at the slow corner), the pad and
+the tree. Each data input is driven through the same model. The SerDes times its side against the same edge at
+its pin. Any skew of ``lane_clk`` between the chip and a SerDes, a board driver slower than the model, and the data
+trace delay therefore come out of the slack in the next section. Route ``lane_clk`` to the chip and to each SerDes
+so that the edges arrive together within that slack.
+
+The clock report of the project checks on ``full5`` gives these arrivals at the register clock pins, counted in
+that way. The port registers are the lane capture and transmit registers of one side (26 on the west and south,
+24 on the east).
+
+======  ==========================  ==================================  ==================================
+Corner  ``lane_clk`` insertion,     ``lane_clk`` skew at the port       ``core_clk`` at the port registers,
+        functional mode             registers, worst side               scan shift
+======  ==========================  ==================================  ==================================
+slow    2.58 to 2.87 ns             0.25 ns (east)                      2.63 to 3.12 ns
+typ     1.64 to 1.81 ns             0.14 ns (south)                     1.68 to 1.95 ns
+fast    1.11 to 1.23 ns             0.09 ns (south)                     1.15 to 1.29 ns
+======  ==========================  ==================================  ==================================
+
+The specification holds the ``lane_clk`` insertion to 3.0 ns at the slow corner.
 
 Lane pin timing
 ---------------
 
 Each SerDes drives its symbols between 2 ns and 11 ns after a rising edge of ``lane_clk``, so that a receive bit is
-valid at the chip's pin from 11 ns to 22 ns after the edge. The chip's transmit symbols must be valid 12 ns after
-the edge (20 ns less the SerDes' 8 ns output delay) into a 10 pF load. The table gives the worst slack of each bus in
-sign-off ``full4``, with the SDC's 3% setup uncertainty, 50 ps hold uncertainty, 5% on-chip variation and a drive
-4 buffer on every input, ``lane_clk`` included.
+valid at the chip from 11 ns to 22 ns after the edge. The chip's transmit symbols must be valid 12 ns after the
+edge (20 ns less the SerDes' 8 ns output delay) into a 10 pF load. The table gives the worst slack of each bus in
+sign-off ``full5``, with the SDC's 3% setup uncertainty, 50 ps hold uncertainty and 5% on-chip variation.
 
 ===============  ==========  ===================  ===========  ==========  ==========
-Bus              Direction   Budget at the pin    Setup, slow  Hold, slow  Hold, fast
+Bus              Direction   Budget               Setup, slow  Hold, slow  Hold, fast
 ===============  ==========  ===================  ===========  ==========  ==========
-``p1_rx_data``   in          11 ns max, 2 ns min  +7.99 ns     +0.96 ns    +1.47 ns
-``p2_rx_data``   in          11 ns max, 2 ns min  +7.86 ns     +0.82 ns    +1.38 ns
-``p3_rx_data``   in          11 ns max, 2 ns min  +7.90 ns     +0.96 ns    +1.38 ns
-``p1_tx_data``   out         12 ns into 10 pF     +3.38 ns     +6.50 ns    +2.54 ns
-``p2_tx_data``   out         12 ns into 10 pF     +3.59 ns     +6.37 ns    +2.50 ns
-``p3_tx_data``   out         12 ns into 10 pF     +3.35 ns     +6.33 ns    +2.48 ns
+``p1_rx_data``   in          11 ns max, 2 ns min  +7.66 ns     +1.00 ns    +1.51 ns
+``p2_rx_data``   in          11 ns max, 2 ns min  +7.56 ns     +1.01 ns    +1.50 ns
+``p3_rx_data``   in          11 ns max, 2 ns min  +7.66 ns     +0.99 ns    +1.53 ns
+``p1_tx_data``   out         12 ns into 10 pF     +3.12 ns     +6.67 ns    +2.61 ns
+``p2_tx_data``   out         12 ns into 10 pF     +3.18 ns     +6.61 ns    +2.58 ns
+``p3_tx_data``   out         12 ns into 10 pF     +3.15 ns     +6.64 ns    +2.60 ns
 ===============  ==========  ===================  ===========  ==========  ==========
 
 Each bus includes its K flag (``pK_rx_k``, ``pK_tx_k``).
 
-The smallest margin is the receive hold at the slow corner, 0.82 ns on port 2. The chip's ``lane_clk`` edge may lag
-the SerDes' edge by at most that much plus the receive data trace delay. On the transmit side the SerDes' clock may
-lead the chip's by up to 3.35 ns less the trace delay, and lag it by up to 2.48 ns plus the trace delay.
+The smallest margin is the receive hold at the slow corner, 0.99 ns on port 3. The chip's ``lane_clk`` edge may lag
+the SerDes' edge by at most that much plus the receive data trace delay, and lead it by up to 7.56 ns less the
+trace delay. On the transmit side the SerDes' clock may lead the chip's by up to 3.12 ns less the trace delay, and
+lag it by up to 2.58 ns plus the trace delay.
 
-The timing models give the same pins with an ideal clock edge and no board driver:
+The same slacks give the window of each bus against the board's edge, with the uncertainty and on-chip variation
+counted in. The window holds for every pin of the three ports (sign-off ``full5``):
 
 ==========  =========================================  =========================================
 Bus         Slow corner                                Fast corner
 ==========  =========================================  =========================================
-receive     setup at most 0.22 ns, hold at most 0.94   setup at most -0.05 ns, hold at most
-            ns after the ``lane_clk`` edge             0.49 ns
-transmit    clock-to-out 6.49 to 7.37 ns at 10 pF,     clock-to-out 2.57 to 3.14 ns at 10 pF
-            0.17 ns more for each further pF
+receive     stable from 1.44 ns before the edge to     stable from 0.87 ns before the edge to
+            1.01 ns after it                           0.50 ns after it
+transmit    clock-to-out 6.66 to 8.28 ns at 10 pF      clock-to-out 2.63 to 3.51 ns at 10 pF
 ==========  =========================================  =========================================
 
 Output load
 -----------
 
 Every output is a 16 mA pad, timed into 10 pF. The pads' Liberty gives a limit of 2.1 pF, but its tables reach
-15 pF, so the timing above holds at 10 pF. Above 10 pF the clock-to-out grows by about 0.17 ns for each pF at
-the slow corner (timing model of the hand-off build), and the transmit slack shrinks by as much.
+15 pF, so the timing above holds at 10 pF. Above 10 pF the pad's delay grows by about 0.17 ns for each pF at the
+slow corner (the pad's Liberty), and the transmit setup slack shrinks by as much.
 
 Resets
 ------
@@ -156,8 +192,9 @@ core soft reset, port K  frame layer, receive and retry buffers, both crossing  
 
 Either soft reset of a port takes its link down, and the far end sees the link lost. An SPI transaction is
 accepted only after ``spi_cs_n`` has been high for two core cycles after the core reset ends. The bench runs
-``test=chip_reset``, ``test=soft_reset`` and ``test=reset_phase`` in sign-off ``full2`` apply each reset at its
-minimum length, alone and in mid-traffic.
+``test=chip_reset``, ``test=soft_reset`` and ``test=reset_phase`` in sign-off ``full5`` apply each reset at its
+minimum length, alone and in mid-traffic. The four-state reset simulation of the project checks found no control
+output unknown in the 200 ``lane_clk`` cycles after reset on the final netlist.
 
 SPI
 ---
@@ -166,7 +203,7 @@ The SPI slave works in mode 0, in which ``spi_sclk`` idles low, the chip samples
 changes ``spi_miso`` on the falling edge. ``spi_sclk`` may run up to 10 MHz, since all three inputs are sampled by
 ``core_clk`` through synchronizers. Keep ``spi_cs_n`` high for at least 200 ns between transactions. A transaction
 is 40 bits, most significant first (a write flag, a 7-bit register address and 32 data bits), and ``spi_miso`` is
-low while ``spi_cs_n`` is high. The bench's SPI host runs at 10 MHz in every run of sign-off ``full2``.
+low while ``spi_cs_n`` is high. The bench's SPI host runs at 10 MHz in every run of sign-off ``full5``.
 
 Supplies
 --------
@@ -174,23 +211,24 @@ Supplies
 The core supply is 1.2 V (1.08 V at the slow corner) and the I/O supply 3.3 V (3.0 V at the slow corner). Each
 side has one pad of each rail, and the north side two more ``VDD`` and two more ``VSS`` pads. The currents are
 those of the peak workload (all ports at line rate both ways, one port replaying its retry buffer) at the slow
-corner, 83.51 mW in all, of which 51.85 mW is the core and 31.66 mW the pads, counted from 105,752 to 205,752 ns
-of the workload run (sign-off ``handoff``).
+corner, 83.47 mW in all, of which 51.82 mW is the core and 31.65 mW the pads, counted from 105,752 to 205,752 ns
+of the workload run (sign-off ``full5``).
 
 =========  ====  ==================  ==========================  ======================================
 Rail       Pads  Voltage             Current at the workload     Drop and EM at 1.25 times the workload
 =========  ====  ==================  ==========================  ======================================
-``VDD``    6     1.2 V, 1.08 V slow  48.0 mA, 8.0 mA a pad       0.275% drop, 12.8% of the EM limit
-``VSS``    6     ground              48.0 mA, 8.0 mA a pad       0.229% drop, 11.4% of the EM limit
+``VDD``    6     1.2 V, 1.08 V slow  48.0 mA, 8.0 mA a pad       0.267% drop, 12.66% of the EM limit
+``VSS``    6     ground              48.0 mA, 8.0 mA a pad       0.233% drop, 10.72% of the EM limit
 ``IOVDD``  4     3.3 V, 3.0 V slow   at most 10.6 mA             not analysed
 ``IOVSS``  4     ground              at most 10.6 mA             not analysed
 =========  ====  ==================  ==========================  ======================================
 
 The core current is the core power over 1.08 V, shared by six pads a rail (8.0 mA a pad on average). Sign-off does
 not split the pads' power between their core and I/O supplies, so the I/O figure assumes that all of it comes from
-the 3.0 V supply. The drops and EM shares come from the EM check, against limits of 2% and 35% of the LEF's DC
-limit, and the worst EM segment of each rail is a Metal1 cell rail. ``power_grid.txt`` gives these figures with
-the worst segment of every layer.
+the 3.0 V supply. The drops and EM shares come from the IR and EM check of the project checks on ``full5``, against
+limits of 2% and 35% of the LEF's DC limit, and the worst EM segment of each rail is a Metal1 cell rail. The check's
+summary gives the worst segment of every layer, and the hand-off build copies it into ``power_grid.txt``. The
+``core_clk`` trunk carries 0.17% of its DC limit at the same power (run 013 and the project checks on ``full5``).
 
 Pads
 ----
@@ -198,8 +236,8 @@ Pads
 The pads are numbered clockwise from the northwest corner, west to east along the north side, north to south along
 the east side, east to west along the south side and south to north along the west side. Port 1 is on the west
 side, port 2 on the south and port 3 on the east, and the clocks, SPI, reset and test pads are on the north side.
-The table gives the bond pad centres of the final layout (hand-off build). After a rebuild of the layout,
-``pad_list.csv`` is the reference.
+The table gives the bond pad centres of the final layout, as the pad list script reads them from the final DEF of
+``full5``. After a rebuild of the layout, ``pad_list.csv`` is the reference.
 
 ===  =====  =================  ===================  ======  ======
 No.  Side   Signal             Pad cell             Bond x  Bond y
@@ -308,21 +346,22 @@ Every register is a scan flop in one of 24 chains. Chain b of port K enters on `
 4. To capture, set ``scan_enable`` low for one ``core_clk`` cycle, with ``test_mode`` still high, then shift the
    result out while the next pattern shifts in.
 
-Sign-off ``full4`` times the shift mode with +2.73 ns of setup slack at the slow corner and +0.043 ns of hold slack
-at the fast one. The capture cycle is not timed by sign-off, because only the functional and shift modes are
-constrained. The scan check shifted random bits through every chain of the final netlist for 1,294 cycles at 50 ns
-and found each chain intact at its traced length. Each chain also holds one lockup latch where it passes from the
-``lane_clk`` tree to the ``core_clk`` tree, which adds no shift cycle.
+Sign-off ``full5`` times the shift mode with +2.20 ns of setup slack at the slow corner and +0.075 ns of hold slack
+at the fast one, after the ECO stage repaired hold in this mode too. The capture cycle is not timed by sign-off,
+because only the functional and shift modes are constrained. The scan shift simulation of the project checks
+shifted random bits through every chain of the final netlist for 1,294 cycles at 50 ns and found each chain intact
+at its traced length. Each chain also holds one lockup latch where it passes from the ``lane_clk`` tree to the
+``core_clk`` tree, which adds no shift cycle.
 
 ======  =====  =====  =====  =====  =====  =====  =====  =====
 Port    b = 0  1      2      3      4      5      6      7
 ======  =====  =====  =====  =====  =====  =====  =====  =====
 1       471    471    472    471    472    471    472    471
-2       471    471    471    472    471    472    471    472
+2       471    471    471    471    472    471    471    473
 3       473    471    471    471    471    471    471    472
 ======  =====  =====  =====  =====  =====  =====  =====  =====
 
-The chain lengths are scan flops per chain from the scan check, 11,313 in all.
+The chain lengths are scan flops per chain from the scan shift simulation on the final netlist, 11,313 in all.
 
 Software
 --------
@@ -330,3 +369,5 @@ Software
 After reset, you must write every routing table entry that will be used, because the SRAM content is undefined at
 power-up. The links start on their own once both ends are out of reset. Read ``LINK_STATUS`` to see them active,
 and read ``TMR_STATUS``, ``ECC_COUNT_i`` and ``PORT_STATS_K`` from time to time to watch upsets and link errors.
+The triplication check of the project checks found all 98 triplicated bits (link states, reset synchronizers and
+configuration registers) in three copies in the final netlist.
