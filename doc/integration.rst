@@ -106,11 +106,11 @@ the ``core_clk`` pad drives one entry buffer over a drawn trunk of twice the min
 
 The lane buses are system-synchronous. As in the specification (Lane pin budgets), every clock figure of this
 note counts from the clock edge as the board drives it (for ``lane_clk`` the same edge that clocks the SerDes),
-through a modelled board driver (``sg13g2_buf_4``, about 0.3 ns into the bond pad and pad at the slow corner), the pad and
-the tree. Each data input is driven through the same model. The SerDes times its side against the same edge at
-its pin. Any skew of ``lane_clk`` between the chip and a SerDes, a board driver slower than the model, and the data
-trace delay therefore come out of the slack in the next section. Route ``lane_clk`` to the chip and to each SerDes
-so that the edges arrive together within that slack.
+through a modelled board driver (``sg13g2_buf_4``, about 0.3 ns into the bond pad and pad at the slow corner),
+the pad and the tree. Each data input is driven through the same model. The SerDes times its side against the
+same edge at its pin. Any skew of ``lane_clk`` between the chip and a SerDes, a board driver slower than the
+model, and the data trace delay therefore come out of the slack in the next section. Route ``lane_clk`` to the
+chip and to each SerDes so that the edges arrive together within that slack.
 
 The clock report of the project checks on ``full5`` gives these arrivals at the register clock pins, counted in
 that way. The port registers are the lane capture and transmit registers of one side (26 on the west and south,
