@@ -1,22 +1,21 @@
 name,figure,value
 sibillini,bench_cycles,43516
 sibillini,bench_line_rate_pct,99.94
-sibillini,bench_ordering_words,2664
 sibillini,bench_replay_end_ns,205752
 sibillini,bench_retry_delay_ns,581
 sibillini,bench_slow_vc_rate_pct,94.9
 sibillini,bench_window_end_ns,185752
 sibillini,bench_window_start_ns,105752
-sibillini,cell_area_um2,1.21343e+06
+sibillini,cell_area_um2,1.21091e+06
 sibillini,core_area_um2,3.39926e+06
 sibillini,die_area_um2,6.58949e+06
-sibillini,excepted_endpoints,840
+sibillini,excepted_endpoints,844
 sibillini,exceptions,18
-sibillini,hold_slack_ns,0.04286
+sibillini,hold_slack_ns,0.075103
 sibillini,max_delays_ns,8
 sibillini,period_ns,8.474
-sibillini,power_mw,83.5148
-sibillini,setup_slack_ns,1.21622
-sibillini,synth_cells,53805
-sibillini,timed_endpoints,57601
-sibillini,wire_length_um,3.35862e+06
+sibillini,power_mw,83.4706
+sibillini,setup_slack_ns,1.07029
+sibillini,synth_cells,53814
+sibillini,timed_endpoints,57603
+sibillini,wire_length_um,3.32379e+06
