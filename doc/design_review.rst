@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it.
 Each finding below gives the failing case, its severity, the fix taken into the specification, and the test or run
 that covers it. Bench runs are named by their plusargs (``test=NAME``). Findings S1 to S6 come from a second reading
-of the plan.
+of the plan. The last column gives the outcome on the frozen RTL in the closing sign-off (run 017), a ``make
+signoff`` from a clean checkout.
 
 .. list-table::
    :header-rows: 1
