@@ -62,3 +62,8 @@ The "before" column is run full4 on the landing layout for slack, the own clock 
 ``lane_clk`` and run 008 for the trunk. The own clock report reads core utilization 55.9% and passes in every
 mode and corner. Not run on this layout: bench, coverage, mutants, gatesim, equivalence, rtl, crossings, power and
 IR; the whole sign-off runs on the final layout.
+
+The project's scan check, run on this experimental layout's final netlist, traced four of the 24 chains (p1[7],
+p3[5], p3[6], p3[7]) as broken at their last flop, which reached no scan input. That netlist was deleted by a
+rebuild of the folder before the cause was found, so the fault is not explained. On the final layout of run 016
+and in the closing run the check traces all 24 chains and shifts them intact.
