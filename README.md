@@ -7,59 +7,61 @@ credit flow control. A fourth port, reached over SPI, configures the switch and 
 chip is one flat die in IHP SG13G2 with a pad ring of 83 pads, a core clocked at 118 MHz, seven single-port SRAMs
 with SEC-DED, and triplicated link state and configuration registers.
 
-![Routed chip](doc/layout_routed.png)
+<img src="doc/layout_routed.png" alt="Routed chip" width="320">
 
 ## Status
 
-The chip is routed, filled and sealed, and the whole sign-off has run on it, but it is **not signed off**: the
-run ends SIGNOFF OPEN or FAIL on the items listed under "Open" and in `signoff/pending`. The layout and sign-off
-figures below come from the sign-off run `full2` on the layout built from commit `f3779e6` (RTL, constraints and
-flow as committed there); the bench, mutant and model figures from the runs named in the table. Records are in
-`runs/`.
+Release 1.0, signed off. RTL freeze is at commit `996637d`, and no RTL file has changed since. The outline is fixed
+at RTL freeze (die 2,567 x 2,567 um, core 1,846.56 x 1,840.86 um), as the specification derives it.
+
+`make signoff` from a clean checkout of commit `26c0fb6` ended in SIGNOFF PASS for `sibillini`, and all eight
+project checks passed (run 017). The release run, `signoff run signoff/sibillini.toml --release`, then passed at
+commit `0f46271` with every figure within 2% of that record (run 018), and `make handoff` built every hand-off
+view there. `signoff/pending` is empty. The figures below come from run 017 unless the table names another. The
+commits after `0f46271` change only documents and run records. Records of every run that decided something are
+in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 118 MHz (8.474 ns) | setup +1.216 ns worst, slow corner, functional mode | sign-off full2 |
-| hold, every corner and mode | 0 | met; worst +0.043 ns (fast) | sign-off full2 |
-| setup in scan shift (20 MHz) | 0 | met, +2.73 ns at the slow corner | sign-off full2 |
+| core clock | 118 MHz (8.474 ns) | setup +1.070 ns worst, slow corner, functional mode | sign-off, run 017 |
+| hold, every corner and mode | 0 | met, worst +0.075 ns (fast) | sign-off, run 017 |
+| setup in scan shift (20 MHz) | 0 | met, +2.20 ns at the slow corner | sign-off, run 017 |
 | sustained line rate, worst of six directions | at least 99% | 99.94% | bench `test=workload` |
-| static IR drop at 1.25 times the workload power (83.5 mW) | 2% per rail | VDD 1.02%, VSS 0.89% (sign-off at 1x: 0.82%, limit 1.6%) | own check on full2 |
-| supply EM at 1.25 times the workload power | 35% of the DC limit | worst 30.1% (Metal1 rail, VSS) | own check on full2 |
-| lane_clk insertion, slow corner | 3.0 ns | mean arrival 2.17 ns from the pin; 4.37 to 4.62 ns with the board driver counted (own check not run on the final layout) | sign-off full2, run 008 |
-| core_clk trunk on double-width wire | every segment | 13 taper segments at pin access (**missed**) | run 008 |
-| core utilization | 53% at RTL freeze | 53.0% after scan swap, 56.0% final | run 004, sign-off full2 |
-| standard cells | about 30,000 planned | 65,160 placed (50,616 logic cells synthesized) | sign-off full2 |
-| scan chains | 24, balanced within 10% | 24 chains of 471 to 473 flops, 24 lockup latches | own check on final netlist |
-| mutants caught | 85% of 30, 70% of 20 | 80% (24 of 30), 75% (15 of 20) | CI `ci-function` |
-| coverage | 90% lines and branches | 98.9% lines, 95.6% branches | sign-off full2 |
-| equivalence, final netlist against RTL | proved | proved in functional mode | `make eqcheck` on final.v |
-| LVS | clean | clean | sign-off full2 |
+| static IR drop at 1.25 times the workload power (83.5 mW), six pads a rail | 2% per rail | VDD 0.267%, VSS 0.233% | own check, run 017 |
+| supply EM at 1.25 times the workload power | 35% of the DC limit | VDD 12.7%, VSS 10.7% (Metal1 rails) | own check, run 017 |
+| lane_clk insertion, slow corner, from the board's edge | 3.0 ns | 2.58 to 2.87 ns | own clock report, run 017 |
+| core_clk trunk, pad to first buffer, double width | every segment | 0.400 um on Metal2 and Metal3, no taper, 0.17% of the DC limit | own trunk check, run 017 |
+| core utilization | 53% at RTL freeze | 53.2% at freeze, 55.9% final | specification, own clock report in run 017 |
+| die area | at most 6,589,500 um2 | 6,589,489 um2 | sign-off goals, run 017 |
+| cells | 51,000 planned (logic) | 50,639 logic cells synthesized, 64,428 placed | sign-off size and placement, run 017 |
+| scan chains | 24, balanced within 10% | 24 chains of 471 to 473 flops, 24 lockup latches | own scan shift check, run 017 |
+| TMR copies in the final netlist | every protected bit | 98 of 98 | own check, run 017 |
+| control outputs after reset, four-state | none unknown | none unknown | own check, run 017 |
+| mutants caught | 85% of 30, 70% of 20 | 93% (28 of 30), 85% (17 of 20) | sign-off, run 017 |
+| coverage | 90% lines and branches | 99.0% lines, 96.0% branches | sign-off, run 017 |
+| equivalence and register match against the RTL | proved | proved in functional mode, no `[[retimed]]` entry | sign-off equiv and rtl, run 017 |
+| DRC (main deck and density after fill), LVS | clean | 0 markers, clean | sign-off, run 017 |
 
-Die 2,567 x 2,567 um, core 1,846.6 x 1,840.9 um, seven SRAMs of 0.69 mm2 in total. `VC_COUNT` is 2, chosen from the
-first synthesis, which gave 63,967 logic cells at four channels (run 001); two channels come nearest the planned
-30,000 with the function whole.
+The extra DRC rules are left out, as a release of over 10,000 cells does. The two mutants of 30 that survive (a
+queued count that is also cleared while the link is down, and one stuck copy of a lane reset synchronizer that
+the voted reload hides) cannot be reached at the pins, as `runs/015-mutant-tests.rst` explains.
+
+### Closed in this release
+
+- DRC of the fixed strap and fill scripts, 0 markers (runs 012, 016).
+- Chip ports on the Metal5 shape of each pad's pin, so no port shape lies above Metal5 (run 013).
+- The core_clk trunk drawn at double width from the pad to an entry buffer, with no taper (run 013).
+- Post-route ECO stage on the routed database for setup, hold, antennas and router markers (runs 013, 016).
+- Register names that the rtl check matches one to one, without a blanket exception (run 014).
+- Mutant tests, 28 of 30 caught (run 015).
+- The whole sign-off from a clean checkout and the release run, both SIGNOFF PASS (runs 017, 018).
 
 ### Open
 
-- The planned 30,000 cells are not reached: the function needs about 50,500 logic cells at two channels.
-- `lane_clk` insertion: sign-off reads a mean arrival of 2.17 ns at the slow corner, but with the board driver's
-  2.2 ns into the pad and bond pad counted it is 4.4 to 4.6 ns (run 008); the project's own clock report check
-  has not run on the final layout.
-- The `core_clk` trunk keeps its double-width rule except for 13 taper segments where the router narrows it at
-  pin access.
-- The locked routing limit puts every signal at or below Metal5; the 63 chip ports are bond pads, whose pin
-  shapes lie on TopMetal2. The item stays in `signoff/pending` with that reason.
-- DRC: run full2 found 1,573 markers, all from the project's own scripts (1,552 Metal3 fill pieces off the 5 nm
-  grid, 11 TopMetal1 notches at the VSS pad straps, 10 fill pieces over 5 um wide). The strap and fill scripts
-  were then fixed: the router reports 0 markers, and the kit's fill, TopMetal1 and density rules gave 0 on a
-  private rebuild (run 009), but the sign-off DRC on the rebuilt layout did not finish before this landing. The
-  extra DRC rules were left out of the sign-off for time.
-- The layout at the landing commit gives every supply port a pin on each of its six pads again (a rebuild between
-  runs had kept one). On it, run full4 (`--only ir,grid,slack,placement`) passed all four, with setup +1.216 ns,
-  hold +0.043 ns and an IR drop of 0.22% fed from the six pads of each rail. The table's IR and EM figures are
-  from full2; the own EM check has not run on the landing layout.
-- Six mutants of the 30 survive; each is listed in `signoff/pending` with the reason no pin-level test reaches it.
-- Flat timing across a hierarchy does not apply: the chip is one level with no hardened partition.
+- The planned 30,000 cells of the first plan are not reached. The function needs about 50,500 logic cells at two
+  channels, which is the corrected planned size.
+- The protocol models (`make model`) run outside CI and were last run at RTL freeze, not in the closing run.
+- Flat timing across a hierarchy does not apply, since the chip is one level with no hardened partition.
 
 ## Documents
 
@@ -67,7 +69,7 @@ first synthesis, which gave 63,967 logic cells at four channels (run 001); two c
 |---|---|
 | `doc/specification.rst` | the design as a user guide: clocks, resets, words, frames, credit, replay, routing, SEC-DED, TMR, SPI, scan, floorplan |
 | `doc/interface.rst` | every port and register, and the outcome where requests meet |
-| `doc/design_review.rst` | the review findings of the plan with their fixes and tests |
+| `doc/design_review.rst` | the review findings of the plan with their fixes, tests and outcomes |
 | `doc/models.rst` | the protocol models and the reference model |
 | `doc/integration.rst` | hand-off views and what the board and software must provide |
 | `doc/ir_map.png`, `doc/em_map.png` | IR drop and EM maps at 1.25 times the workload power |
@@ -84,9 +86,9 @@ layout, simulation and equivalence live in `tools/`.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through sign-off, reference model tests, router burst bench, synthesis, placement, equivalence, early sign-off in both modes, floorplan check |
 | `make synth` | synthesized netlist in `build/synth` |
-| `make place`, `make cts`, `make route`, `make gds` | each layout stage in `build/flow/results`, restarting from the stage whose inputs changed |
+| `make place`, `make cts`, `make route`, `make eco`, `make gds` | each layout stage in `build/flow/results`, restarting from the stage whose inputs changed |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks |
-| `make handoff` | GDS, netlist, abstract, timing views and parasitics per corner, constraints, pad list and maps in `build/handoff` |
+| `make handoff` | GDS, netlists, abstract, timing views and parasitics per corner, constraints, pad list and maps in `build/handoff` |
 
 Make `build/` a link to a folder outside the checkout if you like; every result is rebuilt from committed files.
