@@ -12,6 +12,7 @@ all: place
 include tools/tools.mk
 include tools/layout.mk
 include tools/eco.mk
+include tools/eco1.mk
 
 -include model/model.mk
 

@@ -34,7 +34,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at 7-bit word addresses. Bits not listed read as 0 and ignore writes. Registers marked
-TMR are triplicated with voting. A counter field marked R/W1C is cleared by a write with any 1 in that field. Read
+TMR are triplicated with voting. A write to a counter field marked R/WS takes the written value off the count,
+stopping at 0, and an increment in the same cycle is added after that. Saturation holds the field at its largest
+value until a write brings it down. A field marked R/W1C is cleared by a write with any 1 in it. Read
 side effects (the ``EXT_DATA`` removal and the ``INJ_STATUS`` [8] clear) take place only when the read reaches its
 40th bit.
 
@@ -55,21 +57,21 @@ Address  Name               Access  TMR    Fields
                                            1 ``INJECT``, 2 ``SCRUB_CTRL``): flips that bit of that copy once
 0x06     ``PORT_ENABLE``    RW      yes    [2:0] link enable, ports 1 to 3; reset value 0x7
 0x07     ``SCRUB_CTRL``     RW      yes    [0] scrubber enable, reset value 1
-0x08+i   ``ECC_COUNT_i``    R/W1C   no     SRAM i (0 to 2 receive buffers of ports 1 to 3, 3 to 5 retry buffers,
+0x08+i   ``ECC_COUNT_i``    R/WS    no     SRAM i (0 to 2 receive buffers of ports 1 to 3, 3 to 5 retry buffers,
                                            6 routing table): [7:0] corrected words, [15:8] uncorrectable words,
-                                           both saturating; writing any value clears both
+                                           both saturating; a write subtracts [7:0] and [15:8] from them
 0x10     ``RT_ADDR``        RW      no     [7:0] routing table address; a write also starts a read of that entry
                                            and clears ``RT_RDATA`` [31] until the result returns
 0x11     ``RT_WDATA``       W       no     [10:0] writes this entry at ``RT_ADDR``
 0x12     ``RT_RDATA``       R       no     [10:0] entry read, [16] corrected, [17] uncorrectable, [31] read done
-0x13     ``SCRUB_COUNT``    R/W1C   no     [15:0] words corrected and written back by the scrubber
-0x14     ``DISCARDS``       R/W1C   no     [7:0] invalid address, [15:8] table entry invalid or uncorrectable,
+0x13     ``SCRUB_COUNT``    R/WS    no     [15:0] words corrected and written back by the scrubber
+0x14     ``DISCARDS``       R/WS    no     [7:0] invalid address, [15:8] table entry invalid or uncorrectable,
                                            [23:16] output link down, [31:24] empty packets; all saturating
-0x15     ``EEP_COUNT``      R/W1C   no     [7:0] broken packets ended with an EEP by the router, [15:8] EEPs put in
+0x15     ``EEP_COUNT``      R/WS    no     [7:0] broken packets ended with an EEP by the router, [15:8] EEPs put in
                                            by transmitters for uncorrectable retry words
-0x18+K   ``PORT_STATS_K``   R/W1C   no     port K (1 to 3): [7:0] frame errors, [15:8] NACKs sent, [23:16] replays,
+0x18+K   ``PORT_STATS_K``   R/WS    no     port K (1 to 3): [7:0] frame errors, [15:8] NACKs sent, [23:16] replays,
                                            [31:24] link losses; all saturating
-0x1C+K   ``CTRL_ERRORS_K``  R/W1C   no     port K: [7:0] control words with a bad check, [15:8] ignored ACK/NACK
+0x1C+K   ``CTRL_ERRORS_K``  R/WS    no     port K: [7:0] control words with a bad check, [15:8] ignored ACK/NACK
 0x20     ``INJ_CTRL``       RW      no     [3:0] K flags of the next injected word, [10:8] VC
 0x21     ``INJ_DATA``       W       no     pushes {``INJ_CTRL`` K flags, data} on VC ``INJ_CTRL`` [10:8]
 0x22     ``INJ_STATUS``     R       no     [4:0] free entries of the injection FIFO, [8] a word was lost
@@ -98,7 +100,11 @@ a replay read and a crossbar write at one retry buffer      the replay read wins
 a frame word and a router read at one receive buffer        the frame word write wins; the read goes in the next cycle
 a soft reset of a port while traffic flows                  the link goes down; open packets through that port are
                                                             broken as in Sibillini-RTR specification, Broken packets
-a counter increment and a clear in the same cycle           the clear wins, and that increment is lost
+an increment of an R/WS field and a write of it in one      the written value is taken off first, stopping at 0,
+cycle                                                       then the increment is added (a field at 5, written 5
+                                                            while one event is counted, holds 1)
+an increment of the ``TMR_STATUS`` count and a write of 1    the clear wins, and that increment is lost
+to bit 31 in one cycle
 an SPI write of ``INJECT`` and a write that uses an armed    the pattern takes the written value, and the arm bit of
 error in the same cycle                                     that SRAM is cleared; arm it again to inject once more
 a write of a ``SOFT_RESET`` bit during its pulse             the pulse restarts for another 256 cycles

@@ -547,6 +547,12 @@ Each copy loads the voted value of all three in every cycle, so an upset in one 
 reports a disagreement to a sticky status bit and a counter. Synthesis keeps the three copies, and the final
 netlist is checked for them.
 
+The statistics counters (``ECC_COUNT_i``, ``SCRUB_COUNT``, ``DISCARDS``, ``EEP_COUNT``, ``PORT_STATS_K`` and
+``CTRL_ERRORS_K``) saturate at their largest value. You poll one by reading it and then writing back the value
+that you read. The write takes that value off the count, stopping at 0, and an event counted in the same cycle is
+added after the subtraction, so every event counted after the read stays in the field. Writing all ones empties a
+field. The disagreement count in ``TMR_STATUS`` is cleared by its bit 31, and that clear wins over an increment.
+
 The ``UPSET`` register flips one bit of one copy of a triplicated configuration register, so that you can test the
 voters. The reset majorities in the clock and reset unit report no disagreement, because a copy whose reset
 synchronizer is upset reloads the voted value in the next cycle.
@@ -617,3 +623,19 @@ wires for the total-dose monitor.
 
 The power grid is on TopMetal1 and TopMetal2, fed from the six ``VDD`` and six ``VSS`` core pads. Metal5 straps
 cross each SRAM's supply pins. Signals use Metal1 to Metal5.
+
+Revisions
+---------
+
+================  ===============================================================================================
+Revision          Change
+================  ===============================================================================================
+1.0               first release
+1.1               A write to a statistics counter subtracts the written value instead of clearing the field.
+                  In 1.0 every event counted between the host's read and the end of its clearing write was lost,
+                  about 470 core cycles at 10 MHz ``spi_sclk`` on every poll, and an increment that met the clear
+                  was dropped. These counts are the upset and link error telemetry, so the loss biased the upset
+                  rate low when events came fast. Writing all ones still empties a field, so software written for
+                  1.0 keeps working. No register was added. Release 1.1 is a functional ECO on the routed
+                  layout of 1.0.
+================  ===============================================================================================
