@@ -26,7 +26,7 @@ handoff_libs = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
 
 HANDOFF_VIEWS := sibillini_chip.gds sibillini_chip.v sibillini_chip_lvs.v sibillini_chip.lef \
   $(foreach corner,$(HANDOFF_CORNERS),sibillini_chip_$(corner).lib sibillini_chip_$(corner).spef) \
-  func.sdc shift.sdc pad_list.csv ir_map.png em_map.png power_grid.txt
+  func.sdc shift.sdc pad_list.csv ir_map.png em_map.png power_grid.txt lane_windows.txt
 
 # see that every view is there and not empty, and that the pad list has a row for each pad
 define handoff_check
@@ -44,6 +44,8 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	   echo "final database $(HANDOFF_ODB) of $$(date -u -r $(HANDOFF_ODB) '+%Y-%m-%d %H:%M UTC')"; \
 	   cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS); } > $(HANDOFF)/manifest.txt
 	@cd $(HANDOFF) && ls -l $(HANDOFF_VIEWS) | awk '{ printf "hand-off: %12d  %s\n", $$5, $$NF }'
+	@echo
+	@cat $(HANDOFF)/lane_windows.txt
 
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
 
@@ -94,6 +96,29 @@ $(HANDOFF)/sibillini_chip_%.lib: $(HANDOFF)/sibillini_chip_%.spef $(HANDOFF_ODB)
 	  HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_LIB=$@ openroad -exit -no_init flow/handoff.tcl \
 	  > $(HANDOFF_WORK)/$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$*.log; rm -f $@; exit 1; }
 	@grep "^hand-off:" $(HANDOFF_WORK)/$*.log
+
+# Lane bus windows of one corner, in a session of its own. The full functional SDC is read, so that
+# the figures count from the lane_clk edge at the board, through the modelled driver, into 10 pF.
+$(HANDOFF_WORK)/lane_windows_%.txt: $(HANDOFF)/sibillini_chip_%.spef $(HANDOFF_ODB) constraints/func.sdc flow/lane_windows.tcl
+	@mkdir -p $(@D)
+	@echo "hand-off: $* lane windows"
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" FINAL_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$< \
+	  HANDOFF_SDC=constraints/func.sdc HANDOFF_WINDOWS=$@ openroad -exit -no_init flow/lane_windows.tcl \
+	  > $(HANDOFF_WORK)/lane_windows_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lane_windows_$*.log; rm -f $@; exit 1; }
+	@grep "^hand-off: $* lane windows" $(HANDOFF_WORK)/lane_windows_$*.log
+
+# windows of every corner in one table
+$(HANDOFF)/lane_windows.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/lane_windows_$(corner).txt)
+	@echo "hand-off: lane windows in $@"
+	@{ echo "Sibillini-RTR lane bus windows, functional mode, from $(notdir $(HANDOFF_ODB)) and constraints/func.sdc"; \
+	   echo; \
+	   echo "Times are in ns from the rising lane_clk edge at the board, through the modelled board driver."; \
+	   echo "Clock-to-out is into the 10 pF board load. Setup is the latest arrival before the capturing edge,"; \
+	   echo "and hold the time after that edge for which the data must stay. Group pK_tx holds pK_tx_data[7:0]"; \
+	   echo "and pK_tx_k, and group pK_rx holds pK_rx_data[7:0] and pK_rx_k."; \
+	   echo; \
+	   { echo "group corner pins clock_to_out_min clock_to_out_max setup_before_edge hold_after_edge"; cat $^; } | column -t; \
+	} > $@
 
 # constraints of each mode as sign-off reads them
 $(HANDOFF)/%.sdc: constraints/%.sdc
