@@ -2,11 +2,29 @@
 
 .PHONY: handoff handoff-check
 
+# Release 1.0 is the released layout. Release 1.1 is its ECO, with a sign-off configuration and
+# a sign-off run of its own, and its views go to a folder of their own.
+RELEASE ?= 1.0
+
+ifeq ($(RELEASE),1.0)
 HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff
 HANDOFF_RESULTS := $(BUILD)/flow/results
 HANDOFF_ODB := $(BUILD)/signoff-db/final.odb
+HANDOFF_CONFIG := $(SIGNOFF_CONFIG)
+HANDOFF_SOURCES :=
+else ifeq ($(RELEASE),1.1)
+HANDOFF := $(BUILD)/handoff-1.1
+HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff-1.1
+HANDOFF_RESULTS := $(ECO1_DIR)/results
+HANDOFF_ODB := $(BUILD)/signoff-db/eco1.odb
+HANDOFF_CONFIG := signoff/sibillini-eco1.toml
+HANDOFF_SOURCES := $(ECO1_SOURCE)/applied
+else
+$(error RELEASE is $(RELEASE), and the hand-off knows releases 1.0 and 1.1)
+endif
+
+HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_PADS := 83
 
@@ -72,10 +90,10 @@ $(HANDOFF)/sibillini_chip.lef $(HANDOFF)/sibillini_chip_lvs.v &: $(HANDOFF_ODB) 
 	@grep "^hand-off:" $(HANDOFF_WORK)/abstract.log
 
 # Sign-off's own parasitics, power and drop of the final layout. A failed run leaves no report,
-# so that make runs it again.
-$(HANDOFF_SIGNOFF)/report.json: $(HANDOFF_ODB) $(SIGNOFF_CONFIG)
+# so that make runs it again. Release 1.1 simulates its patched copy of the sources for the power.
+$(HANDOFF_SIGNOFF)/report.json: $(HANDOFF_ODB) $(HANDOFF_CONFIG) $(HANDOFF_SOURCES)
 	@echo "hand-off: sign-off parasitics, power and ir into $(HANDOFF_SIGNOFF)"
-	signoff run $(SIGNOFF_CONFIG) --only parasitics,power,ir --out $(HANDOFF_SIGNOFF) -j 4 || { rm -f $@; exit 1; }
+	signoff run $(HANDOFF_CONFIG) --only parasitics,power,ir --out $(HANDOFF_SIGNOFF) -j 4 || { rm -f $@; exit 1; }
 
 $(HANDOFF)/sibillini_chip_%.spef: $(HANDOFF_SIGNOFF)/report.json
 	@mkdir -p $(@D)
