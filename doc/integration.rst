@@ -1,52 +1,72 @@
 Integration notes
 =================
 
-Sibillini-RTR is delivered as one flat die of 2,567 x 2,567 um in IHP SG13G2, with its pad ring of 83 pads, bond
-pads, seal ring and metal fill. You connect it to three 8b/10b SerDes parts over 50 MHz lane buses, to an SPI host
-for configuration, to a 118 MHz core clock and to the core and I/O supplies. This note gives what the board and
-the system software must provide, and lists the hand-off views with the run that makes each one.
+Sibillini-RTR is a three-port radiation-tolerant SpaceFibre routing switch, delivered as one flat die of 2,567 x
+2,567 um in IHP SG13G2 with its pad ring of 83 pads, bond pads, seal ring and metal fill. You connect each of its
+three SpaceFibre ports to an 8b/10b SerDes part over a system-synchronous 50 MHz bus of 8 data bits and a K flag in
+each direction. You also connect an SPI host for configuration, a 118 MHz core clock, the 50 MHz lane clock that
+the board shares with the SerDes parts, and the core and I/O supplies. This note gives what the board and the
+system software must provide, and the hand-off views that describe the part.
 
-Sign-off ``full5`` (run 016) passed every check on the final layout but the figure record, whose table still held
-the figures of the earlier layout. The closing run from a clean checkout (run 017) repeats that sign-off and the
-project's checks, and the project overview gives its verdict under Status.
+Each chip port lies on the Metal5 shape of its pad's pin, and the bond pads are part of the cell geometry. The
+``core_clk`` pad drives a drawn trunk of double width to an entry buffer, and a post-route ECO stage repaired hold
+in both modes.
 
-Runs
-----
+A figure names the run that gave it, and the records of the runs are in ``runs/``. Sign-off ``full5`` (run 016) is
+the whole sign-off of the final layout, with timing in every mode and corner, power at the workload, IR drop,
+parasitics, DRC and LVS. The project checks ran on the final netlist and DEF with ``full5``'s parasitics and power:
+the clock report (``lane_clk`` insertion and port register arrival in each mode and corner), the IR and EM check at
+1.25 times the workload power, the scan shift simulation, the triplication check and the four-state reset
+simulation. Run 013 was the first build of this layout, and run 020 is the hand-off build of release 1.0.
 
-Every figure below names the run that gave it. The final layout has the chip ports on the Metal5 shape of each
-pad's pin, with the bond pads as cell geometry, a drawn double-width ``core_clk`` trunk to an entry buffer, and a
-post-route ECO stage that repairs hold in both modes. It is built from the netlist in which synthesis names array
-bits over the whole array.
+Releases
+--------
 
-=======================  ==================================================================================
-Run                      What it is
-=======================  ==================================================================================
-sign-off ``full5``       the whole sign-off of the final layout (run 016), with timing in every mode and
-                         corner, power at the workload, IR drop, parasitics, DRC and LVS
-project checks           the project's own checks on ``full5``: the clock report (``lane_clk`` insertion
-                         and port register arrival in each mode and corner), the IR and EM check at 1.25
-                         times the workload power, the scan shift simulation, the triplication check and
-                         the four-state reset simulation, on the final netlist and DEF with
-                         ``full5``'s parasitics and power
-run 013                  the first build of the rebuilt layout (sign-off ``trunk-a`` and ``trunk-drc``),
-                         which passed routing, LVS, DRC, slack, clocks and electrical checks
-closing run              ``make signoff`` from a clean checkout (run 017), which repeats ``full5`` and the
-                         project checks
-hand-off build           ``make handoff``, which writes every view into ``build/handoff``
-=======================  ==================================================================================
+Release 1.1 changes only how the statistics counters take a write. A write to a counter field marked R/WS takes
+the written value off the count instead of clearing the field (Sibillini-RTR interface, Registers). Writing all
+ones still empties a field, so software written for 1.0 keeps working. Release 1.1 is an ECO on the routed layout of
+1.0, so its pins, pad list, lane bus timing and abstract outline are those of 1.0, and this note holds for both
+releases unless a figure names one.
+
+Each release has views of its own, built by its own command into its own folder, with a sign-off run of its own for
+the parasitics, power and IR drop.
+
+=======  ============================  =====================  ================================================
+Release  Command                       Views                  Built from
+=======  ============================  =====================  ================================================
+1.0      ``make handoff``              ``build/handoff``      ``build/flow/results``,
+                                                              ``build/signoff-db/final.odb`` and
+                                                              ``signoff/sibillini.toml``
+1.1      ``make handoff RELEASE=1.1``  ``build/handoff-1.1``  ``build/eco1/results``,
+                                                              ``build/signoff-db/eco1.odb`` and
+                                                              ``signoff/sibillini-eco1.toml``
+=======  ============================  =====================  ================================================
+
+The views of release 1.1 can be built once its ECO layout exists. Its figures will be filled in from its sign-off
+and its hand-off build, and the row below stays open until then. Its hand-off build prints a lane window table of
+its own, which you can compare with the one of release 1.0 in Lane pin timing.
+
+=======  ===============  ===============  ===============  ======================  ==========================
+Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 times,  From
+                                                            VDD and VSS
+=======  ===============  ===============  ===============  ======================  ==========================
+1.0      +1.070 ns        +0.075 ns        83.47 mW         0.267%, 0.233%          sign-off ``full5`` and the
+                                                                                    project checks
+1.1      to be completed  to be completed  to be completed  to be completed         sign-off of release 1.1,
+                                                                                    not run yet
+=======  ===============  ===============  ===============  ======================  ==========================
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final database into ``build/handoff``. No view is committed. The build
-stops at the first step that fails. At its end it checks that each view exists and is not empty and that the pad
-list has 83 rows, and it writes ``manifest.txt`` with the commit, the date of the final database and a checksum of
-each view.
+``make handoff`` builds every view from the final database into ``build/handoff``, and ``make handoff RELEASE=1.1``
+into ``build/handoff-1.1``. No view is committed. The build stops at the first step that fails. At its end it checks
+that each view exists and is not empty and that the pad list has 83 rows, writes ``manifest.txt`` with the commit,
+the date of the final database and a checksum of each view, and prints the lane bus windows.
 
-The hand-off build ran on the final layout in the clean checkout of the closing run, at commit ``0f46271``,
-after ``make signoff``. It rebuilt no layout stage, built all 16 views in 9 min 23 s (most of it in its own
-sign-off run of parasitics, power and IR), listed 83 pads, and its three timing models gave worst setup and hold
-slacks of +1.070 and +0.242 ns (slow), +3.753 and +0.147 ns (typical) and +5.289 and +0.075 ns (fast), as
+The hand-off build of release 1.0 (run 020) rebuilt no layout stage and built all 17 views in 9 min 49 s, most of it
+in its own sign-off run of parasitics, power and IR. It listed 83 pads, and its three timing models gave worst setup
+and hold slacks of +1.070 and +0.242 ns (slow), +3.753 and +0.147 ns (typical) and +5.289 and +0.075 ns (fast), as
 the sign-off did.
 
 ==============================  ==================================================  ===========================
@@ -73,6 +93,9 @@ File                            Contents                                        
                                                                                     run
 ``power_grid.txt``              power, window, rail currents, worst drop and        hand-off build, from its
                                 current per rail                                    sign-off run
+``lane_windows.txt``            clock-to-out of each transmit group and setup and   hand-off build, from its
+                                hold requirement of each receive group, at each     sign-off run's parasitics
+                                corner
 ==============================  ==================================================  ===========================
 
 The hand-off build starts a sign-off run of its own with the parasitics, power and ir checks on the final
@@ -155,16 +178,42 @@ the SerDes' edge by at most that much plus the receive data trace delay, and lea
 trace delay. On the transmit side the SerDes' clock may lead the chip's by up to 3.12 ns less the trace delay, and
 lag it by up to 2.58 ns plus the trace delay.
 
-The same slacks give the window of each bus against the board's edge, with the uncertainty and on-chip variation
-counted in. The window holds for every pin of the three ports (sign-off ``full5``):
+The timer gives the window of each pin group against the board's edge, with the uncertainty and on-chip variation
+counted in. ``make handoff`` prints this table at its end and keeps it in ``lane_windows.txt``. Each corner is timed
+in a session of its own with its own parasitics and the whole functional SDC, board driver and 10 pF load included.
+The table below is the output of ``make handoff`` in the hand-off build of release 1.0 (run 020).
 
-==========  =========================================  =========================================
-Bus         Slow corner                                Fast corner
-==========  =========================================  =========================================
-receive     stable from 1.44 ns before the edge to     stable from 0.87 ns before the edge to
-            1.01 ns after it                           0.50 ns after it
-transmit    clock-to-out 6.66 to 8.28 ns at 10 pF      clock-to-out 2.63 to 3.51 ns at 10 pF
-==========  =========================================  =========================================
+.. code-block:: text
+
+   group  corner           pins  clock_to_out_min  clock_to_out_max  setup_before_edge  hold_after_edge
+   p1_tx  slow_1p08V_125C  9     6.722             8.282             -                  -
+   p1_rx  slow_1p08V_125C  9     -                 -                 1.343              0.996
+   p2_tx  slow_1p08V_125C  9     6.662             8.216             -                  -
+   p2_rx  slow_1p08V_125C  9     -                 -                 1.435              0.992
+   p3_tx  slow_1p08V_125C  9     6.688             8.247             -                  -
+   p3_rx  slow_1p08V_125C  9     -                 -                 1.338              1.015
+   p1_tx  typ_1p20V_25C    9     3.971             5.109             -                  -
+   p1_rx  typ_1p20V_25C    9     -                 -                 1.014              0.672
+   p2_tx  typ_1p20V_25C    9     3.934             5.081             -                  -
+   p2_rx  typ_1p20V_25C    9     -                 -                 1.084              0.680
+   p3_tx  typ_1p20V_25C    9     3.956             5.099             -                  -
+   p3_rx  typ_1p20V_25C    9     -                 -                 0.993              0.658
+   p1_tx  fast_1p32V_m40C  9     2.657             3.504             -                  -
+   p1_rx  fast_1p32V_m40C  9     -                 -                 0.826              0.490
+   p2_tx  fast_1p32V_m40C  9     2.634             3.494             -                  -
+   p2_rx  fast_1p32V_m40C  9     -                 -                 0.866              0.498
+   p3_tx  fast_1p32V_m40C  9     2.654             3.511             -                  -
+   p3_rx  fast_1p32V_m40C  9     -                 -                 0.803              0.470
+
+Group ``pK_tx`` is ``pK_tx_data[7:0]`` with ``pK_tx_k``, and group ``pK_rx`` is ``pK_rx_data[7:0]`` with
+``pK_rx_k``. Every figure is in ns from the rising ``lane_clk`` edge at the board, and each is the worst pin of its
+group. A transmit pin changes between the minimum and the maximum clock-to-out into 10 pF. A receive pin must be
+stable from the setup time before the capturing edge to the hold time after it. For example, at the slow corner
+the receive pins of port 2 must be stable from 1.435 ns before the edge to 0.992 ns after it.
+
+Some receive pins have their worst path into the scan data input of the first register of their scan chain. The
+timer times that input in functional mode too, although the register then takes its data input, so the receive
+window is slightly wider than the capture registers alone need.
 
 Output load
 -----------
