@@ -1,0 +1,408 @@
+# Functional ECO on the released layout
+
+set_thread_count $::env(NUM_CORES)
+set output_dir [file dirname $::env(ECO1_OUTPUT)]
+
+# read the slow corner's cells, pads and SRAMs, the released final layout and the cone
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(ECO1_INPUT)
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $::env(ECO1_CONE)
+puts "eco1: [llength $eco1_cells] cells in the cone, [llength $eco1_leaves] leaf nets, [llength $eco1_registers] registers"
+
+# set wire values, cells and routing layers
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] fastroute.tcl]
+
+# Return the released cell of a netlist name. The layout keeps the synthesized names with their
+# brackets escaped.
+proc released_cell {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 60 "ECO: $name is not in the released layout."
+  }
+  return $inst
+}
+
+# Return the pin of a cell, or stop.
+proc cell_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 61 "ECO: [$inst getName] ([[$inst getMaster] getName]) has no pin $pin."
+  }
+  return $iterm
+}
+
+# Return the master, place and orientation of every cell, and the pins of every signal net.
+proc layout_state {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+# Fillers give way to the new cells and are placed again at the end.
+set fillers_before 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fillers_before
+  }
+}
+remove_fillers
+lassign [layout_state] cells_before nets_before
+
+# Load the released global routes before the incremental route starts. Without them the router
+# takes the grid as empty, and its first pass laid the new wires over the released ones.
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+# find the leaf nets in the released layout
+set net_map {}
+foreach leaf $eco1_leaves {
+  lassign $leaf net_name driver_name pin
+  set iterm [cell_pin [released_cell $driver_name] $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block eco1_leaf_[dict size $net_map]]
+    $iterm connect $net
+  }
+  dict set net_map $net_name $net
+}
+
+# take the data pins of the changed registers off their released cones
+set old_data_nets {}
+set registers {}
+foreach register $eco1_registers {
+  lassign $register name data_net
+  set inst [released_cell $name]
+  set iterm [cell_pin $inst D]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    lappend old_data_nets [$net getName]
+  }
+  $iterm disconnect
+  lappend registers [list $inst $data_net]
+}
+
+# copy the cone's cells and nets
+set new_cells {}
+set net_count 0
+foreach cell $eco1_cells {
+  lassign $cell name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 62 "ECO: no master $master_name."
+  }
+  set inst [odb::dbInst_create $block $master eco1$name]
+  foreach {pin net_name} $pins {
+    if {![dict exists $net_map $net_name]} {
+      dict set net_map $net_name [odb::dbNet_create $block eco1_net_$net_count]
+      incr net_count
+    }
+    [cell_pin $inst $pin] connect [dict get $net_map $net_name]
+  }
+  lappend new_cells $inst
+}
+
+# connect the registers to the new cones
+foreach register $registers {
+  lassign $register inst data_net
+  if {![dict exists $net_map $data_net]} {
+    utl::error FLW 63 "ECO: the data net $data_net of [$inst getName] is not in the cone."
+  }
+  [cell_pin $inst D] connect [dict get $net_map $data_net]
+}
+puts "eco1: [llength $new_cells] cells and $net_count nets added, [llength $registers] registers reconnected"
+
+# Return 1 for a cell that the sweep may take out: logic, buffers and antenna diodes, never
+# registers, latches, clock gates, macros, pads or cells held for the clock tree.
+proc sweepable {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master getType] ne "CORE" && [$master getType] ne "CORE_ANTENNACELL"} {
+    return 0
+  }
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
+  foreach pattern {sg13g2_df* sg13g2_sdf* sg13g2_dl* sg13g2_lgcp* sg13g2_slgcp* sg13g2_IOPad*} {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Return 1 for a net that nothing reads: no input pin but antenna diodes, and no port.
+proc unread {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Sweep back from the old data nets: a cell whose outputs nobody reads goes, with its nets and
+# their diodes, and its input nets are looked at next.
+set swept_cells {}
+set swept_nets 0
+set queue $old_data_nets
+while {[llength $queue] > 0} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [$net isSpecial] || ![unread $net]} {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  set removable 1
+  foreach driver $drivers {
+    if {![sweepable $driver]} {
+      set removable 0
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net && ![unread [$iterm getNet]]} {
+        set removable 0
+      }
+    }
+  }
+  if {!$removable} {
+    continue
+  }
+  foreach driver $drivers {
+    foreach iterm [$driver getITerms] {
+      set input_net [$iterm getNet]
+      if {[$iterm isInputSignal] && $input_net ne "NULL" && ![$input_net isSpecial]} {
+        lappend queue [$input_net getName]
+      }
+    }
+    lappend swept_cells "[$driver getName] [[$driver getMaster] getName]"
+    odb::dbInst_destroy $driver
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend swept_cells "[$inst getName] [[$inst getMaster] getName]"
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+  incr swept_nets
+}
+puts "eco1: [llength $swept_cells] cells and $swept_nets nets swept"
+set swept_file [open [file join $output_dir eco1_swept.txt] w]
+puts $swept_file [join [lsort $swept_cells] \n]
+close $swept_file
+
+# Place each new cell at the mean of the cells that share its nets, in rounds, so that a cone
+# settles between its leaves and its register.
+set positions {}
+foreach inst $new_cells {
+  dict set positions [$inst getName] {}
+}
+proc cell_position {inst} {
+  set name [$inst getName]
+  if {[dict exists $::positions $name]} {
+    return [dict get $::positions $name]
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_cells {
+    set x_sum 0.0
+    set y_sum 0.0
+    set weight_sum 0.0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set others {}
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst} {
+          set position [cell_position $other_inst]
+          if {[llength $position] == 2} {
+            lappend others $position
+          }
+        }
+      }
+      if {[llength $others] == 0} {
+        continue
+      }
+      set weight [expr {1.0 / [llength $others]}]
+      foreach position $others {
+        set x_sum [expr {$x_sum + $weight * [lindex $position 0]}]
+        set y_sum [expr {$y_sum + $weight * [lindex $position 1]}]
+        set weight_sum [expr {$weight_sum + $weight}]
+      }
+    }
+    if {$weight_sum > 0} {
+      dict set positions [$inst getName] [list [expr {round($x_sum / $weight_sum)}] [expr {round($y_sum / $weight_sum)}]]
+    }
+  }
+}
+foreach inst $new_cells {
+  set position [dict get $positions [$inst getName]]
+  if {[llength $position] != 2} {
+    utl::error FLW 64 "ECO: [$inst getName] shares no net with a placed cell."
+  }
+  $inst setLocation {*}$position
+  $inst setPlacementStatus PLACED
+}
+
+# connect the supplies of the new cells
+global_connect
+
+# legalize the new cells alone, every released cell locked
+set released_status {}
+foreach inst [$block getInsts] {
+  if {[dict exists $positions [$inst getName]]} {
+    continue
+  }
+  dict set released_status [$inst getName] [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $released_status {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] ne $status} {
+    $inst setPlacementStatus $status
+  }
+}
+check_placement
+
+# measure how far legalization took the new cells
+set displacement_sum 0.0
+set displacement_max 0.0
+foreach inst $new_cells {
+  lassign [dict get $positions [$inst getName]] x y
+  lassign [$inst getLocation] placed_x placed_y
+  set distance [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / 1000.0}]
+  set displacement_sum [expr {$displacement_sum + $distance}]
+  set displacement_max [expr {max($displacement_max, $distance)}]
+}
+puts [format "eco1: new cells moved %.1f um on average and %.1f um at most by legalization" \
+  [expr {$displacement_sum / [llength $new_cells]}] $displacement_max]
+
+# find the nets whose pins changed or moved, and take their wires off
+lassign [layout_state] cells_after nets_after
+set moved 0
+dict for {name state} $cells_before {
+  if {[dict exists $cells_after $name] && [dict get $cells_after $name] ne $state} {
+    incr moved
+  }
+}
+set changed_nets {}
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set changed_nets $name 1
+  }
+}
+set wires_destroyed 0
+dict for {name flag} $changed_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires_destroyed
+  }
+}
+global_route -end_incremental
+
+# route with the flow's settings of detailed routing
+set route_args [list -output_drc [file join $output_dir eco1_route_drc.rpt] -verbose 1 -drc_report_iter_step 5]
+foreach {variable option} {DETAILED_ROUTE_END_ITERATION -droute_end_iter OR_SEED -or_seed} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend route_args $option $::env($variable)
+  }
+}
+detailed_route {*}$route_args
+
+# repair antennas as the flow's detailed routing does
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+set antenna_violations [check_antennas -report_file [file join $output_dir eco1_antennas.rpt]]
+
+# fill the rows again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+set fillers_after 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fillers_after
+  }
+}
+
+# check the finished wiring
+set marker_report [file join $output_dir eco1_markers.rpt]
+drt::check_drc -output_file $marker_report
+set file [open $marker_report]
+set markers [regexp -all -line {^violation type} [read $file]]
+close $file
+set routed [design_is_routed]
+
+# write the report
+set lines [list "Functional ECO of $::env(ECO1_INPUT)" ""]
+lappend lines [format "%-34s %d" "cone cells added" [llength $new_cells]]
+lappend lines [format "%-34s %d" "nets added" $net_count]
+lappend lines [format "%-34s %d" "registers reconnected" [llength $registers]]
+lappend lines [format "%-34s %d" "cells swept" [llength $swept_cells]]
+lappend lines [format "%-34s %d" "nets swept" $swept_nets]
+lappend lines [format "%-34s %d" "released cells moved" $moved]
+lappend lines [format "%-34s %d" "nets with pins changed" [dict size $changed_nets]]
+lappend lines [format "%-34s %d" "wires taken off" $wires_destroyed]
+lappend lines [format "%-34s %d" "antenna repair rounds" $antenna_rounds]
+lappend lines [format "%-34s %d before, %d after" "fillers" $fillers_before $fillers_after]
+lappend lines [format "%-34s %.1f um mean, %.1f um most" "legalization of the new cells" \
+  [expr {$displacement_sum / [llength $new_cells]}] $displacement_max]
+lappend lines [format "%-34s %d" "router markers" $markers]
+lappend lines [format "%-34s %d" "antenna violations" $antenna_violations]
+lappend lines [format "%-34s %s" "all nets routed" [expr {$routed ? "yes" : "no"}]]
+set report [open $::env(ECO1_REPORT) w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
+# keep the layout only if it is clean
+if {$markers > 0 || $antenna_violations > 0 || !$routed || $moved > 0} {
+  write_db [file rootname $::env(ECO1_OUTPUT)]-failed.odb
+  utl::error FLW 65 "ECO left $markers router markers, $antenna_violations antenna violations, $moved moved released cells and [expr {$routed ? "no" : "some"}] open nets."
+}
+write_db $::env(ECO1_OUTPUT)
