@@ -22,7 +22,7 @@ include signoff/checks/scan.mk
 include tools/checks.mk
 
 # continuous integration, the README's test command
-CI_STEPS := ci-function ci-reference ci-router-burst ci-synth ci-place ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-eco1-function ci-reference ci-router-burst ci-synth ci-place ci-equivalence ci-early ci-floorplan
 
 ci:
 	tests/ci_steps.sh $(CI_STEPS)
@@ -30,6 +30,10 @@ ci:
 # bench, coverage, design and mutants through sign-off
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# release 1.1 bench on the patched copy
+ci-eco1-function: eco1-source
+	signoff run signoff/sibillini-eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1-function
 
 # reference model tests
 ci-reference:
