@@ -176,3 +176,12 @@ signoff`` from a clean checkout.
      - Normal words need three free entries, control words two, the first replayed word one.
      - Retry-loop assertion, replay pipeline model, ``test=broken``.
      - Met. The retry-loop assertion held and ``test=broken`` passed. The replay pipeline model was last run at RTL freeze.
+   * - R1
+     - Release 1.0 cleared a counter on a write. ``ECC_COUNT_0`` reads 5, a corrected word is counted 100 cycles
+       later, the host writes ones to clear, and the field reads 0, so that upset is never reported. Every poll loses
+       the events of about 470 core cycles at 10 MHz ``spi_sclk``, and an increment that meets the clear is dropped.
+     - serious
+     - Release 1.1: a write subtracts the written value, stopping at 0, and an increment in the same cycle is
+       added after it. The host writes back the value that it read.
+     - Release 1.1 bench: ``counter_poll``, ``counter_meet`` and ``counter_limits`` (run 021).
+     - Met in the bench on the patched copy (run 021). The ECO layout is not signed off yet.

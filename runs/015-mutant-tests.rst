@@ -30,10 +30,13 @@ netlist with renamed internals, so assertions bound to internal state do not rea
 
 The control logic has a draw of its own, of 20 mutants. Two more of them were caught with new checks: frame starts
 taking turns between two loaded VCs (``check_vc_turns``, ``slow_vc``) and SPI table writes that must not cancel a
-scrubber write-back (``check_scrub_against_spi``, ``routing``). Three control mutants survive. The scrub pointer
-change (93) is caught up within 16 cycles of reset release, while the link is still down. The port 0 change (100)
+scrubber write-back (``check_scrub_against_spi``, ``routing``). Three control mutants survive. Mutant 93 takes
+the reset off the read pointer of the receive crossing FIFO (rtl/crossing_fifo.sv), as the closing sign-off names
+it. The pointer is rewritten within a few cycles of reset release, while the link is still down, so no test sees
+the difference. An earlier version of this record called it a scrub pointer change, which was wrong. The port 0 change (100)
 sits on an input that is never down, in operations that never read, and no path to it was found. The spilled last
-word change (107) needs an output failure in the exact cycle that the word is issued, which no test aims at.
+word change (107) survived the release 1.0 bench. The release 1.1 bench catches it with a short packet spilled
+behind a long one on one input (``refill_failure``, run 021), and no output failure is needed for that.
 
 Simulated bench time rose from 12.01 ms to 13.31 ms. Gate-level simulation passed all 12 bench runs on both
 netlists (24 items).

@@ -18,3 +18,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 018-release,release,1.070,0.000,0.075,0,0,64428,1210912,"signoff run --release at commit 0f46271 in the closing checkout: SIGNOFF PASS, 30 checks pass, record within 2%; make handoff built all 16 views"
 019-release-commit-check,sign-off,1.070,0.000,0.075,0,0,64428,1210912,"make signoff from a clean checkout of the release commit 3072f44 in one call: SIGNOFF PASS, 30 checks pass with the record, 8 of 8 own checks; figures equal the README"
 020-handoff-lane-windows,hand-off,1.070,,0.075,,,,,"make handoff on the release 1.0 final layout with the lane windows from the timer: 17 views in 9 min 49 s, windows equal the hand-worked ones of full5; release 1.1 views not built, its layout does not exist yet"
+021-functional-eco-first-layout,ECO route,-1.181,-16.469,0.088,0,0,,,"release 1.1: 3,540 cone cells copied into the released final layout, 1,106 swept, routed with 0 markers; the timing repair left func slow setup at -1.181 ns extracted by the layout tool and moved 341 released cells; no sign-off"

@@ -11,6 +11,11 @@ with SEC-DED, and triplicated link state and configuration registers.
 
 ## Status
 
+Release 1.0 is signed off and unchanged. Release 1.1, in which a write to a statistics counter subtracts the
+written value, is in progress and not signed off (see below).
+
+### Release 1.0
+
 Release 1.0, signed off. RTL freeze is at commit `996637d`, and no RTL file has changed since. The outline is fixed
 at RTL freeze (die 2,567 x 2,567 um, core 1,846.56 x 1,840.86 um), as the specification derives it.
 
@@ -64,6 +69,24 @@ the voted reload hides) cannot be reached at the pins, as `runs/015-mutant-tests
 - The protocol models (`make model`) run outside CI and were last run at RTL freeze, not in the closing run.
 - Flat timing across a hierarchy does not apply, since the chip is one level with no hardened partition.
 
+### Release 1.1, in progress
+
+Release 1.1 is built as a functional ECO on the release 1.0 layout. The RTL and bench changes are patches in
+`eco/`, which make applies to a copy in `build/eco1/source`. The released RTL, bench, layout scripts and
+sign-off configuration are untouched, and `signoff/sibillini-eco1.toml` is the variant's own configuration.
+The figures here come from run 021 at the commit that adds its record.
+
+| Item | State |
+|---|---|
+| specification, interface and review row | revised for 1.1 |
+| bench on the patched copy | 16 of 16 items pass; the new counter tests fail on the 1.0 RTL, as they must |
+| mutants and coverage on the patched copy | 28 of 30, 18 of 20 in control logic; 99.04% lines, 96.31% branches |
+| cone copy into the released final layout (`make eco1-patch`) | 3,540 cells added, 1,106 swept, no released cell moved, 0 router markers |
+| timing repair of the ECO layout | open: functional setup -1.181 ns at the slow corner (layout tool's extraction), and 341 released cells moved |
+| final stage, GDS, variant sign-off, own checks on the ECO layout, `make signoff` of both releases, `--release` | not run |
+
+The open items stand in `signoff/pending`. CI runs the 1.1 bench on the patched copy beside the released bench.
+
 ## Documents
 
 | Document | Contents |
@@ -90,6 +113,7 @@ layout, simulation and equivalence live in `tools/`.
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | each layout stage in `build/flow/results`, restarting from the stage whose inputs changed |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks |
+| `make eco1-source`, `make eco1-synth`, `make eco1-patch` | release 1.1: the patched copy, its synthesis, and the cones copied into the released final layout and routed, in `build/eco1` |
 | `make handoff` | GDS, netlists, abstract, timing views and parasitics per corner, constraints, pad list and maps in `build/handoff` |
 
 Make `build/` a link to a folder outside the checkout if you like; every result is rebuilt from committed files.
