@@ -23,7 +23,7 @@ at RTL freeze (die 2,567 x 2,567 um, core 1,846.56 x 1,840.86 um), as the specif
 project checks passed (run 017). The release run, `signoff run signoff/sibillini.toml --release`, then passed at
 commit `0f46271` with every figure within 2% of that record (run 018), and `make handoff` built every hand-off
 view there. A last `make signoff` from a clean checkout of the release commit `3072f44` gave SIGNOFF PASS with
-the same figures (run 019). `signoff/pending` is empty. The figures below come from run 017 unless the table
+the same figures (run 019). `signoff/pending` holds no row of release 1.0. The figures below come from run 017 unless the table
 names another. The commits after `0f46271` change only documents and run records. Records of every run that
 decided something are in `runs/`.
 
