@@ -4,7 +4,7 @@ BUILD ?= build
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/sibillini.toml
 
-.PHONY: all ci handoff signoff-run test-router-burst test sim model synth floorplan place check-floorplan equivalence early signoff gds clean
+.PHONY: all ci handoff signoff-run signoff-run-eco1 signoff-eco1 eco1-own-checks test-router-burst test sim model synth floorplan place check-floorplan equivalence early signoff gds clean
 
 all: place
 
@@ -54,10 +54,18 @@ ci-floorplan: check-floorplan
 # layout database with every view, for sign-off
 SIGNOFF_DB := $(BUILD)/signoff-db
 
-$(SIGNOFF_DB)/%.odb: $(BUILD)/flow/results/%.def flow/def_to_odb.tcl
+define def_to_odb
 	@mkdir -p $(@D)
 	STAGE_DEF=$< STAGE_ODB=$@ openroad -exit -no_init flow/def_to_odb.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	@tail -1 $(@D)/$*.log
+endef
+
+$(SIGNOFF_DB)/%.odb: $(BUILD)/flow/results/%.def flow/def_to_odb.tcl
+	$(def_to_odb)
+
+# release 1.1, from the functional ECO's final layout
+$(SIGNOFF_DB)/eco1.odb: $(ECO1_RESULTS)/final.def flow/def_to_odb.tcl
+	$(def_to_odb)
 
 # The whole sign-off, then the project's own checks. SIGNOFF_ARGS can add --release and --record.
 SIGNOFF_ARGS ?=
@@ -67,8 +75,26 @@ signoff-run: $(SIGNOFF_DB)/final.odb $(BUILD)/flow/results/final.gds
 
 OWN_CHECKS := check-scan check-tmr check-reset-x check-em check-trunk check-clocks check-own-tests check-own-tests-scan
 
+# Release 1.1: its own configuration, and the own checks on its layout, netlist, sign-off run and RTL.
+# ECO1_SIGNOFF_ARGS can add --release and --record.
+ECO1_CONFIG := signoff/sibillini-eco1.toml
+ECO1_SIGNOFF_ARGS ?=
+ECO1_CHECK_VARS := FINAL_DEF=$(ECO1_RESULTS)/final.def FINAL_NETLIST=$(ECO1_RESULTS)/final.v \
+  SIGNOFF_RUN=$(BUILD)/signoff/sibillini-eco1 CHECKS_OUT=$(BUILD)/checks-eco1 TMR_RTL=$(ECO1_SOURCE)/rtl
+
+signoff-run-eco1: $(ECO1_SOURCE)/applied $(ECO1_NETLIST) $(SIGNOFF_DB)/eco1.odb $(ECO1_RESULTS)/final.gds
+	signoff run $(ECO1_CONFIG) -j 8 $(ECO1_SIGNOFF_ARGS)
+
+signoff-eco1: signoff-run-eco1
+	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) eco1-own-checks
+
+eco1-own-checks:
+	tests/ci_steps.sh $(OWN_CHECKS)
+
+# both releases: 1.0, then the ECO of 1.1
 signoff: signoff-run
 	tests/ci_steps.sh $(OWN_CHECKS)
+	$(MAKE) --no-print-directory signoff-eco1
 
 # hand-off views from the final database
 include flow/handoff.mk

@@ -148,6 +148,23 @@ lassign [layout_state] cells_before nets_before
 
 global_route -start_incremental
 
+# With ECO_FREE_CELLS set, repair may size and place only the cells that match it and the cells that
+# it adds: every other cell is held as it stands (a functional ECO on a frozen placement).
+set held {}
+if {[info exists ::env(ECO_FREE_CELLS)] && $::env(ECO_FREE_CELLS) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[string match $::env(ECO_FREE_CELLS) [$inst getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend held $inst [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "ECO: [expr {[llength $held] / 2}] cells held, only cells matching $::env(ECO_FREE_CELLS) and new cells change"
+}
+
 # repair slew, load and fanout
 if {[llength $misses_before] > 0} {
   repair_design
@@ -195,6 +212,10 @@ foreach inst $kept {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach {inst status} $held {
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus $status
 }
 check_placement
 

@@ -223,59 +223,69 @@ set swept_file [open [file join $output_dir eco1_swept.txt] w]
 puts $swept_file [join [lsort $swept_cells] \n]
 close $swept_file
 
-# Place each new cell at the mean of the cells that share its nets, in rounds, so that a cone
-# settles between its leaves and its register.
+# Place each new cell at the mean of the changed registers that it feeds, so that each cone gathers
+# beside its registers and only the leaf nets run far. Placed at the mean of their neighbours, cones
+# stretched towards far leaves, and the long wires fell in the middle of the counters' carry chains.
+set register_set {}
+foreach register $registers {
+  dict set register_set [[lindex $register 0] getName] 1
+}
+set new_set {}
+foreach inst $new_cells {
+  dict set new_set [$inst getName] 1
+}
+
+# Return the changed registers that a new cell feeds, through new cells only.
+set fed {}
+proc fed_registers {inst} {
+  set name [$inst getName]
+  if {[dict exists $::fed $name]} {
+    return [dict get $::fed $name]
+  }
+  dict set ::fed $name {}
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      set sink_inst [$sink getInst]
+      set sink_name [$sink_inst getName]
+      if {$sink_inst eq $inst || ![$sink isInputSignal]} {
+        continue
+      }
+      if {[dict exists $::register_set $sink_name]} {
+        lappend found $sink_name
+      } elseif {[dict exists $::new_set $sink_name]} {
+        lappend found {*}[fed_registers $sink_inst]
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  dict set ::fed $name $found
+  return $found
+}
+
 set positions {}
 foreach inst $new_cells {
-  dict set positions [$inst getName] {}
-}
-proc cell_position {inst} {
-  set name [$inst getName]
-  if {[dict exists $::positions $name]} {
-    return [dict get $::positions $name]
+  set x_sum 0.0
+  set y_sum 0.0
+  set targets [fed_registers $inst]
+  foreach name $targets {
+    set box [[$block findInst $name] getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2}]
   }
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $new_cells {
-    set x_sum 0.0
-    set y_sum 0.0
-    set weight_sum 0.0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      set others {}
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst ne $inst} {
-          set position [cell_position $other_inst]
-          if {[llength $position] == 2} {
-            lappend others $position
-          }
-        }
-      }
-      if {[llength $others] == 0} {
-        continue
-      }
-      set weight [expr {1.0 / [llength $others]}]
-      foreach position $others {
-        set x_sum [expr {$x_sum + $weight * [lindex $position 0]}]
-        set y_sum [expr {$y_sum + $weight * [lindex $position 1]}]
-        set weight_sum [expr {$weight_sum + $weight}]
-      }
-    }
-    if {$weight_sum > 0} {
-      dict set positions [$inst getName] [list [expr {round($x_sum / $weight_sum)}] [expr {round($y_sum / $weight_sum)}]]
-    }
+  if {[llength $targets] == 0} {
+    dict set positions [$inst getName] {}
+  } else {
+    dict set positions [$inst getName] [list [expr {round($x_sum / [llength $targets])}] [expr {round($y_sum / [llength $targets])}]]
   }
 }
 foreach inst $new_cells {
   set position [dict get $positions [$inst getName]]
   if {[llength $position] != 2} {
-    utl::error FLW 64 "ECO: [$inst getName] shares no net with a placed cell."
+    utl::error FLW 64 "ECO: [$inst getName] feeds no changed register."
   }
   $inst setLocation {*}$position
   $inst setPlacementStatus PLACED

@@ -9,6 +9,7 @@ EXPECT_FAIL := tests/expect_fail.sh
 SIGNOFF_RUN ?= $(BUILD)/signoff/sibillini
 FINAL_DEF ?= $(BUILD)/flow/results/final.def
 FINAL_NETLIST ?= $(BUILD)/flow/results/final.v
+TMR_RTL ?= rtl
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
@@ -26,7 +27,7 @@ check-trunk:
 
 # judge the triplicated registers
 check-tmr:
-	python3 $(CHECKS_DIR)/tmr_copies.py $(FINAL_NETLIST) --rtl rtl --out $(CHECKS_OUT)/tmr_copies.txt
+	python3 $(CHECKS_DIR)/tmr_copies.py $(FINAL_NETLIST) --rtl $(TMR_RTL) --out $(CHECKS_OUT)/tmr_copies.txt
 
 # report clocks for each mode and corner, one corner a session
 CLOCK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
