@@ -30,7 +30,7 @@ $(ECO_DIR)/eco.odb: $(ECO_ROUTED) $(ECO_STATE)/inputs.sha256
 	  MIN_ROUTING_LAYER=$(ECO_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER) \
 	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) MAX_REPAIR_ANTENNAS_ITER_DRT=$(ECO_ANTENNA_ROUNDS) \
 	  FILL_CELLS="$(FILL_CELLS)" ECO_EXTRACTION_RULES=$(ECO_EXTRACTION_RULES) \
-	  ECO_INPUT=$(ECO_ROUTED) ECO_OUTPUT=$(ECO_DIR)/eco-work.odb ECO_REPORT=$(ECO_DIR)/eco.rpt \
+	  ECO_FREE_CELLS="$(ECO_FREE_CELLS)" ECO_INPUT=$(ECO_ROUTED) ECO_OUTPUT=$(ECO_DIR)/eco-work.odb ECO_REPORT=$(ECO_DIR)/eco.rpt \
 	  laypnr -exit flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -40 $(ECO_DIR)/eco.log; exit 1; }
 	STAGE_ODB=$(ECO_DIR)/eco-work.odb STAGE_DEF=$(ECO_DIR)/eco.def STAGE_VERILOG=$(ECO_DIR)/eco.v \
 	  laypnr -exit flow/write_def.tcl > $(ECO_DIR)/eco.write.log 2>&1 || { tail -20 $(ECO_DIR)/eco.write.log; exit 1; }

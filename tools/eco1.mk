@@ -34,7 +34,12 @@ $(ECO1_CONE): $(ECO1_NETLIST) flow/eco1_cone.py flow/eco1_registers.txt
 	python3 flow/eco1_cone.py $(ECO1_NETLIST) --registers flow/eco1_registers.txt --lef $(ECO1_LEFS) --output $@
 
 # copy the cones into the released final layout, place and route them
-$(ECO1_RESULTS)/patched.odb: $(ECO1_CONE) $(SAVED_DIR)/final.odb flow/eco1_patch.tcl flow/fastroute.tcl flow/routing.mk
+ECO1_PATCH_INPUTS := flow/eco1_patch.tcl flow/fastroute.tcl flow/routing.mk tools/eco1.mk
+
+$(ECO1_DIR)/patch-state/inputs.sha256: STAGE_TOOLS = laypnr --version
+$(ECO1_DIR)/patch-state/inputs.sha256: STAGE_INPUTS = $(ECO1_PATCH_INPUTS)
+
+$(ECO1_RESULTS)/patched.odb: $(ECO1_CONE) $(SAVED_DIR)/final.odb $(ECO1_DIR)/patch-state/inputs.sha256
 	@echo "functional ECO: $(SAVED_DIR)/final.odb into $(ECO1_RESULTS)"
 	rm -f $@ $(ECO1_RESULTS)/patched-failed.odb
 	NUM_CORES=8 PLATFORM_DIR=$(ECO_PLATFORM_DIR) SLOW_LIB_FILES="$(strip $(ECO_SLOW_LIB_FILES))" \
@@ -48,3 +53,60 @@ $(ECO1_RESULTS)/patched.odb: $(ECO1_CONE) $(SAVED_DIR)/final.odb flow/eco1_patch
 eco1-patch: $(ECO1_RESULTS)/patched.odb
 
 .PHONY: eco1-patch
+
+# Repair setup, hold, slew and antennas on the patched layout with the released timing ECO, every
+# released cell held: only the cones' cells and the buffers that repair adds are sized or placed.
+# The sub-make sets ECO_FREE_CELLS, which leaves this rule out there.
+ECO1_REPAIRED := $(ECO1_RESULTS)/eco.odb
+
+ifndef ECO_FREE_CELLS
+$(ECO1_REPAIRED): $(ECO1_RESULTS)/patched.odb FORCE
+	$(MAKE) --no-print-directory $@ ECO_ROUTED=$(ECO1_RESULTS)/patched.odb ECO_DIR=$(ECO1_RESULTS) \
+	  ECO_STATE=$(ECO1_DIR)/eco-state ECO_FREE_CELLS='eco1*'
+endif
+
+eco1-repair: $(ECO1_REPAIRED)
+
+# Final database, fill and report of the repaired layout, in a flow work folder of its own. The
+# route constraints are the released layout's.
+ECO1_WORK := $(ECO1_DIR)/work
+ECO1_STAGES := $(ECO1_WORK)/results/ihp-sg13g2/sibillini/base
+ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(ECO1_WORK)) \
+  OPENROAD_EXE=/usr/local/bin/laypnr \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO1_NETLIST)) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  NUM_CORES=8 \
+  -o $(abspath $(ECO1_STAGES))/1_2_yosys.v \
+  -o $(abspath $(ECO1_STAGES))/1_2_yosys.sdc
+
+$(ECO1_RESULTS)/final.odb: $(ECO1_REPAIRED) $(SAVED_DIR)/final.odb
+	@echo "release 1.1 final: $(ECO1_STAGES)"
+	rm -rf $(ECO1_STAGES) && mkdir -p $(ECO1_STAGES)
+	cp $(ECO1_REPAIRED) $(ECO1_STAGES)/5_route.odb
+	cp $(FLOW_STAGES)/5_route.sdc $(ECO1_STAGES)/5_route.sdc
+	$(ECO1_ORFS) RCX_RULES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(ECO1_STAGES)/6_final.odb $@.new
+	STAGE_ODB=$@.new STAGE_DEF=$(ECO1_RESULTS)/final.def STAGE_VERILOG=$(ECO1_RESULTS)/final.v \
+	  laypnr -exit flow/write_def.tcl > $(ECO1_RESULTS)/final.write.log 2>&1 || { tail -20 $(ECO1_RESULTS)/final.write.log; exit 1; }
+	mv $@.new $@
+
+$(ECO1_RESULTS)/final.def $(ECO1_RESULTS)/final.v: $(ECO1_RESULTS)/final.odb
+
+ECO1_DIE_SIZE = $(word 4,$(shell grep -m1 "^DIEAREA" $(ECO1_RESULTS)/final.def | tr -d '()'))
+
+# GDS of release 1.1, merged, sealed and filled as release 1.0's
+$(ECO1_RESULTS)/final.gds: $(ECO1_RESULTS)/final.odb $(FLOW_DIR)/gds/inputs.sha256
+	@echo "release 1.1 GDS: $(ECO1_STAGES)"
+	$(ECO1_ORFS) do-gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$(( $(ECO1_DIE_SIZE) / 1000 )) -rd height=$$(( $(ECO1_DIE_SIZE) / 1000 )) \
+	  -rd input=$(ECO1_STAGES)/6_final.gds -rd output=$(ECO1_RESULTS)/sealed.gds > $(ECO1_RESULTS)/sealring.log 2>&1 || { tail -20 $(ECO1_RESULTS)/sealring.log; exit 1; }
+	python3 flow/metal_fill.py --input $(ECO1_RESULTS)/sealed.gds --def $(ECO1_RESULTS)/final.def \
+	  --output $@ > $(ECO1_RESULTS)/metal_fill.log 2>&1 || { tail -20 $(ECO1_RESULTS)/metal_fill.log; exit 1; }
+	@tail -12 $(ECO1_RESULTS)/metal_fill.log
+
+eco1-gds: $(ECO1_RESULTS)/final.gds
+
+.PHONY: eco1-repair eco1-gds
