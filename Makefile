@@ -22,7 +22,7 @@ include signoff/checks/scan.mk
 include tools/checks.mk
 
 # continuous integration, the README's test command
-CI_STEPS := ci-function ci-eco1-function ci-reference ci-router-burst ci-synth ci-place ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-eco1-function ci-eco1-frozen ci-reference ci-router-burst ci-synth ci-place ci-equivalence ci-early ci-floorplan
 
 ci:
 	tests/ci_steps.sh $(CI_STEPS)
@@ -34,6 +34,8 @@ ci-function:
 # release 1.1 bench on the patched copy
 ci-eco1-function: eco1-source
 	signoff run signoff/sibillini-eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1-function
+
+ci-eco1-frozen: check-own-tests-eco1
 
 # reference model tests
 ci-reference:
@@ -56,8 +58,8 @@ SIGNOFF_DB := $(BUILD)/signoff-db
 
 define def_to_odb
 	@mkdir -p $(@D)
-	STAGE_DEF=$< STAGE_ODB=$@ openroad -exit -no_init flow/def_to_odb.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
-	@tail -1 $(@D)/$*.log
+	STAGE_DEF=$< STAGE_ODB=$@ openroad -exit -no_init flow/def_to_odb.tcl > $(@D)/$(basename $(@F)).log 2>&1 || { tail -20 $(@D)/$(basename $(@F)).log; exit 1; }
+	@tail -1 $(@D)/$(basename $(@F)).log
 endef
 
 $(SIGNOFF_DB)/%.odb: $(BUILD)/flow/results/%.def flow/def_to_odb.tcl
@@ -82,7 +84,7 @@ ECO1_SIGNOFF_ARGS ?=
 ECO1_CHECK_VARS := FINAL_DEF=$(ECO1_RESULTS)/final.def FINAL_NETLIST=$(ECO1_RESULTS)/final.v \
   SIGNOFF_RUN=$(BUILD)/signoff/sibillini-eco1 CHECKS_OUT=$(BUILD)/checks-eco1 TMR_RTL=$(ECO1_SOURCE)/rtl
 
-signoff-run-eco1: $(ECO1_SOURCE)/applied $(ECO1_NETLIST) $(SIGNOFF_DB)/eco1.odb $(ECO1_RESULTS)/final.gds
+signoff-run-eco1: eco1-frozen $(ECO1_SOURCE)/applied $(ECO1_NETLIST) $(SIGNOFF_DB)/eco1.odb $(ECO1_RESULTS)/final.gds
 	signoff run $(ECO1_CONFIG) -j 8 $(ECO1_SIGNOFF_ARGS)
 
 signoff-eco1: signoff-run-eco1

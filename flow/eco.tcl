@@ -151,6 +151,7 @@ global_route -start_incremental
 # With ECO_FREE_CELLS set, repair may size and place only the cells that match it and the cells that
 # it adds: every other cell is held as it stands (a functional ECO on a frozen placement).
 set held {}
+set held_nets {}
 if {[info exists ::env(ECO_FREE_CELLS)] && $::env(ECO_FREE_CELLS) ne ""} {
   foreach inst [$block getInsts] {
     if {[string match $::env(ECO_FREE_CELLS) [$inst getName]] || [$inst isDoNotTouch]} {
@@ -162,7 +163,54 @@ if {[info exists ::env(ECO_FREE_CELLS)] && $::env(ECO_FREE_CELLS) ne ""} {
       $inst setPlacementStatus LOCKED
     }
   }
-  puts "ECO: [expr {[llength $held] / 2}] cells held, only cells matching $::env(ECO_FREE_CELLS) and new cells change"
+
+  # A net stays free where it reaches a free cell's input through released gates, up to the
+  # registers; every other net is held. Repair had buffered about 125 released nets outside those
+  # fan-in cones, which the change does not reach.
+  set registers {}
+  foreach cell [all_registers -cells] {
+    dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  set free_nets {}
+  set stack {}
+  foreach inst [$block getInsts] {
+    if {[string match $::env(ECO_FREE_CELLS) [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend stack [$iterm getNet]
+        }
+      }
+    }
+  }
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[$net isSpecial] || [dict exists $free_nets [$net getName]]} {
+      continue
+    }
+    dict set free_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || [dict exists $registers [$driver getName]] \
+        || [string match $::env(ECO_FREE_CELLS) [$driver getName]]} {
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend stack [$input getNet]
+        }
+      }
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $free_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "ECO: [expr {[llength $held] / 2}] cells and [llength $held_nets] nets held; cells matching\
+    $::env(ECO_FREE_CELLS), the [dict size $free_nets] nets of their fan-in cones and new cells change"
 }
 
 # repair slew, load and fanout
@@ -216,6 +264,9 @@ foreach inst $locked {
 foreach {inst status} $held {
   $inst setDoNotTouch 0
   $inst setPlacementStatus $status
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 check_placement
 

@@ -23,3 +23,35 @@ $(ECO1_SOURCE)/applied: $(ECO1_SOURCE)/inputs.sha256
 eco1-source: $(ECO1_SOURCE)/applied
 
 .PHONY: eco1-source
+
+# The frozen table lists the cells that the ECO swept; a build whose sweep differs stops here, with
+# the new table beside the committed one.
+ECO1_RESULTS := $(ECO1_DIR)/results
+ECO1_FROZEN := signoff/sibillini-eco1.frozen.toml
+
+# write the table of sweep list $(1) to $(2) and compare it with $(3)
+define eco1_frozen_compare
+	python3 flow/eco1_frozen.py $(1) --output $(2)
+	@cmp -s $(2) $(3) || { echo "$(3) differs from this build's sweep: diff $(2) $(3)"; exit 1; }
+endef
+
+eco1-frozen: $(ECO1_RESULTS)/patched.odb
+	$(call eco1_frozen_compare,$(ECO1_RESULTS)/eco1_swept.txt,$(ECO1_RESULTS)/frozen.toml,$(ECO1_FROZEN))
+
+# see the table's writer fail on bad sweep lists, and the comparison fail on another sweep's table
+ECO1_FROZEN_CASES := tests/cases/eco1_frozen
+ECO1_FROZEN_OUT := $(BUILD)/checks/cases/eco1_frozen
+eco1_frozen = python3 flow/eco1_frozen.py $(ECO1_FROZEN_CASES)/$(1).txt --output $(ECO1_FROZEN_OUT)/$(1).toml
+
+check-own-tests-eco1:
+	@mkdir -p $(ECO1_FROZEN_OUT)
+	$(call eco1_frozen,good)
+	$(EXPECT_FAIL) "not a cell name and master" $(call eco1_frozen,bad_line)
+	$(EXPECT_FAIL) "lists no cell" $(call eco1_frozen,empty)
+	$(EXPECT_FAIL) "lists a cell twice" $(call eco1_frozen,twice)
+	$(EXPECT_FAIL) "differs from this build's sweep" $(MAKE) --no-print-directory eco1-frozen-case
+
+eco1-frozen-case:
+	$(call eco1_frozen_compare,$(ECO1_FROZEN_CASES)/one_more.txt,$(ECO1_FROZEN_OUT)/one_more.toml,$(ECO1_FROZEN_OUT)/good.toml)
+
+.PHONY: eco1-frozen check-own-tests-eco1 eco1-frozen-case

@@ -1,4 +1,4 @@
-include = "signoff/sibillini.limits.toml"
+include = ["signoff/sibillini.limits.toml", "signoff/sibillini-eco1.frozen.toml"]
 name = "sibillini-eco1"
 
 # release 1.1: the patched copy of the RTL and bench, its synthesis, and the ECO on the released layout
@@ -12,10 +12,20 @@ synth = "build/eco1/synth/sibillini_chip.v"
 odb = "build/signoff-db/eco1.odb"
 gds = "$results/final.gds"
 
-# The ECO starts from the released final layout, whose cells stay where they were.
-[frozen]
-start = "build/signoff-db/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Goals of the ECO, from the patch's size before its layout run (make eco1-cone writes it to
+# build/eco1/results/size.txt): the patched netlist's cones of the 320 changed registers, less the
+# 385 nets that the released layout already computes, hold 3,121 cells with one output net each; the
+# sweep of the old logic removes 850 nets; 731 released nets gain or lose readers. The figure
+# nets_rerouted counts all three, 4,702 nets. Each bound allows 20% more for the buffers and diodes that
+# repair adds, as the released flow's repairs added 15 to 20%. A first pair of bounds (4,250 cells and
+# 4,730 nets, from the new cone alone) left out the swept and changed nets: run 022 measured 5,976.
+[[goal]]
+figure = "cells_added"
+max = 3745
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5642
 
 [[mode]]
 name = "func"
