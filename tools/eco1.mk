@@ -23,15 +23,20 @@ eco1-synth: $(ECO1_NETLIST)
 
 .PHONY: eco1-synth
 
-# cone of the changed registers, from the patched netlist
+# cone of the changed registers, from the patched netlist, less what the released layout computes
 ECO1_RESULTS := $(ECO1_DIR)/results
 ECO1_CONE := $(ECO1_RESULTS)/cone.tcl
 ECO1_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
   $(foreach sram,$(ECO_SRAMS),$(ECO_SRAM_DIR)/lef/$(sram).lef)
 
-$(ECO1_CONE): $(ECO1_NETLIST) flow/eco1_cone.py flow/eco1_registers.txt
+$(ECO1_CONE): $(ECO1_NETLIST) $(SAVED_DIR)/final.v flow/eco1_cone.py flow/eco1_registers.txt
 	@mkdir -p $(@D)
-	python3 flow/eco1_cone.py $(ECO1_NETLIST) --registers flow/eco1_registers.txt --lef $(ECO1_LEFS) --output $@
+	python3 flow/eco1_cone.py $(ECO1_NETLIST) --registers flow/eco1_registers.txt --lef $(ECO1_LEFS) \
+	  --released $(SAVED_DIR)/final.v --output $@ --summary $(ECO1_RESULTS)/size.txt
+
+eco1-cone: $(ECO1_CONE)
+
+.PHONY: eco1-cone
 
 # copy the cones into the released final layout, place and route them
 ECO1_PATCH_INPUTS := flow/eco1_patch.tcl flow/fastroute.tcl flow/routing.mk tools/eco1.mk
@@ -56,13 +61,16 @@ eco1-patch: $(ECO1_RESULTS)/patched.odb
 
 # Repair setup, hold, slew and antennas on the patched layout with the released timing ECO, every
 # released cell held: only the cones' cells and the buffers that repair adds are sized or placed.
-# The sub-make sets ECO_FREE_CELLS, which leaves this rule out there.
+# The sub-make sets ECO_FREE_CELLS, which leaves this rule out there. Setup is repaired to 0.4 ns:
+# sign-off times the slow corner at 1.12 times the extraction's capacitance, and on the new counter
+# paths it read 0.32 ns less than the layout session's extraction (runs 022 and 023).
 ECO1_REPAIRED := $(ECO1_RESULTS)/eco.odb
+ECO1_SETUP_SLACK_MARGIN := 0.4
 
 ifndef ECO_FREE_CELLS
 $(ECO1_REPAIRED): $(ECO1_RESULTS)/patched.odb FORCE
 	$(MAKE) --no-print-directory $@ ECO_ROUTED=$(ECO1_RESULTS)/patched.odb ECO_DIR=$(ECO1_RESULTS) \
-	  ECO_STATE=$(ECO1_DIR)/eco-state ECO_FREE_CELLS='eco1*'
+	  ECO_STATE=$(ECO1_DIR)/eco-state ECO_FREE_CELLS='eco1*' ECO_SETUP_SLACK_MARGIN=$(ECO1_SETUP_SLACK_MARGIN)
 endif
 
 eco1-repair: $(ECO1_REPAIRED)
