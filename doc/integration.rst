@@ -42,9 +42,9 @@ Release  Command                       Views                  Built from
                                                               ``signoff/sibillini-eco1.toml``
 =======  ============================  =====================  ================================================
 
-The views of release 1.1 can be built once its ECO layout exists. Its figures will be filled in from its sign-off
-and its hand-off build, and the row below stays open until then. Its hand-off build prints a lane window table of
-its own, which you can compare with the one of release 1.0 in Lane pin timing.
+Release 1.1 is not signed off: one goal of its ECO, the count of rerouted nets, is open (``runs/``, run 023). Its
+hand-off build prints a lane window table of its own, which you can compare with the one of release 1.0 in Lane pin
+timing.
 
 =======  ===============  ===============  ===============  ======================  ==========================
 Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 times,  From
@@ -52,8 +52,8 @@ Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 time
 =======  ===============  ===============  ===============  ======================  ==========================
 1.0      +1.070 ns        +0.075 ns        83.47 mW         0.267%, 0.233%          sign-off ``full5`` and the
                                                                                     project checks
-1.1      to be completed  to be completed  to be completed  to be completed         sign-off of release 1.1,
-                                                                                    not run yet
+1.1      +0.192 ns        +0.075 ns        83.52 mW         0.267%, 0.233%          sign-off of run 023 and
+                                                                                    the project checks on it
 =======  ===============  ===============  ===============  ======================  ==========================
 
 Hand-off views
@@ -422,3 +422,15 @@ power-up. The links start on their own once both ends are out of reset. Read ``L
 and read ``TMR_STATUS``, ``ECC_COUNT_i`` and ``PORT_STATS_K`` from time to time to watch upsets and link errors.
 The triplication check of the project checks found all 98 triplicated bits (link states, reset synchronizers and
 configuration registers) in three copies in the final netlist.
+
+Poll a statistics counter (``ECC_COUNT_0`` to ``_6``, ``SCRUB_COUNT``, ``DISCARDS``, ``EEP_COUNT``,
+``PORT_STATS_1`` to ``_3``, ``CTRL_ERRORS_1`` to ``_3``) this way:
+
+1. Read the register and add each field to your running totals.
+2. Write the value that you read back to the same register.
+
+In release 1.1, the write subtracts each field's written value, so every event counted between the read and the
+write stays in the field for the next poll, and an aborted write loses nothing. Writing all ones empties the fields,
+as in release 1.0. In release 1.0 the same write clears the fields, so the events between the read and the write
+(at least one 40-bit transfer, about 470 core cycles at 10 MHz ``spi_sclk``) are lost. ``TMR_STATUS`` keeps the
+clear of release 1.0 in both releases (Sibillini-RTR interface, Registers).

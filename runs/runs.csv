@@ -19,3 +19,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 019-release-commit-check,sign-off,1.070,0.000,0.075,0,0,64428,1210912,"make signoff from a clean checkout of the release commit 3072f44 in one call: SIGNOFF PASS, 30 checks pass with the record, 8 of 8 own checks; figures equal the README"
 020-handoff-lane-windows,hand-off,1.070,,0.075,,,,,"make handoff on the release 1.0 final layout with the lane windows from the timer: 17 views in 9 min 49 s, windows equal the hand-worked ones of full5; release 1.1 views not built, its layout does not exist yet"
 021-functional-eco-first-layout,ECO route,-1.181,-16.469,0.088,0,0,,,"release 1.1: 3,540 cone cells copied into the released final layout, 1,106 swept, routed with 0 markers; the timing repair left func slow setup at -1.181 ns extracted by the layout tool and moved 341 released cells; no sign-off"
+022-functional-eco-first-signoff,sign-off,0.315,0.000,0.075,0,0,67207,1237323,"release 1.1: cones placed beside the registers they feed, repair with released cells held; whole variant sign-off: 27 checks pass; frozen placement listed the 1,106 swept cells; nets_rerouted 5,976 over a first bound of 4,730 that counted only the new cone; no record yet"
+023-functional-eco-signoff,sign-off,0.192,0.000,0.075,0,0,67176,1237363,"release 1.1 at 7ad781f: cones reuse 385 released nets, nets outside the cones' fan-in held, setup repaired to 0.4 ns; whole variant sign-off with --record: 27 checks pass, frozen passes with the 850 swept cells listed, cells_added 3,598 of 3,745, nets_rerouted 5,665 over 5,642 (open); 8 of 8 own checks on the 1.1 layout"

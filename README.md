@@ -12,7 +12,8 @@ with SEC-DED, and triplicated link state and configuration registers.
 ## Status
 
 Release 1.0 is signed off and unchanged. Release 1.1, in which a write to a statistics counter subtracts the
-written value, is in progress and not signed off (see below).
+written value, is built as an ECO on the 1.0 layout and passes every check but one goal of its own: it is not
+signed off (see below).
 
 ### Release 1.0
 
@@ -69,23 +70,63 @@ the voted reload hides) cannot be reached at the pins, as `runs/015-mutant-tests
 - The protocol models (`make model`) run outside CI and were last run at RTL freeze, not in the closing run.
 - Flat timing across a hierarchy does not apply, since the chip is one level with no hardened partition.
 
-### Release 1.1, in progress
+### Release 1.1
 
-Release 1.1 is built as a functional ECO on the release 1.0 layout. The RTL and bench changes are patches in
-`eco/`, which make applies to a copy in `build/eco1/source`. The released RTL, bench, layout scripts and
-sign-off configuration are untouched, and `signoff/sibillini-eco1.toml` is the variant's own configuration.
-The figures here come from run 021 at the commit that adds its record.
+Release 1.1 is a functional ECO on the release 1.0 layout: a write to a statistics counter now subtracts the
+written value, stopping at 0, so that a host that writes back what it read loses no event (specification,
+Revisions). The RTL and bench changes are patches in `eco/`, which make applies to a copy in `build/eco1/source`.
+The released RTL, bench and sign-off configuration are unchanged since `399e9ba`; the layout scripts gained only
+what builds the ECO, and release 1.0 rebuilds with the same final DEF and netlist.
+`signoff/sibillini-eco1.toml` is the variant's own configuration, with a `[frozen]` table that starts at the
+released final database.
 
-| Item | State |
-|---|---|
-| specification, interface and review row | revised for 1.1 |
-| bench on the patched copy | 16 of 16 items pass; the new counter tests fail on the 1.0 RTL, as they must |
-| mutants and coverage on the patched copy | 28 of 30, 18 of 20 in control logic; 99.04% lines, 96.31% branches |
-| cone copy into the released final layout (`make eco1-patch`) | 3,540 cells added, 1,106 swept, no released cell moved, 0 router markers |
-| timing repair of the ECO layout | open: functional setup -1.181 ns at the slow corner (layout tool's extraction), and 341 released cells moved |
-| final stage, GDS, variant sign-off, own checks on the ECO layout, `make signoff` of both releases, `--release` | not run |
+**Verdict: not signed off.** The whole variant sign-off at commit `7ad781f` (run 023) passed 27 checks; its one
+open item is the goal on `nets_rerouted`, 5,665 against the bound of 5,642 that was set from the patch's size
+before the layout run. The cause and the three attempts to lower it are in `runs/023-functional-eco-signoff.rst`,
+and the row stands in `signoff/pending`. `--release` therefore cannot pass. The figures below come from run 023.
 
-The open items stand in `signoff/pending`. CI runs the 1.1 bench on the patched copy beside the released bench.
+<img src="doc/eco1_cells.png" alt="ECO cells of release 1.1, highlighted" width="320">
+
+| Target | Limit | Release 1.0 (run 017) | Release 1.1 (run 023) |
+|---|---|---|---|
+| core clock, setup at the slow corner, functional mode | 0 | +1.070 ns | +0.192 ns |
+| hold, every corner and mode | 0 | +0.075 ns (fast) | +0.075 ns (fast) |
+| setup in scan shift, slow | 0 | +2.202 ns | +2.177 ns |
+| sustained line rate | at least 99% | 99.94% | 99.94% |
+| IR drop at 1.25 times the workload power, VDD and VSS | 2% per rail | 0.267%, 0.233% (83.47 mW) | 0.267%, 0.233% (83.52 mW) |
+| supply EM at 1.25 times the workload power | 35% of the DC limit | 12.7%, 10.7% | 12.7%, 10.7% |
+| lane_clk insertion, slow corner | 3.0 ns | 2.58 to 2.87 ns | 2.59 to 2.87 ns |
+| core_clk trunk | double width, no taper | 0.400 um, 0.17% of the DC limit | the same |
+| scan chains | 24, balanced within 10% | 24 of 471 to 473 flops | 24 of 471 to 473 flops |
+| TMR copies, four-state reset | every bit, none unknown | 98 of 98, none unknown | 98 of 98, none unknown |
+| mutants caught, all and control | 85%, 70% | 93%, 85% | 93.3%, 90.0% |
+| coverage, lines and branches | 90% | 99.0%, 96.0% | 99.04%, 96.31% |
+| equivalence and register match | proved | proved | proved against the patched RTL and its synthesis |
+| DRC, LVS | clean | 0, clean | 0, clean |
+| frozen: ports, pins, pin order, outline, clock tree, placement | kept | (start) | kept; 0 released cells moved, the 850 swept cells listed |
+| goal: cells added | at most 3,745 | (start) | 3,598 |
+| goal: nets rerouted | at most 5,642 | (start) | 5,665, open |
+| logic cells synthesized, cells placed | 51,000 planned | 50,639, 64,428 | 52,910, 67,176 |
+
+How the ECO is built (`make eco1-gds`, about 6 minutes with 8 threads):
+
+1. `flow/eco1_cone.py` takes the fan-in cones of the 320 changed registers from the patched netlist and stops at
+   the 385 nets that the released layout already computes: 3,121 cells. It foresees the sweep (850 cells) and
+   writes the patch's size, from which the goals were set.
+2. `flow/eco1_patch.tcl` copies the cones into the released final database, sweeps the dead gates, places each
+   new cell beside the registers that it feeds with every released cell LOCKED, and routes incrementally.
+3. The released timing ECO (`flow/eco.tcl`) repairs setup to a 0.4 ns margin, hold, slew and antennas, holding
+   every released cell and every net outside the cones' fan-in.
+4. The final stage fills, reports, streams, seals and fills the GDS as release 1.0 does.
+
+Open in release 1.1:
+
+- The `nets_rerouted` goal above.
+- `make signoff` from a clean checkout and the variant's `--release` run are recorded in `runs/` once run.
+- Bench weaknesses: `SCRUB_COUNT`, `EEP_COUNT`, `PORT_STATS_2/3` and `CTRL_ERRORS_2/3` are only subtracted from
+  by the poll write-back; "clear wins over an increment" on `TMR_STATUS` is not aimed; the `refill_failure`
+  coincidence of control mutant 107 was confirmed only in a probe build with hierarchical references. Mutants 2,
+  29, 93 and 100 survive, with reasons in `runs/015-mutant-tests.rst`.
 
 ## Documents
 
@@ -97,6 +138,7 @@ The open items stand in `signoff/pending`. CI runs the 1.1 bench on the patched 
 | `doc/models.rst` | the protocol models and the reference model |
 | `doc/integration.rst` | hand-off views and what the board and software must provide |
 | `doc/ir_map.png`, `doc/em_map.png` | IR drop and EM maps at 1.25 times the workload power |
+| `doc/eco1_cells.png` | the release 1.1 layout with the ECO's cone cells highlighted (`make eco1-image`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/README.rst` | which tool runs each step, with versions |
 
@@ -112,8 +154,10 @@ layout, simulation and equivalence live in `tools/`.
 | `make synth` | synthesized netlist in `build/synth` |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | each layout stage in `build/flow/results`, restarting from the stage whose inputs changed |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
-| `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks |
-| `make eco1-source`, `make eco1-synth`, `make eco1-patch` | release 1.1: the patched copy, its synthesis, and the cones copied into the released final layout and routed, in `build/eco1` |
+| `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks, for release 1.0 and then release 1.1 |
+| `make eco1-source`, `make eco1-synth`, `make eco1-cone`, `make eco1-patch`, `make eco1-repair`, `make eco1-gds` | release 1.1: the patched copy, its synthesis, the cones and the patch's size, the cones copied into the released final layout and routed, the timing repair, and the final database and GDS, in `build/eco1` |
+| `make signoff-eco1` | release 1.1 alone: its sign-off and the project's own checks on its layout |
+| `make handoff RELEASE=1.1` | the hand-off views of release 1.1 in `build/handoff-1.1` |
 | `make handoff` | GDS, netlists, abstract, timing views and parasitics per corner, constraints, pad list and maps in `build/handoff` |
 
 Make `build/` a link to a folder outside the checkout if you like; every result is rebuilt from committed files.
