@@ -43,8 +43,10 @@ Release  Command                       Views                  Built from
 =======  ============================  =====================  ================================================
 
 Release 1.1 is not signed off: one goal of its ECO, the count of rerouted nets, is open (``runs/``, run 023). Its
-hand-off build prints a lane window table of its own, which you can compare with the one of release 1.0 in Lane pin
-timing.
+hand-off build (run 024) built all 17 views in 9 min 46 s. Its three timing models gave worst setup and hold slacks
+of +0.192 and +0.243 ns (slow), +3.336 and +0.147 ns (typical) and +5.060 and +0.075 ns (fast), as its sign-off
+did. It prints a lane window table of its own, and every figure of it lies within 0.009 ns of the table of release
+1.0 in Lane pin timing (the most: port 3 receive hold at the slow corner, 1.024 ns against 1.015 ns).
 
 =======  ===============  ===============  ===============  ======================  ==========================
 Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 times,  From

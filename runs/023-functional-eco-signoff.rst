@@ -73,6 +73,25 @@ hold, fast, layout session's extraction        +0.087
 router markers, antenna faults, open nets      0, 0, 0
 ============================================== ===================================================
 
+Excerpts of the two layout reports (``build/eco1/results/patched.rpt`` and ``eco.rpt``)::
+
+    cone cells added                   3121
+    cells swept                        850
+    released cells moved               0
+    nets with pins changed             3852
+    legalization of the new cells      15.0 um mean, 53.7 um most
+    router markers                     0
+
+    cells added                    499
+    cells resized                  61
+    cells removed                  22
+    pins over a limit (no pads)    186 before, 0 after
+    before, extracted              func_slow      -5.476  -478.803     0.215     0.000
+    after, extracted               func_slow       0.492     0.000     0.215     0.000
+    after, extracted               func_fast       5.002     0.000     0.087     0.000
+
+The cells that repair resized or removed are cone cells; no released cell changed size or place.
+
 Sign-off
 --------
 
