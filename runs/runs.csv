@@ -21,3 +21,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 021-functional-eco-first-layout,ECO route,-1.181,-16.469,0.088,0,0,,,"release 1.1: 3,540 cone cells copied into the released final layout, 1,106 swept, routed with 0 markers; the timing repair left func slow setup at -1.181 ns extracted by the layout tool and moved 341 released cells; no sign-off"
 022-functional-eco-first-signoff,sign-off,0.315,0.000,0.075,0,0,67207,1237323,"release 1.1: cones placed beside the registers they feed, repair with released cells held; whole variant sign-off: 27 checks pass; frozen placement listed the 1,106 swept cells; nets_rerouted 5,976 over a first bound of 4,730 that counted only the new cone; no record yet"
 023-functional-eco-signoff,sign-off,0.192,0.000,0.075,0,0,67176,1237363,"release 1.1 at 7ad781f: cones reuse 385 released nets, nets outside the cones' fan-in held, setup repaired to 0.4 ns; whole variant sign-off with --record: 27 checks pass, frozen passes with the 850 swept cells listed, cells_added 3,598 of 3,745, nets_rerouted 5,665 over 5,642 (open); 8 of 8 own checks on the 1.1 layout"
+024-both-releases-clean-checkout,sign-off,0.192,0.000,0.075,0,0,67176,1237363,"make signoff from a clean checkout of 8934778 in 91 min 42 s: release 1.0 SIGNOFF PASS and release 1.1 SIGNOFF OPEN (nets_rerouted 5,665 over 5,642), 29 checks pass in each, records 22 of 22, 8 of 8 own checks on each layout; make handoff RELEASE=1.1 built 17 views in 9 min 46 s"

@@ -24,7 +24,8 @@ at RTL freeze (die 2,567 x 2,567 um, core 1,846.56 x 1,840.86 um), as the specif
 project checks passed (run 017). The release run, `signoff run signoff/sibillini.toml --release`, then passed at
 commit `0f46271` with every figure within 2% of that record (run 018), and `make handoff` built every hand-off
 view there. A last `make signoff` from a clean checkout of the release commit `3072f44` gave SIGNOFF PASS with
-the same figures (run 019). `signoff/pending` holds no row of release 1.0. The figures below come from run 017 unless the table
+the same figures (run 019), and so did the clean-checkout `make signoff` of both releases at `8934778` (run 024).
+`signoff/pending` holds no row of release 1.0. The figures below come from run 017 unless the table
 names another. The commits after `0f46271` change only documents and run records. Records of every run that
 decided something are in `runs/`.
 
@@ -80,10 +81,12 @@ what builds the ECO, and release 1.0 rebuilds with the same final DEF and netlis
 `signoff/sibillini-eco1.toml` is the variant's own configuration, with a `[frozen]` table that starts at the
 released final database.
 
-**Verdict: not signed off.** The whole variant sign-off at commit `7ad781f` (run 023) passed 27 checks; its one
-open item is the goal on `nets_rerouted`, 5,665 against the bound of 5,642 that was set from the patch's size
-before the layout run. The cause and the three attempts to lower it are in `runs/023-functional-eco-signoff.rst`,
-and the row stands in `signoff/pending`. `--release` therefore cannot pass. The figures below come from run 023.
+**Verdict: not signed off.** `make signoff` from a clean checkout of commit `8934778` (run 024) gave SIGNOFF PASS
+for release 1.0 and SIGNOFF OPEN for release 1.1, with 8 of 8 own checks on each layout and both records within 2%.
+Release 1.1 passed 29 checks; its one open item is the goal on `nets_rerouted`, 5,665 against the bound of 5,642
+that was set from the patch's size before the layout run. The cause and the three attempts to lower it are in
+`runs/023-functional-eco-signoff.rst`, and the row stands in `signoff/pending`, so the variant's `--release` run
+cannot pass (run 024). The figures below come from run 023 at commit `7ad781f`, which run 024 reproduced exactly.
 
 <img src="doc/eco1_cells.png" alt="ECO cells of release 1.1, highlighted" width="320">
 
@@ -121,8 +124,7 @@ How the ECO is built (`make eco1-gds`, about 6 minutes with 8 threads):
 
 Open in release 1.1:
 
-- The `nets_rerouted` goal above.
-- `make signoff` from a clean checkout and the variant's `--release` run are recorded in `runs/` once run.
+- The `nets_rerouted` goal above, and with it the variant's `--release`.
 - Bench weaknesses: `SCRUB_COUNT`, `EEP_COUNT`, `PORT_STATS_2/3` and `CTRL_ERRORS_2/3` are only subtracted from
   by the poll write-back; "clear wins over an increment" on `TMR_STATUS` is not aimed; the `refill_failure`
   coincidence of control mutant 107 was confirmed only in a probe build with hierarchical references. Mutants 2,
@@ -150,7 +152,7 @@ layout, simulation and equivalence live in `tools/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, reference model tests, router burst bench, synthesis, placement, equivalence, early sign-off in both modes, floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, the release 1.1 bench on the patched copy, the frozen table's own tests, reference model tests, router burst bench, synthesis, placement, equivalence, early sign-off in both modes, floorplan check; `.ci/run` passed 10 of 10 steps in 7 min 21 s in a fresh clone of `e902afe` with an empty `HOME` |
 | `make synth` | synthesized netlist in `build/synth` |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | each layout stage in `build/flow/results`, restarting from the stage whose inputs changed |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
