@@ -36,5 +36,14 @@ Hand-off of release 1.1
 within 0.009 ns of release 1.0's; the largest change is the port 3 receive hold at the slow corner, 1.024 ns
 against 1.015 ns.
 
-The variant's release run, `signoff run signoff/sibillini-eco1.toml --release`, was started in the same clone after
-CI; its result is below once it ends.
+Release run of 1.1
+------------------
+
+``signoff run signoff/sibillini-eco1.toml -j 8 --release`` in the same clone, after CI, took 36 min 54 s and failed
+as expected, since a release admits no pending row::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail nets_rerouted: 5665 (at most 5642)
+    SIGNOFF FAIL sibillini-eco1 (not signed off): 29 passed; failed: goals; not applicable: lock, rebuilt, levels, faults
+
+Every other check passed, the record among them. Release 1.1 is therefore not signed off.

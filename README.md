@@ -86,7 +86,7 @@ for release 1.0 and SIGNOFF OPEN for release 1.1, with 8 of 8 own checks on each
 Release 1.1 passed 29 checks; its one open item is the goal on `nets_rerouted`, 5,665 against the bound of 5,642
 that was set from the patch's size before the layout run. The cause and the three attempts to lower it are in
 `runs/023-functional-eco-signoff.rst`, and the row stands in `signoff/pending`, so the variant's `--release` run
-cannot pass (run 024). The figures below come from run 023 at commit `7ad781f`, which run 024 reproduced exactly.
+failed on that goal alone (SIGNOFF FAIL, 29 checks pass, run 024). The figures below come from run 023 at commit `7ad781f`, which run 024 reproduced exactly.
 
 <img src="doc/eco1_cells.png" alt="ECO cells of release 1.1, highlighted" width="320">
 
