@@ -16,34 +16,16 @@ foreach library $::env(FAST_LIB_FILES) {
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
+# timing figures and extraction
+source [file join [file dirname [info script]] eco_timing.tcl]
+
 # Time every mode at both corners, so that the repairs of one mode cannot break another unseen.
-set ::clock_tree_built 1
-set scenes {}
-foreach {mode sdc} $::env(ECO_MODES) {
-  read_sdc -mode $mode $sdc
-}
-foreach {mode sdc} $::env(ECO_MODES) {
-  foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
-    lappend scenes ${mode}_$corner
-  }
-}
+define_timing_scenes
 
 # set wire values, cells and routing layers
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] fastroute.tcl]
-
-# Return setup and hold WNS and TNS of each scene.
-proc timing_figures {} {
-  set figures {}
-  foreach scene $::scenes {
-    dict set figures $scene [list \
-      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
-  }
-  return $figures
-}
 
 # Return the pins that miss a slew, load or fanout limit, the output pads left out. These drive
 # the 10 pF board load, past their Liberty limit but inside their tables, which sign-off accepts.
@@ -59,42 +41,6 @@ proc limit_misses {} {
   }
   close $file
   return [lsort -unique $misses]
-}
-
-# Extract the routed wires for the timer, without the port nets. These join pad and bond pad by
-# abutment, and the extraction prices the bond pad's metal as 1.9 pF of wire, which sign-off
-# leaves out as well. The port nets keep their global-route estimates.
-proc read_extraction {} {
-  set spef [file join $::output_dir eco_extracted.spef]
-  extract_parasitics -ext_model_file $::env(ECO_EXTRACTION_RULES)
-  write_spef $spef.all
-  set input [open $spef.all]
-  set output [open $spef w]
-  set net_lines {}
-  set port_net 0
-  while {[gets $input line] >= 0} {
-    if {[string match {\*D_NET *} $line]} {
-      set net_lines [list $line]
-      set port_net 0
-    } elseif {[llength $net_lines] > 0} {
-      lappend net_lines $line
-      if {[string match {\*P *} $line]} {
-        set port_net 1
-      }
-      if {$line eq "*END"} {
-        if {!$port_net} {
-          puts $output [join $net_lines \n]
-        }
-        set net_lines {}
-      }
-    } else {
-      puts $output $line
-    }
-  }
-  close $input
-  close $output
-  read_spef $spef
-  file delete $spef.all $spef
 }
 
 # Return the master, place and orientation of every cell, and the pins of every signal net.

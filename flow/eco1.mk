@@ -50,11 +50,40 @@ check-own-tests-eco1:
 	$(EXPECT_FAIL) "lists no cell" $(call eco1_frozen,empty)
 	$(EXPECT_FAIL) "lists a cell twice" $(call eco1_frozen,twice)
 	$(EXPECT_FAIL) "differs from this build's sweep" $(MAKE) --no-print-directory eco1-frozen-case
+	$(MAKE) --no-print-directory check-own-tests-eco1-hold
 
 eco1-frozen-case:
 	$(call eco1_frozen_compare,$(ECO1_FROZEN_CASES)/one_more.txt,$(ECO1_FROZEN_OUT)/one_more.toml,$(ECO1_FROZEN_OUT)/good.toml)
 
-.PHONY: eco1-frozen check-own-tests-eco1 eco1-frozen-case
+# the held routing's DEF steps on a three-net layout: n1 keeps its pins, n2 gains a reader, n3 goes
+# and n4 comes; the router may add a diode (routed_diode) but change no other pin
+ECO1_HOLD_CASES := tests/cases/eco1_hold
+ECO1_HOLD_OUT := $(BUILD)/checks/cases/eco1_hold
+eco1_hold_splice = python3 flow/eco1_hold.py splice --start $(ECO1_HOLD_CASES)/start.def --base $(ECO1_HOLD_CASES)/base.def \
+  --held $(ECO1_HOLD_CASES)/held.txt --routed $(ECO1_HOLD_CASES)/$(1).def --report $(ECO1_HOLD_CASES)/$(2).rpt \
+  --output $(ECO1_HOLD_OUT)/$(1).def
+eco1_hold_free = python3 flow/eco1_hold.py free \
+  --start $(ECO1_HOLD_CASES)/start.def --held $(ECO1_HOLD_CASES)/held.txt --markers $(ECO1_HOLD_CASES)/$(1).rpt \
+  --free $(ECO1_HOLD_OUT)/$(1).txt
+
+check-own-tests-eco1-hold:
+	@rm -rf $(ECO1_HOLD_OUT) && mkdir -p $(ECO1_HOLD_OUT)
+	python3 flow/eco1_hold.py scratch --start $(ECO1_HOLD_CASES)/start.def --base $(ECO1_HOLD_CASES)/base.def \
+	  --output $(ECO1_HOLD_OUT)/scratch.def --held $(ECO1_HOLD_OUT)/held.txt --summary $(ECO1_HOLD_OUT)/summary.txt
+	cmp $(ECO1_HOLD_OUT)/scratch.def $(ECO1_HOLD_CASES)/expected_scratch.def
+	cmp $(ECO1_HOLD_OUT)/held.txt $(ECO1_HOLD_CASES)/held.txt
+	$(call eco1_hold_splice,routed,route_clean)
+	cmp $(ECO1_HOLD_OUT)/routed.def $(ECO1_HOLD_CASES)/expected_spliced.def
+	$(call eco1_hold_splice,routed_diode,route_clean)
+	$(EXPECT_FAIL) "is not clean" $(call eco1_hold_splice,routed,route_markers)
+	$(EXPECT_FAIL) "lacks some" $(call eco1_hold_splice,routed,route_short)
+	$(EXPECT_FAIL) "other pins" $(call eco1_hold_splice,routed_other_pins,route_clean)
+	$(EXPECT_FAIL) "have wiring" $(call eco1_hold_splice,routed_held_wired,route_clean)
+	$(call eco1_hold_free,markers) && grep -qx n1 $(ECO1_HOLD_OUT)/markers.txt
+	$(call eco1_hold_free,markers_unnamed) && grep -qx n1 $(ECO1_HOLD_OUT)/markers_unnamed.txt
+	$(EXPECT_FAIL) "without sources" $(call eco1_hold_free,markers_bad)
+
+.PHONY: eco1-frozen check-own-tests-eco1 eco1-frozen-case check-own-tests-eco1-hold
 
 # picture of the 1.1 layout with the cone cells highlighted, drawn by the open tool from the DEF
 ECO1_IMAGE := doc/eco1_cells.png

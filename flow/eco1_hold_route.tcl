@@ -1,0 +1,128 @@
+# Held routing of the functional ECO: route the changed nets around the released wiring
+#
+# Reads the scratch layout that flow/eco1_hold.py writes (the repaired layout with the released
+# wiring on every net whose pins did not change, and no wiring on the rest), makes every held net
+# special with its released shapes as special wiring, which the router keeps, and routes the other
+# nets. Writes the routed scratch layout as DEF; flow/eco1_hold.py then splices it.
+
+set_thread_count $::env(NUM_CORES)
+set output_dir [file dirname $::env(ECO1_HOLD_OUTPUT)]
+
+# read the technology, cells, pads and SRAMs, then the scratch layout
+foreach lef $::env(ECO1_HOLD_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO1_HOLD_INPUT)
+set block [ord::get_db_block]
+
+# routing layers and resources as in the released flow
+source [file join [file dirname [info script]] fastroute.tcl]
+
+# Return the net of a DEF name, whose brackets the database may keep escaped or not.
+proc layout_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {\\[ [ \\] ]} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 70 "held routing: net $name is not in the scratch layout."
+  }
+  return $net
+}
+
+# turn the wiring of every held net into special wiring with the same shapes
+set file [open $::env(ECO1_HOLD_NETS)]
+set held [split [string trim [read $file]] \n]
+close $file
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+set held_shapes 0
+set held_unwired 0
+foreach name $held {
+  set net [layout_net $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    # a net with no wiring (both pins on one cell's abutment, say) is held as it is
+    incr held_unwired
+    $net setSpecial
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+    incr held_shapes
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+}
+puts "held routing: [llength $held] nets held, $held_shapes shapes made special, $held_unwired without wiring"
+
+# count what is left to route
+set to_route 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    incr to_route
+  }
+}
+puts "held routing: $to_route nets to route"
+
+# global and detailed routing of the changed nets with the flow's settings
+global_route -congestion_iterations 30 -congestion_report_file [file join $output_dir hold_congestion.rpt]
+set route_args [list -output_drc [file join $output_dir hold_route_drc.rpt] -verbose 1 -drc_report_iter_step 5]
+foreach {variable option} {DETAILED_ROUTE_END_ITERATION -droute_end_iter OR_SEED -or_seed} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend route_args $option $::env($variable)
+  }
+}
+detailed_route {*}$route_args
+
+# repair antennas as the flow's detailed routing does
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+set antenna_violations [check_antennas -report_file [file join $output_dir hold_antennas.rpt]]
+
+# check the finished wiring, held shapes included
+set marker_report [file join $output_dir hold_markers.rpt]
+drt::check_drc -output_file $marker_report
+set file [open $marker_report]
+set markers [regexp -all -line {^violation type} [read $file]]
+close $file
+set routed [design_is_routed]
+
+set lines [list "Held routing of $::env(ECO1_HOLD_INPUT)" ""]
+lappend lines [format "%-34s %d" "nets held" [llength $held]]
+lappend lines [format "%-34s %d" "held shapes" $held_shapes]
+lappend lines [format "%-34s %d" "nets routed" $to_route]
+lappend lines [format "%-34s %d" "antenna repair rounds" $antenna_rounds]
+lappend lines [format "%-34s %d" "router markers" $markers]
+lappend lines [format "%-34s %d" "antenna violations" $antenna_violations]
+lappend lines [format "%-34s %s" "all nets routed" [expr {$routed ? "yes" : "no"}]]
+set report [open $::env(ECO1_HOLD_REPORT) w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
+# Give the held nets back as nets without wiring: the splice takes their released wiring from
+# the released layout. Markers, antennas and open nets are judged from the report by the splice.
+foreach name $held {
+  set net [layout_net $name]
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+}
+write_def $::env(ECO1_HOLD_OUTPUT)

@@ -1,0 +1,21 @@
+VERSION 5.8 ;
+DESIGN t ;
+UNITS DISTANCE MICRONS 1000 ;
+COMPONENTS 4 ;
+    - a sg13g2_inv_1 + PLACED ( 0 0 ) N ;
+    - b sg13g2_inv_1 + PLACED ( 4800 0 ) N ;
+    - c sg13g2_inv_1 + PLACED ( 9600 0 ) N ;
+    - d sg13g2_inv_1 + PLACED ( 14400 0 ) N ;
+END COMPONENTS
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER ;
+END SPECIALNETS
+NETS 3 ;
+    - n1 ( b A ) ( a Y ) + USE SIGNAL
+      + ROUTED Metal2 ( 480 1200 ) ( 5280 * ) ;
+    - n2 ( b Y ) ( c A ) ( d A ) + USE SIGNAL
+      + ROUTED Metal2 ( 5280 1400 ) ( 14880 * ) ;
+    - n4 ( c Y ) ( a A ) ( d Y ) + USE SIGNAL
+      + ROUTED Metal3 ( 14880 2000 ) ( 480 * ) ;
+END NETS
+END DESIGN
