@@ -6,7 +6,7 @@ include flow/routing.mk
 ECO_ROUTED ?= $(SAVED_DIR)/routed.odb
 ECO_DIR ?= $(SAVED_DIR)
 ECO_STATE ?= $(FLOW_DIR)/eco
-ECO_INPUTS := flow/eco.tcl flow/eco.mk flow/routing.mk flow/fastroute.tcl constraints/func.sdc constraints/shift.sdc tools/eco.mk
+ECO_INPUTS := flow/eco.tcl flow/eco_timing.tcl flow/eco.mk flow/routing.mk flow/fastroute.tcl constraints/func.sdc constraints/shift.sdc tools/eco.mk
 
 # Without -skip_cell_moves, laypnr's repairs move kept cells for shorter wires, and each costs a
 # reroute. -few_cells is left out: it gained nothing on a setup miss of 0.26 ns, where the full

@@ -75,6 +75,52 @@ endif
 
 eco1-repair: $(ECO1_REPAIRED)
 
+# Held routing. The router re-wires released nets beside new wires although none of their pins
+# changed (482 such nets in run 023). This stage routes the nets that the ECO added or changed once
+# more, in a scratch session in which every other net keeps its released wiring as special wiring.
+# Where the router's markers name a held net (its released wire crosses a new cell's pin, say),
+# that net is routed too in the next round; where they name none, the held nets within a micron of
+# a marker are. The spliced layout is checked and timed again as a whole.
+ECO1_HOLD_DIR := $(ECO1_RESULTS)/hold
+ECO1_HELD := $(ECO1_RESULTS)/held.odb
+ECO1_HOLD_ROUNDS := 8
+ECO1_HOLD_LEFS := $(ECO_PLATFORM_DIR)/lef/sg13g2_tech.lef $(ECO1_LEFS) $(ECO_PLATFORM_DIR)/lef/bondpad_70x70.lef
+ECO1_HOLD_ENV = NUM_CORES=8 PLATFORM_DIR=$(ECO_PLATFORM_DIR) ECO1_HOLD_LEFS="$(strip $(ECO1_HOLD_LEFS))" \
+  MIN_ROUTING_LAYER=$(ECO_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER) \
+  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) MAX_REPAIR_ANTENNAS_ITER_DRT=$(ECO_ANTENNA_ROUNDS)
+ECO1_HOLD_SPLICE_ARGS = --start $(SAVED_DIR)/final.def --base $(ECO1_RESULTS)/eco.def --held $(ECO1_HOLD_DIR)/held.txt
+
+$(ECO1_DIR)/hold-state/inputs.sha256: STAGE_TOOLS = laypnr --version
+$(ECO1_DIR)/hold-state/inputs.sha256: STAGE_INPUTS = flow/eco1_hold.py flow/eco1_hold_route.tcl flow/eco1_hold_db.tcl \
+  flow/eco_timing.tcl flow/fastroute.tcl flow/routing.mk constraints/func.sdc constraints/shift.sdc tools/eco1.mk
+
+$(ECO1_HELD): $(ECO1_REPAIRED) $(SAVED_DIR)/final.def $(ECO1_DIR)/hold-state/inputs.sha256
+	@echo "held routing: $(ECO1_RESULTS)/eco.def into $(ECO1_HOLD_DIR)"
+	rm -rf $@ $(ECO1_HOLD_DIR) && mkdir -p $(ECO1_HOLD_DIR) && : > $(ECO1_HOLD_DIR)/free.txt
+	for round in $$(seq 1 $(ECO1_HOLD_ROUNDS)); do \
+	  python3 flow/eco1_hold.py scratch $(ECO1_HOLD_SPLICE_ARGS) --free $(ECO1_HOLD_DIR)/free.txt \
+	    --output $(ECO1_HOLD_DIR)/scratch.def --summary $(ECO1_HOLD_DIR)/summary.txt > /dev/null || exit 1; \
+	  $(ECO1_HOLD_ENV) ECO1_HOLD_INPUT=$(ECO1_HOLD_DIR)/scratch.def ECO1_HOLD_NETS=$(ECO1_HOLD_DIR)/held.txt \
+	    ECO1_HOLD_OUTPUT=$(ECO1_HOLD_DIR)/routed.def ECO1_HOLD_REPORT=$(ECO1_HOLD_DIR)/route.rpt \
+	    laypnr -exit flow/eco1_hold_route.tcl > $(ECO1_HOLD_DIR)/route-$$round.log 2>&1 \
+	    || { tail -40 $(ECO1_HOLD_DIR)/route-$$round.log; exit 1; }; \
+	  echo "round $$round: $$(grep "^router markers" $(ECO1_HOLD_DIR)/route.rpt)"; \
+	  grep -q "^router markers *0$$" $(ECO1_HOLD_DIR)/route.rpt && break; \
+	  python3 flow/eco1_hold.py free --start $(SAVED_DIR)/final.def --markers $(ECO1_HOLD_DIR)/hold_markers.rpt \
+	    --held $(ECO1_HOLD_DIR)/held.txt --free $(ECO1_HOLD_DIR)/free.txt || exit 1; \
+	done
+	cat $(ECO1_HOLD_DIR)/summary.txt
+	python3 flow/eco1_hold.py splice $(ECO1_HOLD_SPLICE_ARGS) --routed $(ECO1_HOLD_DIR)/routed.def \
+	  --report $(ECO1_HOLD_DIR)/route.rpt --output $(ECO1_HOLD_DIR)/spliced.def
+	$(ECO1_HOLD_ENV) SLOW_LIB_FILES="$(strip $(ECO_SLOW_LIB_FILES))" FAST_LIB_FILES="$(strip $(ECO_FAST_LIB_FILES))" \
+	  ECO_MODES="$(ECO_MODES)" ECO_EXTRACTION_RULES=$(ECO_EXTRACTION_RULES) \
+	  ECO1_HOLD_INPUT=$(ECO1_HOLD_DIR)/spliced.def ECO1_HOLD_OUTPUT=$@.new ECO1_HOLD_REPORT=$(ECO1_RESULTS)/held.rpt \
+	  laypnr -exit flow/eco1_hold_db.tcl > $(ECO1_RESULTS)/held.log 2>&1 || { tail -40 $(ECO1_RESULTS)/held.log; exit 1; }
+	mv $@.new $@
+	@cat $(ECO1_RESULTS)/held.rpt
+
+eco1-hold: $(ECO1_HELD)
+
 # Final database, fill and report of the repaired layout, in a flow work folder of its own. The
 # route constraints are the released layout's.
 ECO1_WORK := $(ECO1_DIR)/work
@@ -89,10 +135,10 @@ ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(ECO1_STAGES))/1_2_yosys.v \
   -o $(abspath $(ECO1_STAGES))/1_2_yosys.sdc
 
-$(ECO1_RESULTS)/final.odb: $(ECO1_REPAIRED) $(SAVED_DIR)/final.odb
+$(ECO1_RESULTS)/final.odb: $(ECO1_HELD) $(SAVED_DIR)/final.odb
 	@echo "release 1.1 final: $(ECO1_STAGES)"
 	rm -rf $(ECO1_STAGES) && mkdir -p $(ECO1_STAGES)
-	cp $(ECO1_REPAIRED) $(ECO1_STAGES)/5_route.odb
+	cp $(ECO1_HELD) $(ECO1_STAGES)/5_route.odb
 	cp $(FLOW_STAGES)/5_route.sdc $(ECO1_STAGES)/5_route.sdc
 	$(ECO1_ORFS) RCX_RULES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $(ECO1_STAGES)/6_final.odb $@.new
@@ -117,4 +163,4 @@ $(ECO1_RESULTS)/final.gds: $(ECO1_RESULTS)/final.odb $(FLOW_DIR)/gds/inputs.sha2
 
 eco1-gds: $(ECO1_RESULTS)/final.gds
 
-.PHONY: eco1-repair eco1-gds
+.PHONY: eco1-repair eco1-hold eco1-gds
