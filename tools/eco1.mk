@@ -121,8 +121,9 @@ $(ECO1_HELD): $(ECO1_REPAIRED) $(SAVED_DIR)/final.def $(ECO1_DIR)/hold-state/inp
 
 eco1-hold: $(ECO1_HELD)
 
-# Final database, fill and report of the repaired layout, in a flow work folder of its own. The
-# route constraints are the released layout's.
+# Final database, fill and report of the held routing's layout, in a flow work folder of its own.
+# The route constraints are the released layout's. That layout was read from DEF and has no global
+# routes, so the report extracts its wires; its own drop analysis is left to the project's IR check.
 ECO1_WORK := $(ECO1_DIR)/work
 ECO1_STAGES := $(ECO1_WORK)/results/ihp-sg13g2/sibillini/base
 ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -140,7 +141,8 @@ $(ECO1_RESULTS)/final.odb: $(ECO1_HELD) $(SAVED_DIR)/final.odb
 	rm -rf $(ECO1_STAGES) && mkdir -p $(ECO1_STAGES)
 	cp $(ECO1_HELD) $(ECO1_STAGES)/5_route.odb
 	cp $(FLOW_STAGES)/5_route.sdc $(ECO1_STAGES)/5_route.sdc
-	$(ECO1_ORFS) RCX_RULES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ECO1_ORFS) RCX_RULES=$(ECO_EXTRACTION_RULES) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $(ECO1_STAGES)/6_final.odb $@.new
 	STAGE_ODB=$@.new STAGE_DEF=$(ECO1_RESULTS)/final.def STAGE_VERILOG=$(ECO1_RESULTS)/final.v \
 	  laypnr -exit flow/write_def.tcl > $(ECO1_RESULTS)/final.write.log 2>&1 || { tail -20 $(ECO1_RESULTS)/final.write.log; exit 1; }
