@@ -184,5 +184,5 @@ signoff`` from a clean checkout.
      - Release 1.1: a write subtracts the written value, stopping at 0, and an increment in the same cycle is
        added after it. The host writes back the value that it read.
      - Release 1.1 bench: ``counter_poll``, ``counter_meet`` and ``counter_limits`` (run 021).
-     - Met in the bench on the patched copy (runs 021, 023), with coverage 99.04% and mutants 93.3% there. The ECO
-       layout passes every sign-off check of release 1.1 but the goal on rerouted nets (run 023).
+     - Met in the bench on the patched copy (runs 021, 023, 026), with coverage 99.04% and mutants 93.3% there.
+       The ECO layout passes every sign-off check of release 1.1, its goals included (run 026).

@@ -25,8 +25,8 @@ Releases
 Release 1.1 changes only how the statistics counters take a write. A write to a counter field marked R/WS takes
 the written value off the count instead of clearing the field (Sibillini-RTR interface, Registers). Writing all
 ones still empties a field, so software written for 1.0 keeps working. Release 1.1 is an ECO on the routed layout of
-1.0, so its pins, pad list, lane bus timing and abstract outline are those of 1.0, and this note holds for both
-releases unless a figure names one.
+1.0, so its pins, pad list and abstract outline are those of 1.0, and this note holds for both releases unless a
+figure names one. Its lane bus windows are its own and lie within 0.041 ns of release 1.0's (Lane pin timing).
 
 Each release has views of its own, built by its own command into its own folder, with a sign-off run of its own for
 the parasitics, power and IR drop.
@@ -42,11 +42,10 @@ Release  Command                       Views                  Built from
                                                               ``signoff/sibillini-eco1.toml``
 =======  ============================  =====================  ================================================
 
-Release 1.1 is not signed off: one goal of its ECO, the count of rerouted nets, is open (``runs/``, run 023). Its
-hand-off build (run 024) built all 17 views in 9 min 46 s. Its three timing models gave worst setup and hold slacks
-of +0.192 and +0.243 ns (slow), +3.336 and +0.147 ns (typical) and +5.060 and +0.075 ns (fast), as its sign-off
-did. It prints a lane window table of its own, and every figure of it lies within 0.009 ns of the table of release
-1.0 in Lane pin timing (the most: port 3 receive hold at the slow corner, 1.024 ns against 1.015 ns).
+Release 1.1 is signed off (``runs/``, run 026). Its hand-off build (``make handoff RELEASE=1.1`` in the
+clean checkout of run 026) built all 17 views in 9 min 42 s. Its three timing models gave worst setup and hold
+slacks of +0.036 and +0.243 ns (slow), +3.279 and +0.147 ns (typical) and +5.076 and +0.075 ns (fast), as its
+sign-off did, and it printed the lane window table of release 1.1 in Lane pin timing.
 
 =======  ===============  ===============  ===============  ======================  ==========================
 Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 times,  From
@@ -54,7 +53,7 @@ Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 time
 =======  ===============  ===============  ===============  ======================  ==========================
 1.0      +1.070 ns        +0.075 ns        83.47 mW         0.267%, 0.233%          sign-off ``full5`` and the
                                                                                     project checks
-1.1      +0.192 ns        +0.075 ns        83.52 mW         0.267%, 0.233%          sign-off of run 023 and
+1.1      +0.036 ns        +0.075 ns        83.58 mW         0.268%, 0.234%          sign-off of run 026 and
                                                                                     the project checks on it
 =======  ===============  ===============  ===============  ======================  ==========================
 
@@ -212,6 +211,31 @@ Group ``pK_tx`` is ``pK_tx_data[7:0]`` with ``pK_tx_k``, and group ``pK_rx`` is 
 group. A transmit pin changes between the minimum and the maximum clock-to-out into 10 pF. A receive pin must be
 stable from the setup time before the capturing edge to the hold time after it. For example, at the slow corner
 the receive pins of port 2 must be stable from 1.435 ns before the edge to 0.992 ns after it.
+
+The lane windows of release 1.1, from the output of ``make handoff RELEASE=1.1`` in run 026, follow. After the held
+routing of its ECO they differ from release 1.0's by up to 0.041 ns (the
+port 3 receive hold at the slow corner, 1.056 ns against 1.015 ns). A board for both releases uses the wider of
+the two windows::
+
+   group  corner           pins  clock_to_out_min  clock_to_out_max  setup_before_edge  hold_after_edge
+   p1_tx  slow_1p08V_125C  9     6.742             8.306             -                  -
+   p1_rx  slow_1p08V_125C  9     -                 -                 1.328              1.013
+   p2_tx  slow_1p08V_125C  9     6.682             8.240             -                  -
+   p2_rx  slow_1p08V_125C  9     -                 -                 1.414              1.016
+   p3_tx  slow_1p08V_125C  9     6.708             8.270             -                  -
+   p3_rx  slow_1p08V_125C  9     -                 -                 1.301              1.056
+   p1_tx  typ_1p20V_25C    9     3.984             5.123             -                  -
+   p1_rx  typ_1p20V_25C    9     -                 -                 1.005              0.682
+   p2_tx  typ_1p20V_25C    9     3.947             5.095             -                  -
+   p2_rx  typ_1p20V_25C    9     -                 -                 1.072              0.694
+   p3_tx  typ_1p20V_25C    9     3.968             5.113             -                  -
+   p3_rx  typ_1p20V_25C    9     -                 -                 0.972              0.682
+   p1_tx  fast_1p32V_m40C  9     2.664             3.512             -                  -
+   p1_rx  fast_1p32V_m40C  9     -                 -                 0.821              0.496
+   p2_tx  fast_1p32V_m40C  9     2.641             3.502             -                  -
+   p2_rx  fast_1p32V_m40C  9     -                 -                 0.858              0.506
+   p3_tx  fast_1p32V_m40C  9     2.661             3.519             -                  -
+   p3_rx  fast_1p32V_m40C  9     -                 -                 0.791              0.478
 
 Some receive pins have their worst path into the scan data input of the first register of their scan chain. The
 timer times that input in functional mode too, although the register then takes its data input, so the receive

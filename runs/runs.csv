@@ -22,3 +22,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 022-functional-eco-first-signoff,sign-off,0.315,0.000,0.075,0,0,67207,1237323,"release 1.1: cones placed beside the registers they feed, repair with released cells held; whole variant sign-off: 27 checks pass; frozen placement listed the 1,106 swept cells; nets_rerouted 5,976 over a first bound of 4,730 that counted only the new cone; no record yet"
 023-functional-eco-signoff,sign-off,0.192,0.000,0.075,0,0,67176,1237363,"release 1.1 at 7ad781f: cones reuse 385 released nets, nets outside the cones' fan-in held, setup repaired to 0.4 ns; whole variant sign-off with --record: 27 checks pass, frozen passes with the 850 swept cells listed, cells_added 3,598 of 3,745, nets_rerouted 5,665 over 5,642 (open); 8 of 8 own checks on the 1.1 layout"
 024-both-releases-clean-checkout,sign-off,0.192,0.000,0.075,0,0,67176,1237363,"make signoff from a clean checkout of 8934778 in 91 min 42 s: release 1.0 SIGNOFF PASS and release 1.1 SIGNOFF OPEN (nets_rerouted 5,665 over 5,642), 29 checks pass in each, records 22 of 22, 8 of 8 own checks on each layout; make handoff RELEASE=1.1 built 17 views in 9 min 46 s"
+025-held-routing,sign-off,0.036,0.000,0.075,0,,67177,1237368,"release 1.1 at 805afc1: held routing after the repair (released wiring held as special wiring, 4 rounds, 412 held nets routed after all); partial sign-off (slack, goals, frozen): slack and frozen pass, cells_added 3,598, nets_rerouted 5,594 of at most 5,642; setup fell from +0.192 to +0.036 ns on the scrub counter"
+026-both-releases-signed-off,sign-off,0.036,0.000,0.075,0,0,67177,1237368,"make signoff ECO1_SIGNOFF_ARGS=--record from a clean checkout of 26e6de5 in 115 min 22 s: release 1.0 SIGNOFF PASS (record 22 of 22) and release 1.1 SIGNOFF PASS (29 checks, goals 4 of 4, nets_rerouted 5,594, record written), 8 of 8 own checks on each layout; 1.1 --release at 8b7bfb6: SIGNOFF PASS, 30 checks, record 22 of 22; make handoff RELEASE=1.1: 17 views in 9 min 42 s"

@@ -12,8 +12,7 @@ with SEC-DED, and triplicated link state and configuration registers.
 ## Status
 
 Release 1.0 is signed off and unchanged. Release 1.1, in which a write to a statistics counter subtracts the
-written value, is built as an ECO on the 1.0 layout and passes every check but one goal of its own: it is not
-signed off (see below).
+written value, is built as an ECO on the 1.0 layout and is signed off (see below).
 
 ### Release 1.0
 
@@ -24,7 +23,8 @@ at RTL freeze (die 2,567 x 2,567 um, core 1,846.56 x 1,840.86 um), as the specif
 project checks passed (run 017). The release run, `signoff run signoff/sibillini.toml --release`, then passed at
 commit `0f46271` with every figure within 2% of that record (run 018), and `make handoff` built every hand-off
 view there. A last `make signoff` from a clean checkout of the release commit `3072f44` gave SIGNOFF PASS with
-the same figures (run 019), and so did the clean-checkout `make signoff` of both releases at `8934778` (run 024).
+the same figures (run 019), and so did the clean-checkout `make signoff` of both releases at `8934778` (run 024)
+and at `26e6de5` (run 026).
 `signoff/pending` holds no row of release 1.0. The figures below come from run 017 unless the table
 names another. The commits after `0f46271` change only documents and run records. Records of every run that
 decided something are in `runs/`.
@@ -77,28 +77,31 @@ Release 1.1 is a functional ECO on the release 1.0 layout: a write to a statisti
 written value, stopping at 0, so that a host that writes back what it read loses no event (specification,
 Revisions). The RTL and bench changes are patches in `eco/`, which make applies to a copy in `build/eco1/source`.
 The released RTL, bench and sign-off configuration are unchanged since `399e9ba`; the layout scripts gained only
-what builds the ECO, and release 1.0 rebuilds with the same final DEF and netlist.
+what builds the ECO (the timing ECO's extraction and scene set-up moved to `flow/eco_timing.tcl`, which the held
+routing shares), and release 1.0 rebuilds with the same final DEF and netlist (SHA-256 compared in run 026).
 `signoff/sibillini-eco1.toml` is the variant's own configuration, with a `[frozen]` table that starts at the
 released final database.
 
-**Verdict: not signed off.** `make signoff` from a clean checkout of commit `8934778` (run 024) gave SIGNOFF PASS
-for release 1.0 and SIGNOFF OPEN for release 1.1, with 8 of 8 own checks on each layout and both records within 2%.
-Release 1.1 passed 29 checks; its one open item is the goal on `nets_rerouted`, 5,665 against the bound of 5,642
-that was set from the patch's size before the layout run. The cause and the three attempts to lower it are in
-`runs/023-functional-eco-signoff.rst`, and the row stands in `signoff/pending`, so the variant's `--release` run
-failed on that goal alone (SIGNOFF FAIL, 29 checks pass, run 024). The figures below come from run 023 at commit `7ad781f`, which run 024 reproduced exactly.
+**Verdict: signed off.** `make signoff` from a clean checkout of commit `26e6de5` (run 026) gave SIGNOFF PASS
+for release 1.0 and SIGNOFF PASS for release 1.1, with 8 of 8 own checks on each layout; release 1.0's record
+was compared within 2% and release 1.1's was written (`--record`) and committed. The variant's
+`signoff run signoff/sibillini-eco1.toml --release` then passed at commit `8b7bfb6` (SIGNOFF PASS, 30 checks, record
+22 of 22 within 2%, run 026), and `make handoff RELEASE=1.1` built its 17 views there.
+The goal on `nets_rerouted`, open until run 024 at 5,665 against its bound of 5,642, is met at 5,594 by the held
+routing of run 025 (`runs/025-held-routing.rst`), the fourth attempt after the three of run 023. `signoff/pending`
+is empty. The figures below come from run 026 at commit `26e6de5`.
 
 <img src="doc/eco1_cells.png" alt="ECO cells of release 1.1, highlighted" width="320">
 
-| Target | Limit | Release 1.0 (run 017) | Release 1.1 (run 023) |
+| Target | Limit | Release 1.0 (run 017) | Release 1.1 (run 026) |
 |---|---|---|---|
-| core clock, setup at the slow corner, functional mode | 0 | +1.070 ns | +0.192 ns |
+| core clock, setup at the slow corner, functional mode | 0 | +1.070 ns | +0.036 ns |
 | hold, every corner and mode | 0 | +0.075 ns (fast) | +0.075 ns (fast) |
-| setup in scan shift, slow | 0 | +2.202 ns | +2.177 ns |
+| setup in scan shift, slow | 0 | +2.202 ns | +2.163 ns |
 | sustained line rate | at least 99% | 99.94% | 99.94% |
-| IR drop at 1.25 times the workload power, VDD and VSS | 2% per rail | 0.267%, 0.233% (83.47 mW) | 0.267%, 0.233% (83.52 mW) |
-| supply EM at 1.25 times the workload power | 35% of the DC limit | 12.7%, 10.7% | 12.7%, 10.7% |
-| lane_clk insertion, slow corner | 3.0 ns | 2.58 to 2.87 ns | 2.59 to 2.87 ns |
+| IR drop at 1.25 times the workload power, VDD and VSS | 2% per rail | 0.267%, 0.233% (83.47 mW) | 0.268%, 0.234% (83.58 mW) |
+| supply EM at 1.25 times the workload power | 35% of the DC limit | 12.7%, 10.7% | 12.7%, 10.9% |
+| lane_clk insertion, slow corner | 3.0 ns | 2.58 to 2.87 ns | 2.61 to 2.88 ns |
 | core_clk trunk | double width, no taper | 0.400 um, 0.17% of the DC limit | the same |
 | scan chains | 24, balanced within 10% | 24 of 471 to 473 flops | 24 of 471 to 473 flops |
 | TMR copies, four-state reset | every bit, none unknown | 98 of 98, none unknown | 98 of 98, none unknown |
@@ -108,10 +111,10 @@ failed on that goal alone (SIGNOFF FAIL, 29 checks pass, run 024). The figures b
 | DRC, LVS | clean | 0, clean | 0, clean |
 | frozen: ports, pins, pin order, outline, clock tree, placement | kept | (start) | kept; 0 released cells moved, the 850 swept cells listed |
 | goal: cells added | at most 3,745 | (start) | 3,598 |
-| goal: nets rerouted | at most 5,642 | (start) | 5,665, open |
-| logic cells synthesized, cells placed | 51,000 planned | 50,639, 64,428 | 52,910, 67,176 |
+| goal: nets rerouted | at most 5,642 | (start) | 5,594 |
+| logic cells synthesized, cells placed | 51,000 planned | 50,639, 64,428 | 52,910, 67,177 |
 
-How the ECO is built (`make eco1-gds`, about 6 minutes with 8 threads):
+How the ECO is built (`make eco1-gds`, about 19 minutes with 8 threads in run 026, 14 of them in the held routing):
 
 1. `flow/eco1_cone.py` takes the fan-in cones of the 320 changed registers from the patched netlist and stops at
    the 385 nets that the released layout already computes: 3,121 cells. It foresees the sweep (850 cells) and
@@ -120,11 +123,15 @@ How the ECO is built (`make eco1-gds`, about 6 minutes with 8 threads):
    new cell beside the registers that it feeds with every released cell LOCKED, and routes incrementally.
 3. The released timing ECO (`flow/eco.tcl`) repairs setup to a 0.4 ns margin, hold, slew and antennas, holding
    every released cell and every net outside the cones' fan-in.
-4. The final stage fills, reports, streams, seals and fills the GDS as release 1.0 does.
+4. The held routing (`make eco1-hold`, `flow/eco1_hold.py`) routes the new and changed nets again in a scratch
+   session in which every other net keeps its released wiring as special wiring, frees the held nets that router
+   markers name or lie beside, and splices the result; the spliced layout is checked and timed as a whole.
+5. The final stage fills, reports, streams, seals and fills the GDS as release 1.0 does.
 
 Open in release 1.1:
 
-- The `nets_rerouted` goal above, and with it the variant's `--release`.
+- Setup margin: the held routing met the goal at the cost of 0.156 ns on the scrub counter's path, whose nets
+  were all routed again around the held wiring; release 1.1 keeps +0.036 ns at the slow corner (run 025).
 - Bench weaknesses: `SCRUB_COUNT`, `EEP_COUNT`, `PORT_STATS_2/3` and `CTRL_ERRORS_2/3` are only subtracted from
   by the poll write-back; "clear wins over an increment" on `TMR_STATUS` is not aimed; the `refill_failure`
   coincidence of control mutant 107 was confirmed only in a probe build with hierarchical references. Mutants 2,
@@ -157,7 +164,7 @@ layout, simulation and equivalence live in `tools/`.
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | each layout stage in `build/flow/results`, restarting from the stage whose inputs changed |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks, for release 1.0 and then release 1.1 |
-| `make eco1-source`, `make eco1-synth`, `make eco1-cone`, `make eco1-patch`, `make eco1-repair`, `make eco1-gds` | release 1.1: the patched copy, its synthesis, the cones and the patch's size, the cones copied into the released final layout and routed, the timing repair, and the final database and GDS, in `build/eco1` |
+| `make eco1-source`, `make eco1-synth`, `make eco1-cone`, `make eco1-patch`, `make eco1-repair`, `make eco1-hold`, `make eco1-gds` | release 1.1: the patched copy, its synthesis, the cones and the patch's size, the cones copied into the released final layout and routed, the timing repair, the held routing, and the final database and GDS, in `build/eco1` |
 | `make signoff-eco1` | release 1.1 alone: its sign-off and the project's own checks on its layout |
 | `make handoff RELEASE=1.1` | the hand-off views of release 1.1 in `build/handoff-1.1` |
 | `make handoff` | GDS, netlists, abstract, timing views and parasitics per corner, constraints, pad list and maps in `build/handoff` |
