@@ -159,7 +159,7 @@ layout, simulation and equivalence live in `tools/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, the release 1.1 bench on the patched copy, the frozen table's own tests, reference model tests, router burst bench, synthesis, placement, equivalence, early sign-off in both modes, floorplan check; `.ci/run` passed 10 of 10 steps in 7 min 21 s in a fresh clone of `e902afe` with an empty `HOME` |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, the release 1.1 bench on the patched copy, the frozen table's own tests, reference model tests, router burst bench, synthesis, placement, equivalence, early sign-off in both modes, floorplan check; `.ci/run` passed 10 of 10 steps in 7 min 1 s in a fresh clone of `8b7bfb6` with an empty `HOME`, the held routing's own tests included |
 | `make synth` | synthesized netlist in `build/synth` |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | each layout stage in `build/flow/results`, restarting from the stage whose inputs changed |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
