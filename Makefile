@@ -75,7 +75,7 @@ SIGNOFF_ARGS ?=
 signoff-run: $(SIGNOFF_DB)/final.odb $(BUILD)/flow/results/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
 
-OWN_CHECKS := check-scan check-tmr check-reset-x check-em check-trunk check-clocks check-own-tests check-own-tests-scan
+OWN_CHECKS := check-scan check-tmr check-reset-x check-em check-trunk check-clock-spacing check-clocks check-own-tests check-own-tests-scan
 
 # Release 1.1: its own configuration, and the own checks on its layout, netlist, sign-off run and RTL.
 # ECO1_SIGNOFF_ARGS can add --release and --record.

@@ -1,6 +1,6 @@
 # Project sign-off checks
 
-.PHONY: checks-always check-em check-trunk check-clocks check-tmr check-own-tests check-own-tests-em check-own-tests-trunk check-own-tests-clocks check-own-tests-tmr check-python-packages
+.PHONY: checks-always check-em check-trunk check-clock-spacing check-clocks check-tmr check-own-tests check-own-tests-em check-own-tests-trunk check-own-tests-clock-spacing check-own-tests-clocks check-own-tests-tmr check-python-packages
 
 CHECKS_DIR := signoff/checks
 CHECKS_OUT ?= $(BUILD)/checks
@@ -24,6 +24,10 @@ check-em: check-python-packages
 # judge the core_clk trunk width and current
 check-trunk:
 	python3 $(CHECKS_DIR)/clock_trunk.py $(FINAL_DEF) --spef $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef --sdc constraints/func.sdc
+
+# judge the spacing of the wires drawn with a non-default rule
+check-clock-spacing:
+	python3 $(CHECKS_DIR)/clock_spacing.py $(FINAL_DEF)
 
 # judge the triplicated registers
 check-tmr:
@@ -67,7 +71,7 @@ checks-always:
 check-clocks: $(CLOCK_REPORTS)
 
 # see each check fail on its bad inputs
-check-own-tests: check-own-tests-em check-own-tests-trunk check-own-tests-clocks check-own-tests-tmr
+check-own-tests: check-own-tests-em check-own-tests-trunk check-own-tests-clock-spacing check-own-tests-clocks check-own-tests-tmr
 	@echo "own check tests: every check failed on its bad inputs"
 
 GRID_CASES := $(CASES)/power_grid
@@ -93,6 +97,16 @@ check-own-tests-trunk:
 	$(EXPECT_FAIL) "has no non-default rule" $(call trunk_check,no_rule,light)
 	$(EXPECT_FAIL) "of the DC limit, over 35.0%" $(call trunk_check,double_width,heavy)
 	$(EXPECT_FAIL) "no \*D_NET for core_clk_core" $(call trunk_check,double_width,no_net)
+
+SPACING_CASES := $(CASES)/clock_spacing
+spacing_check = python3 $(CHECKS_DIR)/clock_spacing.py $(SPACING_CASES)/$(1).def
+
+check-own-tests-clock-spacing:
+	$(call spacing_check,good)
+	$(EXPECT_FAIL) "closer than the rule's spacing" $(call spacing_check,close)
+	$(EXPECT_FAIL) "has no NONDEFAULTRULES section" $(call spacing_check,no_rule)
+	$(EXPECT_FAIL) "'WIGGLE ( \* 50000 )' on Metal4" $(call spacing_check,unparsed)
+	$(EXPECT_FAIL) "missing input" $(call spacing_check,absent)
 
 CLOCK_CASES := $(CASES)/clock_report
 clock_case = env CLOCK_REPORT_MODE=case CLOCK_REPORT_CORNER=slow_1p08V_125C CLOCK_REPORT_ROLE=slow \
