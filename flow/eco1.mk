@@ -56,12 +56,16 @@ eco1-frozen-case:
 	$(call eco1_frozen_compare,$(ECO1_FROZEN_CASES)/one_more.txt,$(ECO1_FROZEN_OUT)/one_more.toml,$(ECO1_FROZEN_OUT)/good.toml)
 
 # the held routing's DEF steps on a three-net layout: n1 keeps its pins, n2 gains a reader, n3 goes
-# and n4 comes; the router may add a diode (routed_diode) but change no other pin
+# and n4 comes; the router may add a diode (routed_diode) but change no other pin; in rule_start n1
+# is a clock net with a non-default rule, whose two segments past its taper piece are kept apart
 ECO1_HOLD_CASES := tests/cases/eco1_hold
 ECO1_HOLD_OUT := $(BUILD)/checks/cases/eco1_hold
 eco1_hold_splice = python3 flow/eco1_hold.py splice --start $(ECO1_HOLD_CASES)/start.def --base $(ECO1_HOLD_CASES)/base.def \
   --held $(ECO1_HOLD_CASES)/held.txt --routed $(ECO1_HOLD_CASES)/$(1).def --report $(ECO1_HOLD_CASES)/$(2).rpt \
   --output $(ECO1_HOLD_OUT)/$(1).def
+eco1_hold_scratch = python3 flow/eco1_hold.py scratch --start $(ECO1_HOLD_CASES)/$(1).def --base $(ECO1_HOLD_CASES)/base.def \
+  --output $(ECO1_HOLD_OUT)/$(1).def --held $(ECO1_HOLD_OUT)/$(1)_held.txt --summary $(ECO1_HOLD_OUT)/$(1)_summary.txt \
+  --spacing $(ECO1_HOLD_OUT)/$(1).txt
 eco1_hold_free = python3 flow/eco1_hold.py free \
   --start $(ECO1_HOLD_CASES)/start.def --held $(ECO1_HOLD_CASES)/held.txt --markers $(ECO1_HOLD_CASES)/$(1).rpt \
   --free $(ECO1_HOLD_OUT)/$(1).txt
@@ -69,9 +73,13 @@ eco1_hold_free = python3 flow/eco1_hold.py free \
 check-own-tests-eco1-hold:
 	@rm -rf $(ECO1_HOLD_OUT) && mkdir -p $(ECO1_HOLD_OUT)
 	python3 flow/eco1_hold.py scratch --start $(ECO1_HOLD_CASES)/start.def --base $(ECO1_HOLD_CASES)/base.def \
-	  --output $(ECO1_HOLD_OUT)/scratch.def --held $(ECO1_HOLD_OUT)/held.txt --summary $(ECO1_HOLD_OUT)/summary.txt
+	  --output $(ECO1_HOLD_OUT)/scratch.def --held $(ECO1_HOLD_OUT)/held.txt --summary $(ECO1_HOLD_OUT)/summary.txt \
+	  --spacing $(ECO1_HOLD_OUT)/spacing.txt
 	cmp $(ECO1_HOLD_OUT)/scratch.def $(ECO1_HOLD_CASES)/expected_scratch.def
 	cmp $(ECO1_HOLD_OUT)/held.txt $(ECO1_HOLD_CASES)/held.txt
+	test ! -s $(ECO1_HOLD_OUT)/spacing.txt
+	$(call eco1_hold_scratch,rule_start) && cmp $(ECO1_HOLD_OUT)/rule_start.txt $(ECO1_HOLD_CASES)/expected_spacing.txt
+	$(EXPECT_FAIL) "names rule CTS_NDR_9" $(call eco1_hold_scratch,rule_missing)
 	$(call eco1_hold_splice,routed,route_clean)
 	cmp $(ECO1_HOLD_OUT)/routed.def $(ECO1_HOLD_CASES)/expected_spliced.def
 	$(call eco1_hold_splice,routed_diode,route_clean)

@@ -8,7 +8,9 @@ only the nets that the ECO added or changed are routed. Two steps of that stage 
 DEF files, done here:
 
   scratch  the repaired layout with the released wiring on every unchanged net and no wiring on
-           the changed ones, the list of the held nets, and a short summary;
+           the changed ones, the list of the held nets, the segments of held nets drawn with a
+           non-default rule (the clock tree's), whose spacing the router must keep, and a short
+           summary;
   splice   the routed scratch layout with the repaired layout's special nets and the released
            wiring of the held nets, the DEF that the final stage reads.
 
@@ -117,6 +119,90 @@ def held_nets(start, base):
             if name in start.entries and pins(start.entries[name]) == pins(base.entries[name])]
 
 
+def rules(layout):
+    """Return the non-default rules of a layout as {rule: {layer: (width, spacing)}}; a layout
+    without rules has no NONDEFAULTRULES section."""
+    if not any(line.startswith("NONDEFAULTRULES ") for line in layout.head):
+        return {}
+    begin, end = layout.section("NONDEFAULTRULES")
+    found = {}
+    rule = None
+    for line in layout.head[begin + 1:end]:
+        match = re.match(r"^\s*-\s+(\S+)", line)
+        if match:
+            rule = found.setdefault(match.group(1), {})
+            continue
+        match = re.search(r"\+\s+LAYER\s+(\S+)\s+WIDTH\s+(\d+)(?:\s+SPACING\s+(\d+))?", line)
+        if match and rule is not None and match.group(3):
+            rule[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    return found
+
+
+def rule_segments(entry, rule):
+    """Return the wire segments of a net entry drawn with its non-default rule, as
+    (layer, x1, y1, x2, y2, width, spacing). Taper pieces, which meet pins at the default width and
+    spacing, and patches are left out."""
+    first = next((number for number, line in enumerate(entry) if WIRING.match(line)), len(entry))
+    text = " ".join(line.strip() for line in entry[first:])
+    tokens = re.findall(r"\(|\)|[^\s()]+", text)
+    segments = []
+    layer = None
+    taper = True
+    point = None
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+            layer = tokens[index + 1]
+            taper = tokens[index + 2] in ("TAPER", "TAPERRULE")
+            point = None
+            index += 1
+            if tokens[index + 1] == "TAPER":
+                index += 1
+            elif tokens[index + 1] == "TAPERRULE":
+                index += 2
+        elif token == "RECT" or token == "VIRTUAL":
+            # a patch or a virtual point ends the path's plain segments
+            layer = None
+            index = tokens.index(")", index)
+        elif token == "(" and layer is not None:
+            values = tokens[index + 1:tokens.index(")", index)]
+            x = point[0] if values[0] == "*" else int(values[0])
+            y = point[1] if values[1] == "*" else int(values[1])
+            if point is not None and not taper and layer in rule and (x, y) != point:
+                width, spacing = rule[layer]
+                segments.append((layer, min(point[0], x), min(point[1], y), max(point[0], x), max(point[1], y),
+                                 width, spacing))
+            point = (x, y)
+            index = tokens.index(")", index)
+        elif re.match(r"^[A-Za-z_]", token) and point is not None and token not in ("MASK", "STYLE"):
+            # a via ViaN moves the path between MetalN and MetalN+1; stop at any other
+            match = re.match(r"^Via(\d+)_", token)
+            pair = [f"Metal{match.group(1)}", f"Metal{int(match.group(1)) + 1}"] if match else []
+            layer = pair[1 - pair.index(layer)] if layer in pair else None
+        index += 1
+    return segments
+
+
+def spacing_list(start, held, path):
+    """Write the rule segments of the held nets that carry a non-default rule."""
+    found = rules(start)
+    count = 0
+    nets = 0
+    with open(path, "w") as file:
+        for name in held:
+            match = re.search(r"\+\s+NONDEFAULTRULE\s+(\S+)", "".join(header(start.entries[name])))
+            if not match:
+                continue
+            if match.group(1) not in found:
+                sys.exit(f"eco1_hold: net {name} names rule {match.group(1)}, which {start.path} lacks")
+            nets += 1
+            for segment in rule_segments(start.entries[name], found[match.group(1)]):
+                file.write(" ".join(str(value) for value in (name,) + segment) + "\n")
+                count += 1
+    return nets, count
+
+
 def scratch(arguments):
     start = Def(arguments.start)
     base = Def(arguments.base)
@@ -135,6 +221,7 @@ def scratch(arguments):
     base.write(arguments.output, base.names, entries)
     with open(arguments.held, "w") as file:
         file.write("".join(name + "\n" for name in held))
+    rule_nets, rule_segments_count = spacing_list(start, held, arguments.spacing)
     new = sum(1 for name in base.names if name not in start.entries)
     removed = sum(1 for name in start.names if name not in base.entries)
     rewired = sum(1 for name in held
@@ -143,6 +230,8 @@ def scratch(arguments):
         f"{'nets of the repaired layout':40s} {len(base.names)}",
         f"{'nets held with their released wiring':40s} {len(held)}",
         f"{'  of them re-wired in the repaired one':40s} {rewired}",
+        f"{'held nets with a non-default rule':40s} {rule_nets}",
+        f"{'  their segments kept apart':40s} {rule_segments_count}",
         f"{'nets freed by list':40s} {len(free)}",
         f"{'nets to route':40s} {len(base.names) - len(held)}",
         f"{'  of them new':40s} {new}",
@@ -285,6 +374,8 @@ def main():
     one.add_argument("--output", required=True)
     one.add_argument("--held", required=True, help="list of held nets to write")
     one.add_argument("--summary", required=True)
+    one.add_argument("--spacing", required=True,
+                     help="list to write of the held nets' segments drawn with a non-default rule")
     one.set_defaults(run=scratch)
     two = steps.add_parser("splice", help="join the routed nets and the released wiring")
     two.add_argument("--start", required=True, help="released final DEF")

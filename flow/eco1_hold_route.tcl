@@ -2,8 +2,9 @@
 #
 # Reads the scratch layout that flow/eco1_hold.py writes (the repaired layout with the released
 # wiring on every net whose pins did not change, and no wiring on the rest), makes every held net
-# special with its released shapes as special wiring, which the router keeps, and routes the other
-# nets. Writes the routed scratch layout as DEF; flow/eco1_hold.py then splices it.
+# special with its released shapes as special wiring, which the router keeps, widens the segments
+# that a non-default rule spaces, and routes the other nets. Writes the routed scratch layout as DEF;
+# flow/eco1_hold.py then splices it.
 
 set_thread_count $::env(NUM_CORES)
 set output_dir [file dirname $::env(ECO1_HOLD_OUTPUT)]
@@ -67,6 +68,52 @@ foreach name $held {
 }
 puts "held routing: [llength $held] nets held, $held_shapes shapes made special, $held_unwired without wiring"
 
+# Keep new wires at the non-default spacing of the held clock nets. Special wiring is spaced by
+# the layer's own rule only, so each segment drawn with a rule gets a wider special shape of its
+# own net, grown on every side by the rule's spacing less the layer's, past its ends too, since
+# the rule holds at corners. The wider shapes stand only while the router runs: the antenna and
+# marker checks see the held nets' real shapes.
+set tech [[ord::get_db] getTech]
+set file [open $::env(ECO1_HOLD_SPACING)]
+set spacing_lines [split [string trim [read $file]] \n]
+close $file
+set keep_outs {}
+
+# Add the wider shapes, one special wire each.
+proc add_keep_outs {} {
+  set ::keep_outs {}
+  foreach line $::spacing_lines {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name layer_name x1 y1 x2 y2 width spacing
+    set layer [$::tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 71 "held routing: layer $layer_name of net $name is not in the technology."
+    }
+    set grow [expr {$spacing - [$layer getSpacing]}]
+    if {$grow <= 0} {
+      continue
+    }
+    set half [expr {$width / 2 + $grow}]
+    set swire [odb::dbSWire_create [layout_net $name] ROUTED]
+    odb::dbSBox_create $swire $layer [expr {$x1 - $half}] [expr {$y1 - $half}] [expr {$x2 + $half}] [expr {$y2 + $half}] NONE
+    lappend ::keep_outs $swire
+  }
+}
+
+# Remove the wider shapes again.
+proc remove_keep_outs {} {
+  foreach swire $::keep_outs {
+    odb::dbSWire_destroy $swire
+  }
+  set ::keep_outs {}
+}
+
+add_keep_outs
+set kept_apart [llength $keep_outs]
+puts "held routing: $kept_apart segments of held nets with a non-default rule kept at its spacing"
+
 # count what is left to route
 set to_route 0
 foreach net [$block getNets] {
@@ -85,12 +132,15 @@ foreach {variable option} {DETAILED_ROUTE_END_ITERATION -droute_end_iter OR_SEED
   }
 }
 detailed_route {*}$route_args
+remove_keep_outs
 
-# repair antennas as the flow's detailed routing does
+# repair antennas as the flow's detailed routing does, with the wider shapes back while it routes
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  add_keep_outs
   repair_antennas
   detailed_route {*}$route_args
+  remove_keep_outs
   incr antenna_rounds
 }
 set antenna_violations [check_antennas -report_file [file join $output_dir hold_antennas.rpt]]
@@ -106,6 +156,7 @@ set routed [design_is_routed]
 set lines [list "Held routing of $::env(ECO1_HOLD_INPUT)" ""]
 lappend lines [format "%-34s %d" "nets held" [llength $held]]
 lappend lines [format "%-34s %d" "held shapes" $held_shapes]
+lappend lines [format "%-34s %d" "rule segments kept apart" $kept_apart]
 lappend lines [format "%-34s %d" "nets routed" $to_route]
 lappend lines [format "%-34s %d" "antenna repair rounds" $antenna_rounds]
 lappend lines [format "%-34s %d" "router markers" $markers]
