@@ -99,8 +99,10 @@ $(ECO1_HELD): $(ECO1_REPAIRED) $(SAVED_DIR)/final.def $(ECO1_DIR)/hold-state/inp
 	rm -rf $@ $(ECO1_HOLD_DIR) && mkdir -p $(ECO1_HOLD_DIR) && : > $(ECO1_HOLD_DIR)/free.txt
 	for round in $$(seq 1 $(ECO1_HOLD_ROUNDS)); do \
 	  python3 flow/eco1_hold.py scratch $(ECO1_HOLD_SPLICE_ARGS) --free $(ECO1_HOLD_DIR)/free.txt \
-	    --output $(ECO1_HOLD_DIR)/scratch.def --summary $(ECO1_HOLD_DIR)/summary.txt > /dev/null || exit 1; \
+	    --output $(ECO1_HOLD_DIR)/scratch.def --summary $(ECO1_HOLD_DIR)/summary.txt \
+	    --spacing $(ECO1_HOLD_DIR)/spacing.txt > /dev/null || exit 1; \
 	  $(ECO1_HOLD_ENV) ECO1_HOLD_INPUT=$(ECO1_HOLD_DIR)/scratch.def ECO1_HOLD_NETS=$(ECO1_HOLD_DIR)/held.txt \
+	    ECO1_HOLD_SPACING=$(ECO1_HOLD_DIR)/spacing.txt \
 	    ECO1_HOLD_OUTPUT=$(ECO1_HOLD_DIR)/routed.def ECO1_HOLD_REPORT=$(ECO1_HOLD_DIR)/route.rpt \
 	    laypnr -exit flow/eco1_hold_route.tcl > $(ECO1_HOLD_DIR)/route-$$round.log 2>&1 \
 	    || { tail -40 $(ECO1_HOLD_DIR)/route-$$round.log; exit 1; }; \
