@@ -8,16 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_data
-
-
-class CheckFailed(Exception):
-    pass
-
-
-def need(path):
-    if not os.path.isfile(path):
-        raise CheckFailed(f"missing input {path}")
-    return path
+from layout_data import CheckFailed, need
 
 
 def net_statements(path, section):
@@ -66,68 +57,26 @@ def box_of(layer, width, start, end, extension):
 
 def net_shapes(tokens, technology, design_vias, units, rule):
     """Wire shapes of one net as (layer, box, drawn with the rule), from its routing statements."""
-    name = tokens[1]
     shapes = []
-    index = tokens.index("+") if "+" in tokens else len(tokens)
-    while index < len(tokens):
-        if tokens[index] != "+":
-            raise layout_data.NotUnderstood(f"net {name}: '{' '.join(tokens[index:index + 5])}'")
-        key = tokens[index + 1]
-        if key in ("USE", "SOURCE", "WEIGHT", "PATTERN", "ORIGINAL", "ESTCAP", "NONDEFAULTRULE"):
-            index += 3
-            continue
-        if key == "PROPERTY":
-            index += 4
-            continue
-        if key not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
-            raise layout_data.NotUnderstood(f"net {name}: '+ {key}'")
-        index += 2
-        while True:
-            layer = tokens[index]
-            index += 1
-            tapered = tokens[index] in ("TAPER", "TAPERRULE")
-            if tapered:
-                index += 1 if tokens[index] == "TAPER" else 2
-            if tokens[index] == "STYLE":
-                index += 2
-            previous = None
-            while index < len(tokens) and tokens[index] not in ("NEW", "+"):
-                word = tokens[index]
-                if word == "(":
-                    end = tokens.index(")", index)
-                    values = tokens[index + 1:end]
-                    point, index = layout_data._point(tokens, index, previous or (0, 0))
-                    if previous is not None and point != previous:
-                        with_rule = rule is not None and not tapered and layer in rule
-                        default = round(technology.layers[layer]["width"] * units)
-                        width = rule[layer][0] if with_rule else default
-                        extension = int(values[2]) if len(values) == 3 else width // 2
-                        shapes.append((layer, box_of(layer, width, previous, point, extension), with_rule))
-                    previous = point
-                elif word == "RECT":
-                    offsets = [int(value) for value in tokens[index + 2:index + 6]]
-                    if previous is None or len(offsets) != 4:
-                        raise layout_data.NotUnderstood(f"net {name}: patch '{' '.join(tokens[index:index + 7])}'")
-                    shapes.append((layer, (previous[0] + offsets[0], previous[1] + offsets[1],
-                                           previous[0] + offsets[2], previous[1] + offsets[3]), False))
-                    index = tokens.index(")", index) + 1
-                elif word == "MASK":
-                    index += 2
-                elif word == "VIRTUAL":
-                    previous, index = layout_data._point(tokens, index + 1, previous or (0, 0))
-                elif word in design_vias or word in technology.vias:
-                    layers = design_vias[word]["layers"] if word in design_vias else technology.vias[word]["layers"]
-                    routing = [other for other in layers if technology.layers.get(other, {}).get("type") == "ROUTING"]
-                    if len(routing) != 2 or layer not in routing:
-                        raise layout_data.NotUnderstood(f"net {name}: via {word} does not join {layer} to one other layer")
-                    layer = routing[1] if routing[0] == layer else routing[0]
-                    index += 1
-                else:
-                    raise layout_data.NotUnderstood(f"net {name}: '{' '.join(tokens[index:index + 5])}' on {layer}")
-            if index < len(tokens) and tokens[index] == "NEW":
-                index += 1
-                continue
-            break
+    _, paths = layout_data.net_wiring(tokens[1], tokens, design_vias, technology)
+    for layer, tapered, steps in paths:
+        previous = None
+        for step in steps:
+            if step[0] == "point":
+                point, extension = step[1], step[2]
+                if previous is not None and point != previous:
+                    with_rule = rule is not None and not tapered and layer in rule
+                    default = round(technology.layers[layer]["width"] * units)
+                    width = rule[layer][0] if with_rule else default
+                    extension = width // 2 if extension is None else extension
+                    shapes.append((layer, box_of(layer, width, previous, point, extension), with_rule))
+                previous = point
+            elif step[0] == "rect":
+                offsets = step[1]
+                shapes.append((layer, (previous[0] + offsets[0], previous[1] + offsets[1],
+                                       previous[0] + offsets[2], previous[1] + offsets[3]), False))
+            else:
+                layer = step[2]
     return shapes
 
 

@@ -8,16 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_data
-
-
-class CheckFailed(Exception):
-    pass
-
-
-def need(path):
-    if not os.path.isfile(path):
-        raise CheckFailed(f"missing input {path}")
-    return path
+from layout_data import CheckFailed, need
 
 
 def trunk_net(path, driver):
@@ -42,73 +33,26 @@ def trunk_net(path, driver):
     raise CheckFailed(f"{path}: no net holds {instance} {pin}")
 
 
-def via_other_layer(via, layer, design, technology):
-    """The routing layer of a via that is not the given one."""
-    if via in design.vias:
-        names = list(design.vias[via]["shapes"])
-    else:
-        names = technology.vias[via]["layers"]
-    routing = [other for other in names if technology.layers.get(other, {}).get("type") == "ROUTING"]
-    if len(routing) != 2 or layer not in routing:
-        raise layout_data.NotUnderstood(f"via {via} does not join {layer} to one other routing layer")
-    return routing[1] if routing[0] == layer else routing[0]
-
-
 def wiring(name, tokens, design, technology):
     """Layers used by wire segments, vias placed, and segments whose width is not the rule's."""
+    attributes, paths = layout_data.net_wiring(name, tokens, design.vias, technology)
     layers = set()
     vias = []
     tapered = []
-    index = tokens.index("+") if "+" in tokens else len(tokens)
-    rule = None
-    while index < len(tokens):
-        if tokens[index] != "+":
-            raise layout_data.NotUnderstood(f"net {name}: '{' '.join(tokens[index:index + 5])}'")
-        key = tokens[index + 1]
-        if key == "NONDEFAULTRULE":
-            rule = tokens[index + 2]
-            index += 3
-        elif key in ("USE", "SOURCE", "WEIGHT", "PATTERN", "ORIGINAL", "ESTCAP"):
-            index += 3
-        elif key == "PROPERTY":
-            index += 4
-        elif key in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
-            index += 2
-            while True:
-                layer = tokens[index]
-                index += 1
-                if tokens[index] in ("TAPER", "TAPERRULE"):
-                    tapered.append(layer)
-                    index += 1 if tokens[index] == "TAPER" else 2
-                if tokens[index] == "STYLE":
-                    index += 2
-                segment_points = 0
-                while index < len(tokens) and tokens[index] not in ("NEW", "+"):
-                    word = tokens[index]
-                    if word == "(":
-                        _, index = layout_data._point(tokens, index, (0, 0))
-                        segment_points += 1
-                        if segment_points >= 2:
-                            layers.add(layer)
-                    elif word == "RECT":
-                        index = tokens.index(")", index) + 1
-                    elif word in ("MASK", "VIRTUAL"):
-                        index += 2 if word == "MASK" else 1
-                    elif word in design.vias or word in technology.vias:
-                        vias.append(word)
-                        index += 1
-                        # a path goes on from a via on the via's other routing layer
-                        layer = via_other_layer(word, layer, design, technology)
-                        segment_points = 1
-                    else:
-                        raise layout_data.NotUnderstood(f"net {name}: '{' '.join(tokens[index:index + 5])}' on {layer}")
-                if index < len(tokens) and tokens[index] == "NEW":
-                    index += 1
-                    continue
-                break
-        else:
-            raise layout_data.NotUnderstood(f"net {name}: '+ {key}'")
-    return rule, layers, vias, tapered
+    for layer, is_tapered, steps in paths:
+        if is_tapered:
+            tapered.append(layer)
+        points = 0
+        for step in steps:
+            if step[0] == "point":
+                points += 1
+                if points >= 2:
+                    layers.add(layer)
+            elif step[0] == "via":
+                vias.append(step[1])
+                layer = step[2]
+                points = 1
+    return attributes.get("NONDEFAULTRULE"), layers, vias, tapered
 
 
 def spef_capacitance(path, net):

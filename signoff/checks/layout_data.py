@@ -1,10 +1,34 @@
 # LEF and DEF readers
 
+import os
 import re
 
 
 class NotUnderstood(Exception):
     pass
+
+
+class CheckFailed(Exception):
+    pass
+
+
+def need(path):
+    """The path of an input that must exist."""
+    if not os.path.isfile(path):
+        raise CheckFailed(f"missing input {path}")
+    return path
+
+
+def via_other_layer(via, layer, design_vias, technology):
+    """The routing layer of a via that is not the given one, from the DEF's vias or the LEF's."""
+    if via in design_vias:
+        names = list(design_vias[via]["shapes"])
+    else:
+        names = technology.vias[via]["layers"]
+    routing = [other for other in names if technology.layers.get(other, {}).get("type") == "ROUTING"]
+    if len(routing) != 2 or layer not in routing:
+        raise NotUnderstood(f"via {via} does not join {layer} to one other routing layer")
+    return routing[1] if routing[0] == layer else routing[0]
 
 
 def statements(text):
@@ -116,6 +140,69 @@ def _point(tokens, index, previous):
     x = previous[0] if values[0] == "*" else int(values[0])
     y = previous[1] if values[1] == "*" else int(values[1])
     return (x, y), end + 1
+
+
+def net_wiring(name, tokens, design_vias, technology):
+    """Attributes and routed paths of one DEF net statement. Each path is (layer, tapered, steps), and a step
+    is ("point", (x, y), extension or None), ("rect", (x1, y1, x2, y2)) relative to the last point, or
+    ("via", via, layer after it)."""
+    attributes = {}
+    paths = []
+    index = tokens.index("+") if "+" in tokens else len(tokens)
+    while index < len(tokens):
+        if tokens[index] != "+":
+            raise NotUnderstood(f"net {name}: '{' '.join(tokens[index:index + 5])}'")
+        key = tokens[index + 1]
+        if key in ("USE", "SOURCE", "WEIGHT", "PATTERN", "ORIGINAL", "ESTCAP", "NONDEFAULTRULE"):
+            attributes[key] = tokens[index + 2]
+            index += 3
+            continue
+        if key == "PROPERTY":
+            index += 4
+            continue
+        if key not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            raise NotUnderstood(f"net {name}: '+ {key}'")
+        index += 2
+        while True:
+            layer = tokens[index]
+            index += 1
+            tapered = tokens[index] in ("TAPER", "TAPERRULE")
+            if tapered:
+                index += 1 if tokens[index] == "TAPER" else 2
+            if tokens[index] == "STYLE":
+                index += 2
+            steps = []
+            previous = None
+            current = layer
+            while index < len(tokens) and tokens[index] not in ("NEW", "+"):
+                word = tokens[index]
+                if word == "(":
+                    values = tokens[index + 1:tokens.index(")", index)]
+                    previous, index = _point(tokens, index, previous or (0, 0))
+                    steps.append(("point", previous, int(values[2]) if len(values) == 3 else None))
+                elif word == "RECT":
+                    offsets = tokens[index + 2:index + 6]
+                    if tokens[index + 1] != "(" or len(offsets) != 4 or previous is None:
+                        raise NotUnderstood(f"net {name}: patch '{' '.join(tokens[index:index + 7])}'")
+                    steps.append(("rect", tuple(int(value) for value in offsets)))
+                    index = tokens.index(")", index) + 1
+                elif word == "MASK":
+                    index += 2
+                elif word == "VIRTUAL":
+                    previous, index = _point(tokens, index + 1, previous or (0, 0))
+                elif word in design_vias or word in technology.vias:
+                    # a path goes on from a via on the via's other routing layer
+                    current = via_other_layer(word, current, design_vias, technology)
+                    steps.append(("via", word, current))
+                    index += 1
+                else:
+                    raise NotUnderstood(f"net {name}: '{' '.join(tokens[index:index + 5])}' on {current}")
+            paths.append((layer, tapered, steps))
+            if index < len(tokens) and tokens[index] == "NEW":
+                index += 1
+                continue
+            break
+    return attributes, paths
 
 
 class Design:
