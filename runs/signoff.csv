@@ -26,7 +26,7 @@ sibillini-eco1,bench_retry_delay_ns,581
 sibillini-eco1,bench_slow_vc_rate_pct,94.9
 sibillini-eco1,bench_window_end_ns,185752
 sibillini-eco1,bench_window_start_ns,105752
-sibillini-eco1,cell_area_um2,1.23737e+06
+sibillini-eco1,cell_area_um2,1.23736e+06
 sibillini-eco1,core_area_um2,3.39926e+06
 sibillini-eco1,die_area_um2,6.58949e+06
 sibillini-eco1,excepted_endpoints,844
@@ -34,8 +34,8 @@ sibillini-eco1,exceptions,18
 sibillini-eco1,hold_slack_ns,0.075043
 sibillini-eco1,max_delays_ns,8
 sibillini-eco1,period_ns,8.474
-sibillini-eco1,power_mw,83.5806
-sibillini-eco1,setup_slack_ns,0.036144
+sibillini-eco1,power_mw,83.5761
+sibillini-eco1,setup_slack_ns,0.0719
 sibillini-eco1,synth_cells,56214
 sibillini-eco1,timed_endpoints,57603
-sibillini-eco1,wire_length_um,3.57817e+06
+sibillini-eco1,wire_length_um,3.57806e+06
