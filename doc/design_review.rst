@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and wo
 Each finding below gives the failing case, its severity, the fix taken into the specification, and the test or run
 that covers it. Bench runs are named by their plusargs (``test=NAME``). Findings S1 to S6 come from a second reading
 of the plan. The last column gives the outcome on the frozen RTL in the closing sign-off (run 017), a ``make
-signoff`` from a clean checkout.
+signoff`` from a clean checkout. Findings F1 to F3 come from the review of release 1.0 and from the release 1.1
+bench, and their last column gives the outcome in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +177,7 @@ signoff`` from a clean checkout.
      - Normal words need three free entries, control words two, the first replayed word one.
      - Retry-loop assertion, replay pipeline model, ``test=broken``.
      - Met. The retry-loop assertion held and ``test=broken`` passed. The replay pipeline model was last run at RTL freeze.
-   * - R1
+   * - F1
      - Release 1.0 cleared a counter on a write. ``ECC_COUNT_0`` reads 5, a corrected word is counted 100 cycles
        later, the host writes ones to clear, and the field reads 0, so that upset is never reported. Every poll loses
        the events of about 470 core cycles at 10 MHz ``spi_sclk``, and an increment that meets the clear is dropped.
@@ -184,5 +185,25 @@ signoff`` from a clean checkout.
      - Release 1.1: a write subtracts the written value, stopping at 0, and an increment in the same cycle is
        added after it. The host writes back the value that it read.
      - Release 1.1 bench: ``counter_poll``, ``counter_meet`` and ``counter_limits`` (run 021).
-     - Met in the bench on the patched copy (runs 021, 023, 026), with coverage 99.04% and mutants 93.3% there.
-       The ECO layout passes every sign-off check of release 1.1, its goals included (run 026).
+     - Met in the bench on the patched copy (runs 021, 023, 026, 027), with coverage 99.04% and mutants 93.3%
+       there. The ECO layout passes every sign-off check of release 1.1, its goals included (run 027).
+   * - F2
+     - A one-word packet whose only receive-buffer word is uncorrectable loses its end with it. The router discards
+       the packet, as specified, and goes on discarding up to the next EOP on that VC, so the next packet is lost
+       too, and no counter shows it. Receive-buffer words, unlike retry-buffer words, keep no copy of their end
+       flag. The specification does not say where such a packet ends.
+     - moderate
+     - None in release 1.1, whose change is the counters' write. A fix keeps three copies of the end flag beside
+       each receive-buffer word, as the retry buffer does.
+     - A probe test on the release 1.1 bench (run 027), not kept in the bench, since no specified behaviour
+       decides its outcome.
+     - Open in releases 1.0 and 1.1. The integration notes tell the user.
+   * - F3
+     - The held routing of the release 1.1 ECO held every unchanged net as special wiring, which the router spaces
+       by the layer's rule only. New wires ran on the next track beside the clock nets drawn with double spacing:
+       9 pairs at 0.28 um where the rule asks 0.56 um, and the ``lane_clk`` root net gained 0.012 pF.
+     - moderate
+     - The held routing widens each held segment drawn with a non-default rule by the rule's spacing while the
+       router runs. The own check ``clock_spacing`` reads every such wire of the final layout.
+     - ``make check-clock-spacing`` on both releases (run 027).
+     - Met. The check passes on both releases' final layouts and found the 9 pairs on the layout of run 026.

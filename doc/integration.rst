@@ -26,7 +26,7 @@ Release 1.1 changes only how the statistics counters take a write. A write to a 
 the written value off the count instead of clearing the field (Sibillini-RTR interface, Registers). Writing all
 ones still empties a field, so software written for 1.0 keeps working. Release 1.1 is an ECO on the routed layout of
 1.0, so its pins, pad list and abstract outline are those of 1.0, and this note holds for both releases unless a
-figure names one. Its lane bus windows are its own and lie within 0.041 ns of release 1.0's (Lane pin timing).
+figure names one. Its lane bus windows are its own and lie within 0.040 ns of release 1.0's (Lane pin timing).
 
 Each release has views of its own, built by its own command into its own folder, with a sign-off run of its own for
 the parasitics, power and IR drop.
@@ -42,10 +42,10 @@ Release  Command                       Views                  Built from
                                                               ``signoff/sibillini-eco1.toml``
 =======  ============================  =====================  ================================================
 
-Release 1.1 is signed off (``runs/``, run 026). Its hand-off build (``make handoff RELEASE=1.1`` in the
-clean checkout of run 026) built all 17 views in 9 min 42 s. Its three timing models gave worst setup and hold
-slacks of +0.036 and +0.243 ns (slow), +3.279 and +0.147 ns (typical) and +5.076 and +0.075 ns (fast), as its
-sign-off did, and it printed the lane window table of release 1.1 in Lane pin timing.
+Release 1.1 is signed off (``runs/``, run 027). Its hand-off build (``make handoff RELEASE=1.1`` on the layout of
+run 027) built all 17 views. Its three timing models gave worst setup and hold slacks of +0.072 and +0.243 ns
+(slow), +3.300 and +0.147 ns (typical) and +5.064 and +0.075 ns (fast), as its sign-off did, and it printed the
+lane window table of release 1.1 in Lane pin timing.
 
 =======  ===============  ===============  ===============  ======================  ==========================
 Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 times,  From
@@ -53,7 +53,7 @@ Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 time
 =======  ===============  ===============  ===============  ======================  ==========================
 1.0      +1.070 ns        +0.075 ns        83.47 mW         0.267%, 0.233%          sign-off ``full5`` and the
                                                                                     project checks
-1.1      +0.036 ns        +0.075 ns        83.58 mW         0.268%, 0.234%          sign-off of run 026 and
+1.1      +0.072 ns        +0.075 ns        83.58 mW         0.268%, 0.233%          sign-off of run 027 and
                                                                                     the project checks on it
 =======  ===============  ===============  ===============  ======================  ==========================
 
@@ -212,30 +212,33 @@ group. A transmit pin changes between the minimum and the maximum clock-to-out i
 stable from the setup time before the capturing edge to the hold time after it. For example, at the slow corner
 the receive pins of port 2 must be stable from 1.435 ns before the edge to 0.992 ns after it.
 
-The lane windows of release 1.1, from the output of ``make handoff RELEASE=1.1`` in run 026, follow. After the held
-routing of its ECO they differ from release 1.0's by up to 0.041 ns (the
-port 3 receive hold at the slow corner, 1.056 ns against 1.015 ns). A board for both releases uses the wider of
-the two windows::
+The lane windows of release 1.1, from the output of ``make handoff RELEASE=1.1`` on the layout of run 027, follow.
+The transmit windows and the receive windows of ports 1 and 2 lie within 0.005 ns of release 1.0's. The receive
+window of port 3 lies up to 0.040 ns later (hold at the slow corner 1.055 ns against 1.015 ns). The 158 nets of the
+``lane_clk`` tree keep their release 1.0 cells and wires, and the held routing keeps the double spacing of the
+nets drawn with a rule, but two branch nets above the port 3 registers have no rule, and new wires of the ECO run
+beside them: in the sign-off parasitics of the two hand-off builds (runs 020 and 027, slow corner) they gained 0.026
+and 0.013 pF of coupling. A board for both releases uses the wider of the two windows::
 
    group  corner           pins  clock_to_out_min  clock_to_out_max  setup_before_edge  hold_after_edge
-   p1_tx  slow_1p08V_125C  9     6.742             8.306             -                  -
-   p1_rx  slow_1p08V_125C  9     -                 -                 1.328              1.013
-   p2_tx  slow_1p08V_125C  9     6.682             8.240             -                  -
-   p2_rx  slow_1p08V_125C  9     -                 -                 1.414              1.016
-   p3_tx  slow_1p08V_125C  9     6.708             8.270             -                  -
-   p3_rx  slow_1p08V_125C  9     -                 -                 1.301              1.056
-   p1_tx  typ_1p20V_25C    9     3.984             5.123             -                  -
-   p1_rx  typ_1p20V_25C    9     -                 -                 1.005              0.682
-   p2_tx  typ_1p20V_25C    9     3.947             5.095             -                  -
-   p2_rx  typ_1p20V_25C    9     -                 -                 1.072              0.694
-   p3_tx  typ_1p20V_25C    9     3.968             5.113             -                  -
-   p3_rx  typ_1p20V_25C    9     -                 -                 0.972              0.682
-   p1_tx  fast_1p32V_m40C  9     2.664             3.512             -                  -
-   p1_rx  fast_1p32V_m40C  9     -                 -                 0.821              0.496
-   p2_tx  fast_1p32V_m40C  9     2.641             3.502             -                  -
-   p2_rx  fast_1p32V_m40C  9     -                 -                 0.858              0.506
-   p3_tx  fast_1p32V_m40C  9     2.661             3.519             -                  -
-   p3_rx  fast_1p32V_m40C  9     -                 -                 0.791              0.478
+   p1_tx  slow_1p08V_125C  9     6.725             8.286             -                  -
+   p1_rx  slow_1p08V_125C  9     -                 -                 1.339              1.001
+   p2_tx  slow_1p08V_125C  9     6.665             8.220             -                  -
+   p2_rx  slow_1p08V_125C  9     -                 -                 1.432              0.996
+   p3_tx  slow_1p08V_125C  9     6.690             8.250             -                  -
+   p3_rx  slow_1p08V_125C  9     -                 -                 1.302              1.055
+   p1_tx  typ_1p20V_25C    9     3.973             5.111             -                  -
+   p1_rx  typ_1p20V_25C    9     -                 -                 1.011              0.675
+   p2_tx  typ_1p20V_25C    9     3.936             5.083             -                  -
+   p2_rx  typ_1p20V_25C    9     -                 -                 1.083              0.682
+   p3_tx  typ_1p20V_25C    9     3.957             5.101             -                  -
+   p3_rx  typ_1p20V_25C    9     -                 -                 0.972              0.681
+   p1_tx  fast_1p32V_m40C  9     2.658             3.505             -                  -
+   p1_rx  fast_1p32V_m40C  9     -                 -                 0.824              0.492
+   p2_tx  fast_1p32V_m40C  9     2.635             3.495             -                  -
+   p2_rx  fast_1p32V_m40C  9     -                 -                 0.865              0.499
+   p3_tx  fast_1p32V_m40C  9     2.655             3.512             -                  -
+   p3_rx  fast_1p32V_m40C  9     -                 -                 0.791              0.477
 
 Some receive pins have their worst path into the scan data input of the first register of their scan chain. The
 timer times that input in functional mode too, although the register then takes its data input, so the receive
@@ -460,3 +463,9 @@ write stays in the field for the next poll, and an aborted write loses nothing. 
 as in release 1.0. In release 1.0 the same write clears the fields, so the events between the read and the write
 (at least one 40-bit transfer, about 470 core cycles at 10 MHz ``spi_sclk``) are lost. ``TMR_STATUS`` keeps the
 clear of release 1.0 in both releases (Sibillini-RTR interface, Registers).
+
+Known limitation in both releases: the receive buffers keep no copy of a word's end flag, unlike the retry
+buffers. When the only word of a one-word packet is read from a receive buffer as uncorrectable, the router discards
+that packet, counts it in the buffer's ``ECC_COUNT_i`` field of uncorrectable words, and goes on discarding up to
+the next EOP on that VC, so the next packet on the same VC and input is lost too, with no count of its own. Treat
+each uncorrectable receive-buffer count as the possible loss of two packets (Design review, F2).

@@ -487,8 +487,10 @@ A packet breaks when:
 The router then sends an EEP on the output VC (a word of EEP and three FILL), unless the output itself has failed,
 frees the output VC, and discards the rest of the packet at the input up to its EOP or EEP. For an uncorrectable
 word the EEP takes that word's place, and up to three bytes held back for realignment are dropped with it. An
-uncorrectable first word discards the packet and is counted by the buffer's own ECC counter. An input VC that owns
-an output VC but has sent nothing when its input fails simply frees it. After a link failure or
+uncorrectable first word discards the packet and is counted by the buffer's own ECC counter. Receive-buffer words
+keep no copy of their end flag, so the discard runs to the next EOP or EEP that is read correctly: when the
+uncorrectable word held its packet's end, the next packet on that VC is discarded with it (Design review, F2). An
+input VC that owns an output VC but has sent nothing when its input fails simply frees it. After a link failure or
 reset of the input port, every VC of that input starts again at a header. While an output port is down, every
 packet routed to it is discarded to its end, and its VCs all start at a header when it comes back.
 
@@ -637,5 +639,6 @@ Revision          Change
                   was dropped. These counts are the upset and link error telemetry, so the loss biased the upset
                   rate low when events came fast. Writing all ones still empties a field, so software written for
                   1.0 keeps working. No register was added. Release 1.1 is a functional ECO on the routed
-                  layout of 1.0.
+                  layout of 1.0. Broken packets now states where the discard after an uncorrectable
+                  receive-buffer word ends; the design of both releases behaves so.
 ================  ===============================================================================================

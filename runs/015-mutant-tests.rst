@@ -30,13 +30,19 @@ netlist with renamed internals, so assertions bound to internal state do not rea
 
 The control logic has a draw of its own, of 20 mutants. Two more of them were caught with new checks: frame starts
 taking turns between two loaded VCs (``check_vc_turns``, ``slow_vc``) and SPI table writes that must not cancel a
-scrubber write-back (``check_scrub_against_spi``, ``routing``). Three control mutants survive. Mutant 93 takes
-the reset off the read pointer of the receive crossing FIFO (rtl/crossing_fifo.sv), as the closing sign-off names
-it. The pointer is rewritten within a few cycles of reset release, while the link is still down, so no test sees
-the difference. An earlier version of this record called it a scrub pointer change, which was wrong. The port 0 change (100)
-sits on an input that is never down, in operations that never read, and no path to it was found. The spilled last
-word change (107) survived the release 1.0 bench. The release 1.1 bench catches it with a short packet spilled
-behind a long one on one input (``refill_failure``, run 021), and no output failure is needed for that.
+scrubber write-back (``check_scrub_against_spi``, ``routing``). Three control mutants survive. Mutant 93 takes the
+reset off the read pointer of the receive crossing FIFO (rtl/crossing_fifo.sv), as the closing sign-off names it.
+Its Gray copy keeps the reset and is reloaded from the binary pointer every cycle, so after a soft reset the FIFO
+reads as not empty and pops entries at their reset value until the binary pointer wraps round to the write pointer,
+within 16 cycles of release. The frame receiver takes no word while the link is down, so those pops never reach the
+pins. A probe of the release 1.1 bench showed 6 such pops after a core soft reset and the first real word 66 cycles
+after release, with the pointers equal (run 027). The ``reset_round_trip`` test of the release 1.1 bench, which
+compares port 1's round trip after lane and core soft resets with the one after power-up, fails on a FIFO that reads
+its entries a few words late, but this mutant leaves no such delay, and it survives. An earlier version of this
+record called it a scrub pointer change, which was wrong. The port 0 change (100) sits on an input that is never
+down, in operations that never read, and no path to it was found. The spilled last word change (107) survived the
+release 1.0 bench. The release 1.1 bench catches it with a short packet spilled behind a long one on one input
+(``refill_failure``, run 021), and no output failure is needed for that.
 
 Simulated bench time rose from 12.01 ms to 13.31 ms. Gate-level simulation passed all 12 bench runs on both
 netlists (24 items).

@@ -23,8 +23,8 @@ at RTL freeze (die 2,567 x 2,567 um, core 1,846.56 x 1,840.86 um), as the specif
 project checks passed (run 017). The release run, `signoff run signoff/sibillini.toml --release`, then passed at
 commit `0f46271` with every figure within 2% of that record (run 018), and `make handoff` built every hand-off
 view there. A last `make signoff` from a clean checkout of the release commit `3072f44` gave SIGNOFF PASS with
-the same figures (run 019), and so did the clean-checkout `make signoff` of both releases at `8934778` (run 024)
-and at `26e6de5` (run 026).
+the same figures (run 019), and so did the clean-checkout `make signoff` of both releases at `8934778` (run 024),
+at `26e6de5` (run 026) and at `74d22af` (run 027).
 `signoff/pending` holds no row of release 1.0. The figures below come from run 017 unless the table
 names another. The commits after `0f46271` change only documents and run records. Records of every run that
 decided something are in `runs/`.
@@ -78,31 +78,33 @@ written value, stopping at 0, so that a host that writes back what it read loses
 Revisions). The RTL and bench changes are patches in `eco/`, which make applies to a copy in `build/eco1/source`.
 The released RTL, bench and sign-off configuration are unchanged since `399e9ba`; the layout scripts gained only
 what builds the ECO (the timing ECO's extraction and scene set-up moved to `flow/eco_timing.tcl`, which the held
-routing shares), and release 1.0 rebuilds with the same final DEF and netlist (SHA-256 compared in run 026).
+routing shares), and release 1.0 rebuilds with the same final DEF and netlist (SHA-256 compared in runs 026 and
+027).
 `signoff/sibillini-eco1.toml` is the variant's own configuration, with a `[frozen]` table that starts at the
 released final database.
 
-**Verdict: signed off.** `make signoff` from a clean checkout of commit `26e6de5` (run 026) gave SIGNOFF PASS
-for release 1.0 and SIGNOFF PASS for release 1.1, with 8 of 8 own checks on each layout; release 1.0's record
-was compared within 2% and release 1.1's was written (`--record`) and committed. The variant's
-`signoff run signoff/sibillini-eco1.toml --release` then passed at commit `8b7bfb6` (SIGNOFF PASS, 30 checks, record
-22 of 22 within 2%, run 026), and `make handoff RELEASE=1.1` built its 17 views there.
-The goal on `nets_rerouted`, open until run 024 at 5,665 against its bound of 5,642, is met at 5,594 by the held
-routing of run 025 (`runs/025-held-routing.rst`), the fourth attempt after the three of run 023. `signoff/pending`
-is empty. The figures below come from run 026 at commit `26e6de5`.
+**Verdict: signed off.** `make signoff ECO1_SIGNOFF_ARGS=--record` from a clean checkout of commit `74d22af`
+(run 027, 119 minutes) gave SIGNOFF PASS for release 1.0 and SIGNOFF PASS for release 1.1, with 9 of 9 own checks
+on each layout; release 1.0's record was compared within 2% and release 1.1's was written and committed as
+`8c75fc4`. The variant's `signoff run signoff/sibillini-eco1.toml --release` then passed at `8c75fc4` (SIGNOFF PASS,
+30 checks, record 22 of 22 within 2%, run 027). `make handoff RELEASE=1.1` built its 17 views on the same layout.
+Run 027 keeps the clock nets' non-default spacing in the held routing (an own check found 9 ECO wires at default
+spacing beside clock nets in run 026) and sharpens the 1.1 bench. The goal on `nets_rerouted` is met at 5,592 of
+at most 5,642. `signoff/pending` is empty. The figures below come from run 027.
 
 <img src="doc/eco1_cells.png" alt="ECO cells of release 1.1, highlighted" width="320">
 
-| Target | Limit | Release 1.0 (run 017) | Release 1.1 (run 026) |
+| Target | Limit | Release 1.0 (run 017) | Release 1.1 (run 027) |
 |---|---|---|---|
-| core clock, setup at the slow corner, functional mode | 0 | +1.070 ns | +0.036 ns |
+| core clock, setup at the slow corner, functional mode | 0 | +1.070 ns | +0.072 ns |
 | hold, every corner and mode | 0 | +0.075 ns (fast) | +0.075 ns (fast) |
-| setup in scan shift, slow | 0 | +2.202 ns | +2.163 ns |
+| setup in scan shift, slow | 0 | +2.202 ns | +2.167 ns |
 | sustained line rate | at least 99% | 99.94% | 99.94% |
-| IR drop at 1.25 times the workload power, VDD and VSS | 2% per rail | 0.267%, 0.233% (83.47 mW) | 0.268%, 0.234% (83.58 mW) |
-| supply EM at 1.25 times the workload power | 35% of the DC limit | 12.7%, 10.7% | 12.7%, 10.9% |
-| lane_clk insertion, slow corner | 3.0 ns | 2.58 to 2.87 ns | 2.61 to 2.88 ns |
+| IR drop at 1.25 times the workload power, VDD and VSS | 2% per rail | 0.267%, 0.233% (83.47 mW) | 0.268%, 0.233% (83.58 mW) |
+| supply EM at 1.25 times the workload power | 35% of the DC limit | 12.7%, 10.7% | 12.7%, 11.0% |
+| lane_clk insertion, slow corner | 3.0 ns | 2.58 to 2.87 ns | 2.59 to 2.87 ns |
 | core_clk trunk | double width, no taper | 0.400 um, 0.17% of the DC limit | the same |
+| clock wires drawn with a non-default rule | the rule's spacing | kept (run 027) | kept |
 | scan chains | 24, balanced within 10% | 24 of 471 to 473 flops | 24 of 471 to 473 flops |
 | TMR copies, four-state reset | every bit, none unknown | 98 of 98, none unknown | 98 of 98, none unknown |
 | mutants caught, all and control | 85%, 70% | 93%, 85% | 93.3%, 90.0% |
@@ -111,10 +113,10 @@ is empty. The figures below come from run 026 at commit `26e6de5`.
 | DRC, LVS | clean | 0, clean | 0, clean |
 | frozen: ports, pins, pin order, outline, clock tree, placement | kept | (start) | kept; 0 released cells moved, the 850 swept cells listed |
 | goal: cells added | at most 3,745 | (start) | 3,598 |
-| goal: nets rerouted | at most 5,642 | (start) | 5,594 |
-| logic cells synthesized, cells placed | 51,000 planned | 50,639, 64,428 | 52,910, 67,177 |
+| goal: nets rerouted | at most 5,642 | (start) | 5,592 |
+| logic cells synthesized, cells placed | 51,000 planned | 50,639, 64,428 | 52,910, 67,176 |
 
-How the ECO is built (`make eco1-gds`, about 19 minutes with 8 threads in run 026, 14 of them in the held routing):
+How the ECO is built (`make eco1-gds`, about 25 minutes with 8 threads in run 027, 20 of them in the held routing):
 
 1. `flow/eco1_cone.py` takes the fan-in cones of the 320 changed registers from the patched netlist and stops at
    the 385 nets that the released layout already computes: 3,121 cells. It foresees the sweep (850 cells) and
@@ -125,17 +127,28 @@ How the ECO is built (`make eco1-gds`, about 19 minutes with 8 threads in run 02
    every released cell and every net outside the cones' fan-in.
 4. The held routing (`make eco1-hold`, `flow/eco1_hold.py`) routes the new and changed nets again in a scratch
    session in which every other net keeps its released wiring as special wiring, frees the held nets that router
-   markers name or lie beside, and splices the result; the spliced layout is checked and timed as a whole.
+   markers name or lie beside, and splices the result; the spliced layout is checked and timed as a whole. While
+   the router runs, each held segment drawn with a non-default rule (the clock trees') has a wider shape of its own
+   net, so that new wires keep the rule's spacing.
 5. The final stage fills, reports, streams, seals and fills the GDS as release 1.0 does.
 
 Open in release 1.1:
 
-- Setup margin: the held routing met the goal at the cost of 0.156 ns on the scrub counter's path, whose nets
-  were all routed again around the held wiring; release 1.1 keeps +0.036 ns at the slow corner (run 025).
-- Bench weaknesses: `SCRUB_COUNT`, `EEP_COUNT`, `PORT_STATS_2/3` and `CTRL_ERRORS_2/3` are only subtracted from
-  by the poll write-back; "clear wins over an increment" on `TMR_STATUS` is not aimed; the `refill_failure`
-  coincidence of control mutant 107 was confirmed only in a probe build with hierarchical references. Mutants 2,
-  29, 93 and 100 survive, with reasons in `runs/015-mutant-tests.rst`.
+- Setup margin: +0.072 ns at the slow corner, on the scrub counter's path, whose nets the held routing routes
+  again around the held wiring (+0.192 ns before held routing, run 023).
+- Lane windows: the port 3 receive window lies up to 0.040 ns later than in release 1.0, because ECO wires run
+  beside two `lane_clk` branch nets that carry no spacing rule; the integration notes give both tables.
+- A one-word packet whose only receive-buffer word is uncorrectable takes the next packet on its VC with it, in
+  both releases (Design review, F2). The specification and the integration notes say so; no test can aim at a
+  behaviour that no requirement decides.
+- Bench: "clear wins over an increment" on `TMR_STATUS` cannot be aimed from the pins (run 027 gives the reason).
+  The `PORT_STATS` counts that `counter_limits` expects for a cable drop rest on the design's observed behaviour,
+  not on the specification. `reset_phase` with random start values stops at 4 ns on the `transmit_fifo_room`
+  assertion for seed 4; the bench runs seed 3. The `refill_failure` coincidence of control mutant 107 was
+  confirmed only in a probe build with hierarchical references.
+- Mutants 2, 29, 93 and 100 survive, with reasons in `runs/015-mutant-tests.rst`; `reset_round_trip` was aimed at
+  93 and showed that it leaves no delay at the pins.
+- The clock spacing check compares wires and patches, not vias.
 
 ## Documents
 
@@ -159,7 +172,7 @@ layout, simulation and equivalence live in `tools/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, the release 1.1 bench on the patched copy, the frozen table's own tests, reference model tests, router burst bench, synthesis, placement, equivalence, early sign-off in both modes, floorplan check; `.ci/run` passed 10 of 10 steps in 7 min 1 s in a fresh clone of `8b7bfb6` with an empty `HOME`, the held routing's own tests included |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, the release 1.1 bench on the patched copy, the frozen table's own tests, reference model tests, router burst bench, synthesis, placement, equivalence, early sign-off in both modes, floorplan check; `.ci/run` passed 10 of 10 steps in 7 min 44 s in a fresh clone of `8c75fc4` with an empty `HOME`, the held routing's own tests included |
 | `make synth` | synthesized netlist in `build/synth` |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | each layout stage in `build/flow/results`, restarting from the stage whose inputs changed |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
