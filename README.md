@@ -149,6 +149,9 @@ Open in release 1.1:
 - Mutants 2, 29, 93 and 100 survive, with reasons in `runs/015-mutant-tests.rst`; `reset_round_trip` was aimed at
   93 and showed that it leaves no delay at the pins.
 - The clock spacing check compares wires and patches, not vias.
+- Set-up lines of `flow/eco.tcl` and `flow/eco1_patch.tcl`, and the route and antenna loop of
+  `flow/eco1_hold_route.tcl` and `flow/eco1_patch.tcl`, repeat each other. Sharing them would change the stage
+  inputs of the signed-off layout, so they stay as they are until the next layout change.
 
 ## Documents
 
