@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/eco.mk
 include tools/eco1.mk
+include flow/eco2.mk
 
 -include model/model.mk
 

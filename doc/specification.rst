@@ -427,7 +427,21 @@ accepted frame moves the commit pointer to the write pointer, a dropped frame mo
 the router reads between the read and commit pointers.
 
 A frame word write wins the SRAM port over a router read in the same cycle. Each SRAM word holds the 36-bit data
-and 7 check bits.
+in bits 35 to 0 and 7 check bits in bits 42 to 36. From revision 1.2, bits 45 to 43 hold three copies of the word's
+end flag (an EOP or EEP in the word), written with the word, and bits 47 and 46 are written as 0. The copies sit
+beside the code, as in the retry buffer: the code and its injected errors do not touch them, so a word whose data
+or check bits are uncorrectable still tells whether it ended its packet. The copies are registered with the word
+at the SRAM pins and their majority is taken in the decoder's cycle. A word that decodes correctly, or with one
+corrected bit, ends its packet by its own EOP or EEP, and its copies are not read. An uncorrectable word is passed
+to the router with its error flag as a word of EEP and three FILL when the majority is set, and as four zero data
+bytes otherwise.
+
+An upset in one copy is outvoted. An upset in two copies of a word changes nothing while the word itself decodes,
+which takes at most one more upset in its 43 coded bits. Only together with an uncorrectable word, four upsets in
+one word or more, does it move the end of a discard: copies wrongly set end the discard at that word, and the rest
+of the broken packet is then read as new packets, which are routed or discarded by their first byte; copies wrongly
+clear let the discard run on to the next end that is read, as in revisions 1.0 and 1.1. The design does not guard
+against that case.
 
 Retry buffer
 ------------
@@ -487,12 +501,32 @@ A packet breaks when:
 The router then sends an EEP on the output VC (a word of EEP and three FILL), unless the output itself has failed,
 frees the output VC, and discards the rest of the packet at the input up to its EOP or EEP. For an uncorrectable
 word the EEP takes that word's place, and up to three bytes held back for realignment are dropped with it. An
-uncorrectable first word discards the packet and is counted by the buffer's own ECC counter. Receive-buffer words
-keep no copy of their end flag, so the discard runs to the next EOP or EEP that is read correctly: when the
-uncorrectable word held its packet's end, the next packet on that VC is discarded with it (Design review, F2). An
-input VC that owns an output VC but has sent nothing when its input fails simply frees it. After a link failure or
-reset of the input port, every VC of that input starts again at a header. While an output port is down, every
-packet routed to it is discarded to its end, and its VCs all start at a header when it comes back.
+uncorrectable first word discards the packet and is counted by the buffer's own ECC counter. An input VC that owns
+an output VC but has sent nothing when its input fails simply frees it. After a link failure or reset of the input
+port, every VC of that input starts again at a header. While an output port is down, every packet routed to it is
+discarded to its end, and its VCs all start at a header when it comes back.
+
+Where the discard of a broken packet ends, from revision 1.2:
+
+=================================================  ==================================================================
+The packet breaks by                               Its discard ends
+=================================================  ==================================================================
+failure or reset of its input link or port         at once: the receive buffer is emptied and every VC of the input
+                                                   starts at a header, so the packet's other words are gone with it
+failure, reset or inactive link of its output      at the packet's own EOP or EEP, read at the input
+an uncorrectable first word                        at that word when its end flag is set (a one-word packet: only
+                                                   that packet is lost), else at the packet's own end
+an uncorrectable middle word                       at the packet's own EOP or EEP
+an uncorrectable word that holds the packet's end  at that word; the EEP takes its place and the next packet on the
+                                                   VC is routed as usual
+an invalid address or route table entry            at the packet's own end
+an empty packet (first byte EOP, EEP or FILL)      at the packet's own end
+=================================================  ==================================================================
+
+"Its own end" is the first word after the break whose EOP or EEP is read, from the word itself when it decodes or
+from its end flag copies when it is uncorrectable. In revisions 1.0 and 1.1 the receive buffer kept no copy of the
+end flag, so an uncorrectable word never ended a discard, and a packet whose end was in an uncorrectable word took
+the next packet on its VC with it (Design review, F2).
 
 An uncorrectable word read from a retry buffer is replaced by an EEP, and the transmitter skips the rest of that
 packet in the retry buffer up to its own EOP or EEP. The packets before and after it are not touched. If the word
@@ -641,4 +675,11 @@ Revision          Change
                   1.0 keeps working. No register was added. Release 1.1 is a functional ECO on the routed
                   layout of 1.0. Broken packets now states where the discard after an uncorrectable
                   receive-buffer word ends; the design of both releases behaves so.
+1.2               Each receive-buffer word keeps three copies of its end flag beside the code, and an uncorrectable
+                  word whose copies vote for an end ends the discard there. In 1.0 and 1.1 a one-word packet
+                  whose only word took a double upset in the buffer was discarded together with the next packet
+                  on its VC, and no counter showed the second loss; that is the event the code exists for.
+                  Broken packets gives, for each way a packet breaks, where its discard ends. Outcomes at the
+                  pins change only after an uncorrectable receive-buffer word. No register or pin was added.
+                  Release 1.2 is a functional ECO on the routed layout of 1.1.
 ================  ===============================================================================================

@@ -2,23 +2,27 @@
 
 ECO1_DIR := $(BUILD)/eco1
 ECO1_SOURCE := $(ECO1_DIR)/source
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES := eco/counter_write_bench.patch eco/counter_write_rtl.patch
 ECO1_BENCH_FILES := $(sort $(wildcard tb/*.sv))
 
 $(ECO1_SOURCE)/inputs.sha256: STAGE_TOOLS = patch --version
 $(ECO1_SOURCE)/inputs.sha256: STAGE_INPUTS = $(RTL_FILES) $(ECO1_BENCH_FILES) design.json $(ECO1_PATCHES)
 
-# Copy the released RTL, bench and design file and apply the patches, which must fit exactly. The design
-# file's paths are moved to the copy, so that sign-off reads the patched sources.
+# Copy the released RTL, bench and design file into $(1) and apply patches $(2) in order, each of which must fit
+# exactly. The design file's paths are moved to the copy, so that sign-off reads the patched sources.
+define apply_patches
+	rm -rf $(1)/rtl $(1)/tb $(1)/design.json $(1)/applied
+	cp -r rtl tb design.json $(1)/
+	for patch_file in $(2); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch_file || exit 1; \
+	done
+	sed -i -E 's#"(rtl|tb)/#"$(1)/\1/#' $(1)/design.json
+	@touch $(1)/applied
+endef
+
 $(ECO1_SOURCE)/applied: $(ECO1_SOURCE)/inputs.sha256
 	@echo "release 1.1 sources: $(ECO1_PATCHES) into $(ECO1_SOURCE)"
-	rm -rf $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO1_SOURCE)/design.json $@
-	cp -r rtl tb design.json $(ECO1_SOURCE)/
-	for patch_file in $(ECO1_PATCHES); do \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch_file || exit 1; \
-	done
-	sed -i -E 's#"(rtl|tb)/#"$(ECO1_SOURCE)/\1/#' $(ECO1_SOURCE)/design.json
-	@touch $@
+	$(call apply_patches,$(ECO1_SOURCE),$(ECO1_PATCHES))
 
 eco1-source: $(ECO1_SOURCE)/applied
 
