@@ -12,7 +12,7 @@ $(ECO1_SYNTH_DIR)/inputs.sha256: STAGE_INPUTS = $(ECO1_RTL_FILES) constraints/fu
 
 # synthesize the patched copy with the released script, from the copy's folder
 $(ECO1_NETLIST): $(ECO1_SYNTH_DIR)/inputs.sha256
-	@echo "release 1.1 synthesis: $(ECO1_SOURCE) into $(ECO1_SYNTH_DIR)"
+	@echo "release $(ECO1_RELEASE) synthesis: $(ECO1_SOURCE) into $(ECO1_SYNTH_DIR)"
 	@rm -f $@
 	cd $(ECO1_SOURCE) && gatesyn $(abspath tools/synth.tcl) $(abspath $(ECO1_SYNTH_DIR)) $(abspath constraints/func.sdc) \
 	  > $(abspath $(ECO1_SYNTH_DIR))/synth.log 2>&1 || { tail -40 $(abspath $(ECO1_SYNTH_DIR))/synth.log; exit 1; }
@@ -29,28 +29,31 @@ ECO1_CONE := $(ECO1_RESULTS)/cone.tcl
 ECO1_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
   $(foreach sram,$(ECO_SRAMS),$(ECO_SRAM_DIR)/lef/$(sram).lef)
 
-$(ECO1_CONE): $(ECO1_NETLIST) $(SAVED_DIR)/final.v flow/eco1_cone.py flow/eco1_registers.txt
+$(ECO1_CONE): $(ECO1_NETLIST) $(ECO1_START).v flow/eco1_cone.py $(ECO1_REGISTERS) $(ECO1_MATCH_LIBERTY)
 	@mkdir -p $(@D)
-	python3 flow/eco1_cone.py $(ECO1_NETLIST) --registers flow/eco1_registers.txt --lef $(ECO1_LEFS) \
-	  --released $(SAVED_DIR)/final.v --output $@ --summary $(ECO1_RESULTS)/size.txt
+	python3 flow/eco1_cone.py $(ECO1_NETLIST) --registers $(ECO1_REGISTERS) --lef $(ECO1_LEFS) \
+	  --released $(ECO1_START).v --output $@ --summary $(ECO1_RESULTS)/size.txt \
+	  $(if $(ECO1_MATCH_LIBERTY),--liberty $(ECO1_MATCH_LIBERTY))
 
 eco1-cone: $(ECO1_CONE)
 
 .PHONY: eco1-cone
 
 # copy the cones into the released final layout, place and route them
-ECO1_PATCH_INPUTS := flow/eco1_patch.tcl flow/fastroute.tcl flow/routing.mk tools/eco1.mk
+ECO1_PATCH_INPUTS := flow/eco1_patch.tcl flow/write_guides.tcl flow/fastroute.tcl flow/routing.mk tools/eco1.mk
 
 $(ECO1_DIR)/patch-state/inputs.sha256: STAGE_TOOLS = laypnr --version
 $(ECO1_DIR)/patch-state/inputs.sha256: STAGE_INPUTS = $(ECO1_PATCH_INPUTS)
 
-$(ECO1_RESULTS)/patched.odb: $(ECO1_CONE) $(SAVED_DIR)/final.odb $(ECO1_DIR)/patch-state/inputs.sha256
-	@echo "functional ECO: $(SAVED_DIR)/final.odb into $(ECO1_RESULTS)"
+$(ECO1_RESULTS)/patched.odb: $(ECO1_CONE) $(ECO1_START).odb $(ECO1_GUIDE_DB) $(ECO1_DIR)/patch-state/inputs.sha256
+	@echo "functional ECO: $(ECO1_START).odb into $(ECO1_RESULTS)"
 	rm -f $@ $(ECO1_RESULTS)/patched-failed.odb
+	$(if $(ECO1_GUIDE_DB),STAGE_ODB=$(ECO1_GUIDE_DB) GUIDE_FILE=$(ECO1_RESULTS)/start.guide \
+	  laypnr -exit flow/write_guides.tcl > $(ECO1_RESULTS)/start_guides.log 2>&1 || { tail -20 $(ECO1_RESULTS)/start_guides.log; exit 1; })
 	NUM_CORES=8 PLATFORM_DIR=$(ECO_PLATFORM_DIR) SLOW_LIB_FILES="$(strip $(ECO_SLOW_LIB_FILES))" \
 	  MIN_ROUTING_LAYER=$(ECO_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER) \
 	  DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) MAX_REPAIR_ANTENNAS_ITER_DRT=$(ECO_ANTENNA_ROUNDS) \
-	  FILL_CELLS="$(FILL_CELLS)" ECO1_INPUT=$(SAVED_DIR)/final.odb ECO1_CONE=$(ECO1_CONE) \
+	  FILL_CELLS="$(FILL_CELLS)" ECO1_INPUT=$(ECO1_START).odb ECO1_CONE=$(ECO1_CONE) ECO1_PREFIX=$(ECO1_PREFIX) ECO1_GUIDES=$(if $(ECO1_GUIDE_DB),$(ECO1_RESULTS)/start.guide) \
 	  ECO1_OUTPUT=$@ ECO1_REPORT=$(ECO1_RESULTS)/patched.rpt \
 	  laypnr -exit flow/eco1_patch.tcl > $(ECO1_RESULTS)/patched.log 2>&1 || { tail -40 $(ECO1_RESULTS)/patched.log; exit 1; }
 	@cat $(ECO1_RESULTS)/patched.rpt
@@ -70,7 +73,7 @@ ECO1_SETUP_SLACK_MARGIN := 0.4
 ifndef ECO_FREE_CELLS
 $(ECO1_REPAIRED): $(ECO1_RESULTS)/patched.odb FORCE
 	$(MAKE) --no-print-directory $@ ECO_ROUTED=$(ECO1_RESULTS)/patched.odb ECO_DIR=$(ECO1_RESULTS) \
-	  ECO_STATE=$(ECO1_DIR)/eco-state ECO_FREE_CELLS='eco1*' ECO_SETUP_SLACK_MARGIN=$(ECO1_SETUP_SLACK_MARGIN)
+	  ECO_STATE=$(ECO1_DIR)/eco-state ECO_FREE_CELLS='$(ECO1_PREFIX)*' ECO_SETUP_SLACK_MARGIN=$(ECO1_SETUP_SLACK_MARGIN)
 endif
 
 eco1-repair: $(ECO1_REPAIRED)
@@ -88,13 +91,13 @@ ECO1_HOLD_LEFS := $(ECO_PLATFORM_DIR)/lef/sg13g2_tech.lef $(ECO1_LEFS) $(ECO_PLA
 ECO1_HOLD_ENV = NUM_CORES=8 PLATFORM_DIR=$(ECO_PLATFORM_DIR) ECO1_HOLD_LEFS="$(strip $(ECO1_HOLD_LEFS))" \
   MIN_ROUTING_LAYER=$(ECO_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER) \
   DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) MAX_REPAIR_ANTENNAS_ITER_DRT=$(ECO_ANTENNA_ROUNDS)
-ECO1_HOLD_SPLICE_ARGS = --start $(SAVED_DIR)/final.def --base $(ECO1_RESULTS)/eco.def --held $(ECO1_HOLD_DIR)/held.txt
+ECO1_HOLD_SPLICE_ARGS = --start $(ECO1_START).def --base $(ECO1_RESULTS)/eco.def --held $(ECO1_HOLD_DIR)/held.txt
 
 $(ECO1_DIR)/hold-state/inputs.sha256: STAGE_TOOLS = laypnr --version
 $(ECO1_DIR)/hold-state/inputs.sha256: STAGE_INPUTS = flow/eco1_hold.py flow/eco1_hold_route.tcl flow/eco1_hold_db.tcl \
   flow/eco_timing.tcl flow/fastroute.tcl flow/routing.mk constraints/func.sdc constraints/shift.sdc tools/eco1.mk
 
-$(ECO1_HELD): $(ECO1_REPAIRED) $(SAVED_DIR)/final.def $(ECO1_DIR)/hold-state/inputs.sha256
+$(ECO1_HELD): $(ECO1_REPAIRED) $(ECO1_START).def $(ECO1_DIR)/hold-state/inputs.sha256
 	@echo "held routing: $(ECO1_RESULTS)/eco.def into $(ECO1_HOLD_DIR)"
 	rm -rf $@ $(ECO1_HOLD_DIR) && mkdir -p $(ECO1_HOLD_DIR) && : > $(ECO1_HOLD_DIR)/free.txt
 	for round in $$(seq 1 $(ECO1_HOLD_ROUNDS)); do \
@@ -108,7 +111,7 @@ $(ECO1_HELD): $(ECO1_REPAIRED) $(SAVED_DIR)/final.def $(ECO1_DIR)/hold-state/inp
 	    || { tail -40 $(ECO1_HOLD_DIR)/route-$$round.log; exit 1; }; \
 	  echo "round $$round: $$(grep "^router markers" $(ECO1_HOLD_DIR)/route.rpt)"; \
 	  grep -q "^router markers *0$$" $(ECO1_HOLD_DIR)/route.rpt && break; \
-	  python3 flow/eco1_hold.py free --start $(SAVED_DIR)/final.def --markers $(ECO1_HOLD_DIR)/hold_markers.rpt \
+	  python3 flow/eco1_hold.py free --start $(ECO1_START).def --markers $(ECO1_HOLD_DIR)/hold_markers.rpt \
 	    --held $(ECO1_HOLD_DIR)/held.txt --free $(ECO1_HOLD_DIR)/free.txt || exit 1; \
 	done
 	cat $(ECO1_HOLD_DIR)/summary.txt
@@ -138,8 +141,8 @@ ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(ECO1_STAGES))/1_2_yosys.v \
   -o $(abspath $(ECO1_STAGES))/1_2_yosys.sdc
 
-$(ECO1_RESULTS)/final.odb: $(ECO1_HELD) $(SAVED_DIR)/final.odb
-	@echo "release 1.1 final: $(ECO1_STAGES)"
+$(ECO1_RESULTS)/final.odb: $(ECO1_HELD) $(ECO1_START).odb
+	@echo "release $(ECO1_RELEASE) final: $(ECO1_STAGES)"
 	rm -rf $(ECO1_STAGES) && mkdir -p $(ECO1_STAGES)
 	cp $(ECO1_HELD) $(ECO1_STAGES)/5_route.odb
 	cp $(FLOW_STAGES)/5_route.sdc $(ECO1_STAGES)/5_route.sdc
@@ -154,9 +157,9 @@ $(ECO1_RESULTS)/final.def $(ECO1_RESULTS)/final.v: $(ECO1_RESULTS)/final.odb
 
 ECO1_DIE_SIZE = $(word 4,$(shell grep -m1 "^DIEAREA" $(ECO1_RESULTS)/final.def | tr -d '()'))
 
-# GDS of release 1.1, merged, sealed and filled as release 1.0's
+# GDS of the release, merged, sealed and filled as release 1.0's
 $(ECO1_RESULTS)/final.gds: $(ECO1_RESULTS)/final.odb $(FLOW_DIR)/gds/inputs.sha256
-	@echo "release 1.1 GDS: $(ECO1_STAGES)"
+	@echo "release $(ECO1_RELEASE) GDS: $(ECO1_STAGES)"
 	$(ECO1_ORFS) do-gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$(( $(ECO1_DIE_SIZE) / 1000 )) -rd height=$$(( $(ECO1_DIE_SIZE) / 1000 )) \
