@@ -4,7 +4,7 @@ BUILD ?= build
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/sibillini.toml
 
-.PHONY: all ci handoff signoff-run signoff-run-eco1 signoff-eco1 eco1-own-checks test-router-burst test sim model synth floorplan place check-floorplan equivalence early signoff gds clean
+.PHONY: all ci handoff signoff-run signoff-run-eco1 signoff-eco1 eco1-own-checks signoff-run-eco2 signoff-eco2 signoff-1.0 signoff-1.1 signoff-1.2 test-router-burst test sim model synth floorplan place check-floorplan equivalence early signoff gds clean
 
 all: place
 
@@ -23,7 +23,7 @@ include signoff/checks/scan.mk
 include tools/checks.mk
 
 # continuous integration, the README's test command
-CI_STEPS := ci-function ci-eco1-function ci-eco1-frozen ci-reference ci-router-burst ci-synth ci-place ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-eco1-function ci-eco2-function ci-reset-seeds ci-eco1-frozen ci-reference ci-router-burst ci-synth ci-place ci-equivalence ci-early ci-floorplan
 
 ci:
 	tests/ci_steps.sh $(CI_STEPS)
@@ -37,6 +37,13 @@ ci-eco1-function: eco1-source
 	signoff run signoff/sibillini-eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1-function
 
 ci-eco1-frozen: check-own-tests-eco1
+
+# release 1.2 bench on its patched copy, and its reset phase from sixteen random start states
+ci-eco2-function: eco2-source
+	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco2-function
+
+ci-reset-seeds: eco2-source
+	$(MAKE) --no-print-directory check-reset-seeds
 
 # reference model tests
 ci-reference:
@@ -92,12 +99,35 @@ signoff-eco1: signoff-run-eco1
 	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) eco1-own-checks
 
 eco1-own-checks:
+	tests/ci_steps.sh $(OWN_CHECKS) $(RELEASE_CHECKS)
+
+# Release 1.2: the same, from the second ECO's layout. ECO2_SIGNOFF_ARGS can add --release and --record.
+ECO2_CONFIG := signoff/sibillini-eco2.toml
+ECO2_SIGNOFF_ARGS ?=
+ECO2_CHECK_VARS := FINAL_DEF=$(ECO2_RESULTS)/final.def FINAL_NETLIST=$(ECO2_RESULTS)/final.v \
+  SIGNOFF_RUN=$(BUILD)/signoff/sibillini-eco2 CHECKS_OUT=$(BUILD)/checks-eco2 TMR_RTL=$(ECO2_SOURCE)/rtl
+
+$(SIGNOFF_DB)/eco2.odb: $(ECO2_RESULTS)/final.def flow/def_to_odb.tcl
+	$(def_to_odb)
+
+signoff-run-eco2: eco2-frozen eco2-source eco2-synth eco2-gds
+	$(MAKE) --no-print-directory $(SIGNOFF_DB)/eco2.odb
+	signoff run $(ECO2_CONFIG) -j 8 $(ECO2_SIGNOFF_ARGS)
+
+signoff-eco2: signoff-run-eco2
+	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) RELEASE_CHECKS=check-reset-seeds eco1-own-checks
+
+# each release alone, and all three in order
+signoff-1.0: signoff-run
 	tests/ci_steps.sh $(OWN_CHECKS)
 
-# both releases: 1.0, then the ECO of 1.1
-signoff: signoff-run
-	tests/ci_steps.sh $(OWN_CHECKS)
+signoff-1.1: signoff-eco1
+
+signoff-1.2: signoff-eco2
+
+signoff: signoff-1.0
 	$(MAKE) --no-print-directory signoff-eco1
+	$(MAKE) --no-print-directory signoff-eco2
 
 # hand-off views from the final database
 include flow/handoff.mk

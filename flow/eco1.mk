@@ -2,6 +2,16 @@
 
 ECO1_DIR := $(BUILD)/eco1
 ECO1_SOURCE := $(ECO1_DIR)/source
+
+# Release 1.2 runs these rules again in a sub-make that sets the release, its folder, patches, start
+# layout, changed registers, cell prefix and frozen table, the layout whose global routes its start layout takes, and the cells' Liberty, with
+# which the cone tool also matches nets by their function.
+ECO1_RELEASE := 1.1
+ECO1_START := $(SAVED_DIR)/final
+ECO1_REGISTERS := flow/eco1_registers.txt
+ECO1_PREFIX := eco1
+ECO1_GUIDE_DB :=
+ECO1_MATCH_LIBERTY :=
 ECO1_PATCHES := eco/counter_write_bench.patch eco/counter_write_rtl.patch
 ECO1_BENCH_FILES := $(sort $(wildcard tb/*.sv))
 
@@ -21,7 +31,7 @@ define apply_patches
 endef
 
 $(ECO1_SOURCE)/applied: $(ECO1_SOURCE)/inputs.sha256
-	@echo "release 1.1 sources: $(ECO1_PATCHES) into $(ECO1_SOURCE)"
+	@echo "release $(ECO1_RELEASE) sources: $(ECO1_PATCHES) into $(ECO1_SOURCE)"
 	$(call apply_patches,$(ECO1_SOURCE),$(ECO1_PATCHES))
 
 eco1-source: $(ECO1_SOURCE)/applied
@@ -34,8 +44,9 @@ ECO1_RESULTS := $(ECO1_DIR)/results
 ECO1_FROZEN := signoff/sibillini-eco1.frozen.toml
 
 # write the table of sweep list $(1) to $(2) and compare it with $(3)
+ECO1_FROZEN_ARGS :=
 define eco1_frozen_compare
-	python3 flow/eco1_frozen.py $(1) --output $(2)
+	python3 flow/eco1_frozen.py $(1) --output $(2) $(ECO1_FROZEN_ARGS)
 	@cmp -s $(2) $(3) || { echo "$(3) differs from this build's sweep: diff $(2) $(3)"; exit 1; }
 endef
 
@@ -54,6 +65,10 @@ check-own-tests-eco1:
 	$(EXPECT_FAIL) "lists no cell" $(call eco1_frozen,empty)
 	$(EXPECT_FAIL) "lists a cell twice" $(call eco1_frozen,twice)
 	$(EXPECT_FAIL) "differs from this build's sweep" $(MAKE) --no-print-directory eco1-frozen-case
+	$(call eco1_frozen,good) --start build/signoff-db/eco1.odb --added $(ECO1_FROZEN_CASES)/added.txt
+	grep -q "the 2 new registers join the clock tree" $(ECO1_FROZEN_OUT)/good.toml
+	grep -q 'start = "build/signoff-db/eco1.odb"' $(ECO1_FROZEN_OUT)/good.toml
+	$(EXPECT_FAIL) "or a swept cell" $(call eco1_frozen,good) --added $(ECO1_FROZEN_CASES)/added_swept.txt
 	$(MAKE) --no-print-directory check-own-tests-eco1-hold
 
 eco1-frozen-case:

@@ -2,6 +2,7 @@
 
 set_thread_count $::env(NUM_CORES)
 set output_dir [file dirname $::env(ECO1_OUTPUT)]
+set prefix $::env(ECO1_PREFIX)
 
 # read the slow corner's cells, pads and SRAMs, the released final layout and the cone
 foreach library $::env(SLOW_LIB_FILES) {
@@ -74,6 +75,11 @@ lassign [layout_state] cells_before nets_before
 
 # Load the released global routes before the incremental route starts. Without them the router
 # takes the grid as empty, and its first pass laid the new wires over the released ones.
+# A start layout that was read from DEF has no global routes, and the global router skips routed
+# nets, so it takes the guides of the layout before its held routing.
+if {$::env(ECO1_GUIDES) ne ""} {
+  read_guides $::env(ECO1_GUIDES)
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 
@@ -84,17 +90,24 @@ foreach leaf $eco1_leaves {
   set iterm [cell_pin [released_cell $driver_name] $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block eco1_leaf_[dict size $net_map]]
+    set net [odb::dbNet_create $block ${prefix}_leaf_[dict size $net_map]]
     $iterm connect $net
   }
   dict set net_map $net_name $net
 }
 
 # take the data pins of the changed registers off their released cones
+set new_names {}
+foreach register $eco1_new_registers {
+  dict set new_names [lindex $register 0] 1
+}
 set old_data_nets {}
 set registers {}
 foreach register $eco1_registers {
   lassign $register name data_net
+  if {[dict exists $new_names $name]} {
+    continue
+  }
   set inst [released_cell $name]
   set iterm [cell_pin $inst D]
   set net [$iterm getNet]
@@ -114,15 +127,50 @@ foreach cell $eco1_cells {
   if {$master eq "NULL"} {
     utl::error FLW 62 "ECO: no master $master_name."
   }
-  set inst [odb::dbInst_create $block $master eco1$name]
+  set inst [odb::dbInst_create $block $master $prefix$name]
   foreach {pin net_name} $pins {
     if {![dict exists $net_map $net_name]} {
-      dict set net_map $net_name [odb::dbNet_create $block eco1_net_$net_count]
+      dict set net_map $net_name [odb::dbNet_create $block ${prefix}_net_$net_count]
       incr net_count
     }
     [cell_pin $inst $pin] connect [dict get $net_map $net_name]
   }
   lappend new_cells $inst
+}
+
+# Add each new register as its sibling's master, on the sibling's clock leaf, reset and scan enable,
+# and put it into the sibling's scan chain just ahead of it.
+set added_registers {}
+foreach register $eco1_new_registers {
+  lassign $register name master_name pins sibling_name
+  set sibling [released_cell $sibling_name]
+  if {[string first "\\\[" [$sibling getName]] >= 0} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
+  set inst [odb::dbInst_create $block [$sibling getMaster] $name]
+  $inst setLocation {*}[$sibling getLocation]
+  $inst setPlacementStatus PLACED
+  foreach {pin net_name} $pins {
+    if {$pin eq "Q"} {
+      if {![dict exists $net_map $net_name]} {
+        dict set net_map $net_name [odb::dbNet_create $block ${prefix}_net_$net_count]
+        incr net_count
+      }
+      [cell_pin $inst Q] connect [dict get $net_map $net_name]
+    } elseif {$pin eq "D"} {
+      lappend registers [list $inst $net_name]
+    } elseif {$pin ni {CLK RESET_B}} {
+      utl::error FLW 66 "ECO: new register $name uses pin $pin."
+    }
+  }
+  foreach pin {CLK RESET_B SCE} {
+    [cell_pin $inst $pin] connect [[cell_pin $sibling $pin] getNet]
+  }
+  set chain_net [[cell_pin $sibling SCD] getNet]
+  [cell_pin $sibling SCD] disconnect
+  [cell_pin $inst SCD] connect $chain_net
+  [cell_pin $sibling SCD] connect [[cell_pin $inst Q] getNet]
+  lappend added_registers [list $inst $sibling]
 }
 
 # connect the registers to the new cones
@@ -133,7 +181,7 @@ foreach register $registers {
   }
   [cell_pin $inst D] connect [dict get $net_map $data_net]
 }
-puts "eco1: [llength $new_cells] cells and $net_count nets added, [llength $registers] registers reconnected"
+puts "eco1: [llength $new_cells] cells, [llength $added_registers] registers and $net_count nets added, [llength $registers] registers connected"
 
 # Return 1 for a cell that the sweep may take out: logic, buffers and antenna diodes, never
 # registers, latches, clock gates, macros, pads or cells held for the clock tree.
@@ -223,6 +271,13 @@ set swept_file [open [file join $output_dir eco1_swept.txt] w]
 puts $swept_file [join [lsort $swept_cells] \n]
 close $swept_file
 
+# list the added registers for the frozen table
+set added_file [open [file join $output_dir eco1_added.txt] w]
+foreach added $added_registers {
+  puts $added_file [[lindex $added 0] getName]
+}
+close $added_file
+
 # Place each new cell at the mean of the changed registers that it feeds, so that each cone gathers
 # beside its registers and only the leaf nets run far. Placed at the mean of their neighbours, cones
 # stretched towards far leaves, and the long wires fell in the middle of the counters' carry chains.
@@ -289,6 +344,12 @@ foreach inst $new_cells {
   }
   $inst setLocation {*}$position
   $inst setPlacementStatus PLACED
+}
+
+# legalize the new registers from their siblings' places
+foreach added $added_registers {
+  lassign $added inst sibling
+  dict set positions [$inst getName] [$sibling getLocation]
 }
 
 # connect the supplies of the new cells
@@ -392,7 +453,8 @@ set routed [design_is_routed]
 set lines [list "Functional ECO of $::env(ECO1_INPUT)" ""]
 lappend lines [format "%-34s %d" "cone cells added" [llength $new_cells]]
 lappend lines [format "%-34s %d" "nets added" $net_count]
-lappend lines [format "%-34s %d" "registers reconnected" [llength $registers]]
+lappend lines [format "%-34s %d" "registers reconnected" [expr {[llength $registers] - [llength $added_registers]}]]
+lappend lines [format "%-34s %d" "registers added" [llength $added_registers]]
 lappend lines [format "%-34s %d" "cells swept" [llength $swept_cells]]
 lappend lines [format "%-34s %d" "nets swept" $swept_nets]
 lappend lines [format "%-34s %d" "released cells moved" $moved]

@@ -2,8 +2,8 @@
 
 .PHONY: handoff handoff-check
 
-# Release 1.0 is the released layout. Release 1.1 is its ECO, with a sign-off configuration and
-# a sign-off run of its own, and its views go to a folder of their own.
+# Release 1.0 is the released layout. Releases 1.1 and 1.2 are ECOs, each with a sign-off configuration
+# and a sign-off run of its own, and their views go to folders of their own.
 RELEASE ?= 1.0
 
 ifeq ($(RELEASE),1.0)
@@ -20,8 +20,15 @@ HANDOFF_RESULTS := $(ECO1_DIR)/results
 HANDOFF_ODB := $(BUILD)/signoff-db/eco1.odb
 HANDOFF_CONFIG := signoff/sibillini-eco1.toml
 HANDOFF_SOURCES := $(ECO1_SOURCE)/applied
+else ifeq ($(RELEASE),1.2)
+HANDOFF := $(BUILD)/handoff-1.2
+HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff-1.2
+HANDOFF_RESULTS := $(ECO2_RESULTS)
+HANDOFF_ODB := $(BUILD)/signoff-db/eco2.odb
+HANDOFF_CONFIG := signoff/sibillini-eco2.toml
+HANDOFF_SOURCES := $(ECO2_SOURCE)/applied
 else
-$(error RELEASE is $(RELEASE), and the hand-off knows releases 1.0 and 1.1)
+$(error RELEASE is $(RELEASE), and the hand-off knows releases 1.0, 1.1 and 1.2)
 endif
 
 HANDOFF_WORK := $(HANDOFF)/work
