@@ -6,7 +6,9 @@ Each finding below gives the failing case, its severity, the fix taken into the 
 that covers it. Bench runs are named by their plusargs (``test=NAME``). Findings S1 to S6 come from a second reading
 of the plan. The last column gives the outcome on the frozen RTL in the closing sign-off (run 017), a ``make
 signoff`` from a clean checkout. Findings F1 to F3 come from the review of release 1.0 and from the release 1.1
-bench, and their last column gives the outcome in release 1.1.
+bench, and their last column gives the outcome in release 1.1, or in release 1.2 for F2. Findings E1 to E4 come
+from a review of the release 1.2 change (the receive buffer's word format), made with the specification and the
+change alone, and their last column gives the outcome in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -193,11 +195,13 @@ bench, and their last column gives the outcome in release 1.1.
        too, and no counter shows it. Receive-buffer words, unlike retry-buffer words, keep no copy of their end
        flag. The specification does not say where such a packet ends.
      - moderate
-     - None in release 1.1, whose change is the counters' write. A fix keeps three copies of the end flag beside
-       each receive-buffer word, as the retry buffer does.
-     - A probe test on the release 1.1 bench (run 027), not kept in the bench, since no specified behaviour
-       decides its outcome.
-     - Open in releases 1.0 and 1.1. The integration notes tell the user.
+     - Release 1.2: each receive-buffer word keeps three copies of its end flag beside the code, and an
+       uncorrectable word whose copies vote for an end ends the discard there. Broken packets gives, for every
+       way a packet breaks, where its discard ends.
+     - Release 1.2 bench (``test=broken`` run): ``end_flag_one_word`` on both VCs of every lane port,
+       ``end_flag_eop_word``, ``end_flag_middle_word`` and ``end_flag_wrap`` (run 028).
+     - Open in releases 1.0 and 1.1. Met in the release 1.2 bench, where every new test fails on the 1.1 RTL
+       (run 028).
    * - F3
      - The held routing of the release 1.1 ECO held every unchanged net as special wiring, which the router spaces
        by the layer's rule only. New wires ran on the next track beside the clock nets drawn with double spacing:
@@ -207,3 +211,34 @@ bench, and their last column gives the outcome in release 1.1.
        router runs. The own check ``clock_spacing`` reads every such wire of the final layout.
      - ``make check-clock-spacing`` on both releases (run 027).
      - Met. The check passes on both releases' final layouts and found the 9 pairs on the layout of run 026.
+   * - E1
+     - ``INJECT`` flips check bits only, so every error that the pins can make leaves the three end flag copies
+       equal. A vote that read one copy alone passed a pin-level harness of 124 checks.
+     - moderate
+     - None. The bench reaches no SRAM cell, and a test field for the copies would add a register. The
+       specification states what one and two upset copies do.
+     - Not covered: listed as open. The harness of the review showed the mutant surviving.
+     - Open in release 1.2.
+   * - E2
+     - The three write copies are loaded from one end-flag decode of the word, so a transient there in the
+       write cycle sets all three wrongly.
+     - minor
+     - The specification says so. The three copies stay in three registers at the SRAM pins.
+     - The final netlist of release 1.2 (run 028): the three inputs of each receive buffer macro are driven by
+       three registers.
+     - Stated in release 1.2.
+   * - E3
+     - The change adds flip-flops (the copies after the read), while the draft revision said that no register
+       was added and the Scan section gave the 1.0 count.
+     - minor
+     - The revision and the Scan section give the 9 new flip-flops, which the ECO adds as scan flops on their
+       neighbours' clock leaves and chains.
+     - Own scan shift check on the release 1.2 netlist (run 028).
+     - Met if the scan check passes on the 1.2 layout (run 028).
+   * - E4
+     - The specification said that every voter reports a disagreement, and the end flag vote reports none.
+     - minor
+     - The sentence now names the triplicated state machines and registers, and says that the end flag votes
+       report nothing. The uncorrectable word is counted in ``ECC_COUNT_i``.
+     - Specification text only.
+     - Stated in release 1.2.

@@ -12,12 +12,8 @@ Each chip port lies on the Metal5 shape of its pad's pin, and the bond pads are 
 ``core_clk`` pad drives a drawn trunk of double width to an entry buffer, and a post-route ECO stage repaired hold
 in both modes.
 
-A figure names the run that gave it, and the records of the runs are in ``runs/``. Sign-off ``full5`` (run 016) is
-the whole sign-off of the final layout, with timing in every mode and corner, power at the workload, IR drop,
-parasitics, DRC and LVS. The project checks ran on the final netlist and DEF with ``full5``'s parasitics and power:
-the clock report (``lane_clk`` insertion and port register arrival in each mode and corner), the IR and EM check at
-1.25 times the workload power, the scan shift simulation, the triplication check and the four-state reset
-simulation. Run 013 was the first build of this layout, and run 020 is the hand-off build of release 1.0.
+Unless a figure names another run, the figures of release 1.0 come from sign-off ``full5`` of the final layout
+and the project's checks on it. ``runs/`` holds the record of every run.
 
 Releases
 --------
@@ -28,8 +24,14 @@ ones still empties a field, so software written for 1.0 keeps working. Release 1
 1.0, so its pins, pad list and abstract outline are those of 1.0, and this note holds for both releases unless a
 figure names one. Its lane bus windows are its own and lie within 0.040 ns of release 1.0's (Lane pin timing).
 
+Release 1.2 keeps the end flag of every receive-buffer word, so that an uncorrectable word no longer takes the next
+packet on its VC with it (Software). It is an ECO on the routed layout of release 1.1 and is being built, so this
+note gives none of its figures yet.
+
 Each release has views of its own, built by its own command into its own folder, with a sign-off run of its own for
-the parasitics, power and IR drop.
+the parasitics, power and IR drop. The make variable ``RELEASE`` selects the release and is 1.0 unless you set it.
+The sign-off run of the views goes to ``build/signoff/handoff`` for release 1.0 and to
+``build/signoff/handoff-1.1`` for release 1.1.
 
 =======  ============================  =====================  ================================================
 Release  Command                       Views                  Built from
@@ -40,7 +42,12 @@ Release  Command                       Views                  Built from
 1.1      ``make handoff RELEASE=1.1``  ``build/handoff-1.1``  ``build/eco1/results``,
                                                               ``build/signoff-db/eco1.odb`` and
                                                               ``signoff/sibillini-eco1.toml``
+1.2      ``make handoff RELEASE=1.2``  to be built            release 1.2's final layout, final database and
+                                                              sign-off configuration
 =======  ============================  =====================  ================================================
+
+The views of release 1.2 are to be built once its layout exists. Until the hand-off build knows release 1.2,
+``make handoff`` stops with an error for any ``RELEASE`` other than 1.0 and 1.1.
 
 Release 1.1 is signed off (``runs/``, run 027). Its hand-off build (``make handoff RELEASE=1.1`` on the layout of
 run 027) built all 17 views. Its three timing models gave worst setup and hold slacks of +0.072 and +0.243 ns
@@ -56,6 +63,38 @@ Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 time
 1.1      +0.072 ns        +0.075 ns        83.58 mW         0.268%, 0.233%          sign-off of run 027 and
                                                                                     the project checks on it
 =======  ===============  ===============  ===============  ======================  ==========================
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is built by ECO scripts on the final database of release 1.0. Its RTL and bench changes are patches in
+``eco/``, which make applies to a copy in ``build/eco1/source``, so the released RTL, bench and sign-off
+configuration are unchanged since ``399e9ba``. The layout scripts gained only what builds the ECO (the timing ECO's
+extraction and scene set-up moved to ``flow/eco_timing.tcl``, which the held routing shares), and release 1.0
+rebuilds with the same final DEF and netlist (SHA-256 compared in runs 026 and 027).
+
+``make eco1-gds`` builds the final database and GDS in ``build/eco1``, in about 25 minutes with 8 threads in run
+027, 20 of them in the held routing. You can also stop after any of its stages:
+
+1. ``make eco1-source`` and ``make eco1-synth`` apply the patches to the copy and synthesize it.
+2. ``make eco1-cone`` (``flow/eco1_cone.py``) takes the fan-in cones of the 320 changed registers from the patched
+   netlist and stops at the 385 nets that the released layout already computes: 3,121 cells. It foresees the sweep
+   (850 cells) and writes the patch's size, from which the goals were set.
+3. ``make eco1-patch`` (``flow/eco1_patch.tcl``) copies the cones into the released final database, sweeps the dead
+   gates, places each new cell beside the registers that it feeds with every released cell LOCKED, and routes
+   incrementally.
+4. ``make eco1-repair`` runs the released timing ECO (``flow/eco.tcl``), which repairs setup to a 0.4 ns margin,
+   hold, slew and antennas, holding every released cell and every net outside the cones' fan-in.
+5. ``make eco1-hold`` (``flow/eco1_hold.py``) routes the new and changed nets again in a scratch session in which
+   every other net keeps its released wiring as special wiring, frees the held nets that router markers name or lie
+   beside, and splices the result. The spliced layout is checked and timed as a whole. While the router runs, each
+   held segment drawn with a non-default rule (the clock trees') has a wider shape of its own net, so that new
+   wires keep the rule's spacing.
+6. ``make eco1-gds`` runs the final stage, which fills, reports, streams, seals and fills the GDS as release 1.0
+   does.
+
+``make signoff-eco1`` then runs release 1.1's sign-off and the project's own checks on its layout, and
+``make eco1-image`` draws ``doc/eco1_cells.png``, the layout with the ECO's cells highlighted.
 
 Hand-off views
 --------------
@@ -76,8 +115,8 @@ File                            Contents                                        
 ``sibillini_chip.gds``          filled and sealed GDS, top cell ``sibillini_chip``  layout flow (the GDS that
                                                                                     sign-off reads)
 ``sibillini_chip.v``            final netlist with scan chains, clock trees, ECO    layout flow (the netlist
-                                buffers, fill and antenna cells                     that sign-off proves equal
-                                                                                    to the RTL)
+                                buffers, fill and antenna cells                     that sign-off compares
+                                                                                    with the RTL)
 ``sibillini_chip_lvs.v``        netlist with every physical cell (bond pads, pad    hand-off build
                                 corners, I/O fillers, fill, antenna cells) and
                                 the supply pins, for LVS
@@ -121,6 +160,10 @@ following when you read the views:
 - The LVS netlist is written from the final database and has not been run through LVS itself. Sign-off's LVS,
   which compares the GDS with the database, passed in ``full5`` on the final layout (347,384 instances, 64,879 nets
   and 67 ports), as it did in run 013.
+- The netlist passed sign-off's equivalence and register match (rtl) checks in both releases, but the register
+  match notes that it is not a full proof. In release 1.0, 4 of its 35,563 compare points rest on random runs of
+  20,000 cycles: bit 0 of ``frame_crc`` in the frame receivers of ports 2 and 3, bit 7 of ``region_credit`` of
+  router output 1, and one more. In release 1.1, 2 points do. Run 014 lists only the ``frame_crc[0]`` pair.
 
 Clocks
 ------
@@ -464,8 +507,10 @@ as in release 1.0. In release 1.0 the same write clears the fields, so the event
 (at least one 40-bit transfer, about 470 core cycles at 10 MHz ``spi_sclk``) are lost. ``TMR_STATUS`` keeps the
 clear of release 1.0 in both releases (Sibillini-RTR interface, Registers).
 
-Known limitation in both releases: the receive buffers keep no copy of a word's end flag, unlike the retry
+Known limitation in releases 1.0 and 1.1: the receive buffers keep no copy of a word's end flag, unlike the retry
 buffers. When the only word of a one-word packet is read from a receive buffer as uncorrectable, the router discards
 that packet, counts it in the buffer's ``ECC_COUNT_i`` field of uncorrectable words, and goes on discarding up to
 the next EOP on that VC, so the next packet on the same VC and input is lost too, with no count of its own. Treat
-each uncorrectable receive-buffer count as the possible loss of two packets (Design review, F2).
+each uncorrectable receive-buffer count as the possible loss of two packets (Design review, F2). Release 1.2,
+which is being built, keeps three copies of the end flag beside each receive-buffer word and ends the discard at an
+uncorrectable word whose copies vote for an end (specification, Revisions).

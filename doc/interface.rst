@@ -108,5 +108,8 @@ to bit 31 in one cycle
 an SPI write of ``INJECT`` and a write that uses an armed    the pattern takes the written value, and the arm bit of
 error in the same cycle                                     that SRAM is cleared; arm it again to inject once more
 a write of a ``SOFT_RESET`` bit during its pulse             the pulse restarts for another 256 cycles
+an uncorrectable receive-buffer word that holds its         the EEP takes the word's place and ends the packet; the
+packet's end, and the next packet on that VC                next packet is routed as usual (release 1.2; releases 1.0
+                                                            and 1.1 discard it too)
 an error injection armed for an SRAM that is not written    the arm bit stays set until the next write
 ==========================================================  ===========================================================

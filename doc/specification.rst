@@ -436,7 +436,8 @@ corrected bit, ends its packet by its own EOP or EEP, and its copies are not rea
 to the router with its error flag as a word of EEP and three FILL when the majority is set, and as four zero data
 bytes otherwise.
 
-An upset in one copy is outvoted. An upset in two copies of a word changes nothing while the word itself decodes,
+The copies are written from three registers at the SRAM pins, loaded from one end-flag decode of the word. An
+upset in one copy is outvoted. An upset in two copies of a word changes nothing while the word itself decodes,
 which takes at most one more upset in its 43 coded bits. Only together with an uncorrectable word, four upsets in
 one word or more, does it move the end of a discard: copies wrongly set end the discard at that word, and the rest
 of the broken packet is then read as new packets, which are routed or discarded by their first byte; copies wrongly
@@ -580,7 +581,8 @@ Triplication and error reporting
 
 The link state machines of the lane interfaces and frame layers and the configuration registers are triplicated.
 Each copy loads the voted value of all three in every cycle, so an upset in one copy lasts one cycle. Every voter
-reports a disagreement to a sticky status bit and a counter. Synthesis keeps the three copies, and the final
+of these state machines and registers reports a disagreement to a sticky status bit and a counter. The votes of
+the end flag copies in the buffers report nothing. Synthesis keeps the three copies, and the final
 netlist is checked for them.
 
 The statistics counters (``ECC_COUNT_i``, ``SCRUB_COUNT``, ``DISCARDS``, ``EEP_COUNT``, ``PORT_STATS_K`` and
@@ -633,7 +635,8 @@ where a chain passes between the ``lane_clk`` and ``core_clk`` trees, and no cha
 synchronizer. Clock gates are the kit's gate with a test enable, driven by ``scan_enable``. Synthesis reduces the RTL's scan
 output multiplexer to a gate that holds the transmit data low in test mode, so the stitching puts a multiplexer
 in front of each of the 24 transmit data pads, selected by ``test_mode``. With 11,313 flip-flops the chains hold
-471 to 473 flip-flops each, and each passes once from the ``lane_clk`` tree to the ``core_clk`` tree through a
+471 to 473 flip-flops each (release 1.2 adds 9 flip-flops, one at a time into a chain beside a flip-flop of the
+same register), and each passes once from the ``lane_clk`` tree to the ``core_clk`` tree through a
 lockup latch.
 
 Floorplan
@@ -680,6 +683,10 @@ Revision          Change
                   whose only word took a double upset in the buffer was discarded together with the next packet
                   on its VC, and no counter showed the second loss; that is the event the code exists for.
                   Broken packets gives, for each way a packet breaks, where its discard ends. Outcomes at the
-                  pins change only after an uncorrectable receive-buffer word. No register or pin was added.
-                  Release 1.2 is a functional ECO on the routed layout of 1.1.
+                  pins change only after an uncorrectable receive-buffer word. No pin or software-visible
+                  register was added. The nine flag copies after the read (three a port) are new flip-flops,
+                  added to the scan chains. Release 1.2 is a functional ECO on the routed layout of 1.1. The
+                  ``transmit_fifo_room`` assertion of the frame layer now waits for a reset to reach it, since
+                  a simulation that starts with a soft reset already asserted gives the frame layer no reset
+                  edge before its first clock; the logic is unchanged.
 ================  ===============================================================================================

@@ -112,12 +112,12 @@ check-own-tests-eco1-hold:
 
 .PHONY: eco1-frozen check-own-tests-eco1 eco1-frozen-case check-own-tests-eco1-hold
 
-# picture of the 1.1 layout with the cone cells highlighted, drawn by the open tool from the DEF
+# picture of the release's layout with its ECO's cells highlighted, drawn by the open tool from the DEF
 ECO1_IMAGE := doc/eco1_cells.png
 $(ECO1_IMAGE): $(ECO1_RESULTS)/final.def flow/eco1_image.tcl
 	TECH_LEF=$(word 1,$(LAYOUT_LEFS)) SC_LEF=$(word 2,$(LAYOUT_LEFS)) \
 	  ADDITIONAL_LEFS="$(wordlist 3,$(words $(LAYOUT_LEFS)),$(LAYOUT_LEFS))" \
-	  STAGE_DEF=$< IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  STAGE_DEF=$< IMAGE_FILE=$(abspath $@) ECO_CELLS='$(ECO1_PREFIX)*' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/eco1_image.tcl > $(ECO1_RESULTS)/eco1_image.log 2>&1
 	@test -s $@ || { tail -20 $(ECO1_RESULTS)/eco1_image.log; exit 1; }
 	@echo "picture: $@, $$(stat -c %s $@) bytes"

@@ -45,3 +45,7 @@ The two undecided points, bit 0 of the CRC register of the port 2 and port 3 fra
 runs of 20,000 cycles with no difference, as the check allows. The "after" column comes from runs
 ``regmatch-1`` and ``regmatch-2`` on a placed build of the new netlist; the whole sign-off of the final layout
 repeats it.
+
+This record lists only the ``frame_crc[0]`` pair. On the final layouts, sign-off's rtl check notes that it is not a
+full proof on either release. In release 1.0, 4 of 35,563 compare points rest on random runs of 20,000 cycles: the
+``frame_crc[0]`` pair, bit 7 of ``region_credit`` of router output 1, and one more. In release 1.1, 2 points do.

@@ -58,3 +58,13 @@ logic cells                        50,616           50,639
 placed cells                       65,160           64,428
 utilization                        56.0%            56.0%
 =================================  ===============  ===============
+
+Project checks
+--------------
+
+The project's checks ran on the final netlist and DEF with the parasitics and power of ``full5``: the clock report
+(``lane_clk`` insertion and port register arrival in each mode and corner), the IR and EM check at 1.25 times the
+workload power, the scan shift simulation, the triplication check and the four-state reset simulation. ``full5``
+itself covers timing in every mode and corner, power at the workload, IR drop, parasitics, DRC and LVS, and the
+integration notes take their release 1.0 figures from the two. The layout is the one first built in run 013, and run
+020 is its hand-off build.

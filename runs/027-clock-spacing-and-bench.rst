@@ -172,6 +172,6 @@ registers, ``clknet_8_1_0`` and ``clknet_13_4__f``, carry no rule, and ECO wires
 of coupling. The integration notes quote the table.
 
 ``make eco1-image`` redrew ``doc/eco1_cells.png`` from this layout, and the picture is unchanged, since the
-cone's cells did not move.
+cone's cells did not move. Neither picture showed an ECO cell, as run 028 found later.
 
 CI: ``.ci/run`` passed 10 of 10 steps in 7 min 44 s in a fresh clone of ``8c75fc4`` with an empty ``HOME``.

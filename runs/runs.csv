@@ -25,3 +25,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 025-held-routing,sign-off,0.036,0.000,0.075,0,,67177,1237368,"release 1.1 at 805afc1: held routing after the repair (released wiring held as special wiring, 4 rounds, 412 held nets routed after all); partial sign-off (slack, goals, frozen): slack and frozen pass, cells_added 3,598, nets_rerouted 5,594 of at most 5,642; setup fell from +0.192 to +0.036 ns on the scrub counter"
 026-both-releases-signed-off,sign-off,0.036,0.000,0.075,0,0,67177,1237368,"make signoff ECO1_SIGNOFF_ARGS=--record from a clean checkout of 26e6de5 in 115 min 22 s: release 1.0 SIGNOFF PASS (record 22 of 22) and release 1.1 SIGNOFF PASS (29 checks, goals 4 of 4, nets_rerouted 5,594, record written), 8 of 8 own checks on each layout; 1.1 --release at 8b7bfb6: SIGNOFF PASS, 30 checks, record 22 of 22; make handoff RELEASE=1.1: 17 views in 9 min 42 s"
 027-clock-spacing-and-bench,sign-off,0.072,0.000,0.075,0,0,67176,1237363,"held routing keeps the clock nets' non-default spacing (9 pairs at default spacing in run 026, 0 now, own clock spacing check); sharper 1.1 bench; make signoff ECO1_SIGNOFF_ARGS=--record from a clean checkout of 74d22af in 119 min 2 s: release 1.0 SIGNOFF PASS (record 22 of 22) and release 1.1 SIGNOFF PASS (29 checks, nets_rerouted 5,592), 9 of 9 own checks on each layout; 1.1 --release at 8c75fc4: SIGNOFF PASS, 30 checks, record 22 of 22"
+028-eco-cells-picture,picture,,,,,,,,"doc/eco1_cells.png had drawn no ECO cell, since the script selected them before the GUI existed; selection and picture now in one headless GUI session: 3,099 eco1* cells highlighted on the 1.1 final DEF of a rebuild, 0 before"
