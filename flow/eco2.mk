@@ -25,11 +25,14 @@ eco2-synth:
 eco2-cone eco2-patch eco2-frozen eco2-repair eco2-hold eco2-gds eco2-image: eco2-%: $(ECO1_RESULTS)/final.odb
 	$(ECO2_MAKE) eco1-$*
 
-# files that the sign-off and the hand-off read
+# Files that the sign-off and the hand-off read. The sub-make, whose release 1.1 rules make the same
+# files, leaves these rules out.
+ifneq ($(ECO1_DIR),$(ECO2_DIR))
 $(ECO2_SOURCE)/applied:
 	$(ECO2_MAKE) eco1-source
 
 $(ECO2_RESULTS)/final.def $(ECO2_RESULTS)/final.v $(ECO2_RESULTS)/final.gds &: $(ECO1_RESULTS)/final.odb
 	$(ECO2_MAKE) eco1-gds
+endif
 
 .PHONY: eco2-source eco2-synth eco2-cone eco2-patch eco2-frozen eco2-repair eco2-hold eco2-gds eco2-image
