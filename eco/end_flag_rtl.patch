@@ -9,16 +9,31 @@
      end else if (first_flag) begin
        result.empty = 1'b1;
        result.next = last ? VC_HEADER : VC_DISCARD;
-@@ -259,7 +259,7 @@
+@@ -259,7 +259,13 @@
    assign present = current.spill || (current.read && in_valid);
    assign word_in = current.spill ? spill_word[pop_slot] : in_word;
    assign error_in = current.spill ? spill_error[pop_slot] : in_error;
 -  assign end_in = current.spill ? spill_end[pop_slot] : (!in_error && word_end(in_word));
 +  assign end_in = current.spill ? spill_end[pop_slot] : word_end(in_word);
++
++  // A read of the VC may still issue while an uncorrectable end word stands here. Its word then comes
++  // back after the end, as a read issued one cycle earlier does, and the issue logic stays as it was.
++  logic block_end;
++
++  assign block_end = current.spill ? spill_end[pop_slot] : (!in_error && word_end(in_word));
    assign end_first = word_in[32] && ((word_in[7:0] == SYM_EOP) || (word_in[7:0] == SYM_EEP));
    assign current_state = state[current.vc];
  
-@@ -582,7 +582,7 @@
+@@ -357,7 +363,7 @@
+     for (int vc = 0; vc < VC_COUNT; vc++) begin
+       logic sendable;
+       logic readable;
+-      block_now[vc] = live && is_word && present && end_in && (current.vc == VC_BITS'(vc));
++      block_now[vc] = live && is_word && present && block_end && (current.vc == VC_BITS'(vc));
+       sendable = port_up[target[vc]] && credit_ok[target[vc]][vc];
+       readable = available[vc] && speculate_ok[vc] && !block_now[vc];
+       want[vc] = 1'b0;
+@@ -582,7 +588,7 @@
          end else if (do_discard && end_in) begin
            after_stage = VC_HEADER;
          end else if (do_forward && error_in) begin

@@ -14,18 +14,18 @@ odb = "build/signoff-db/eco2.odb"
 gds = "$results/final.gds"
 
 # Goals of the ECO, from the patch's size before its layout run (make eco2-cone writes it to
-# build/eco2/results/size.txt): the patched netlist's cones of the 603 changed registers, less the 1,057
-# nets that the released layout already computes, hold 2,536 cells, and 9 registers are added; the sweep
-# of the old logic removes 1,099 nets; 2,098 released nets gain or lose readers. The figure
-# nets_rerouted counts all of these, 5,733 nets. Each bound allows 20% more for the buffers and diodes
+# build/eco2/results/size.txt): the patched netlist's cones of the 186 changed registers, less the 606
+# nets that the released layout already computes, hold 1,437 cells, and 9 registers are added; the
+# sweep of the old logic removes 545 nets; 1,249 released nets gain or lose readers. The figure
+# nets_rerouted counts all of these, 3,231 nets. Each bound allows 20% more for the buffers and diodes
 # that repair adds, as release 1.1's did.
 [[goal]]
 figure = "cells_added"
-max = 3054
+max = 1735
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6880
+max = 3877
 
 [[mode]]
 name = "func"
