@@ -96,6 +96,27 @@ rebuilds with the same final DEF and netlist (SHA-256 compared in runs 026 and 0
 ``make signoff-eco1`` then runs release 1.1's sign-off and the project's own checks on its layout, and
 ``make eco1-image`` draws ``doc/eco1_cells.png``, the layout with the ECO's cells highlighted.
 
+Building release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 runs release 1.1's stages again, in a sub-make that points them at ``build/eco2``, at release 1.1's
+final database as the start, at ``flow/eco2_registers.txt`` (186 changed registers) and at the cell prefix
+``eco2``. ``make eco2-source``, ``eco2-synth``, ``eco2-cone``, ``eco2-patch``, ``eco2-repair``, ``eco2-hold`` and
+``eco2-gds`` run the stages, and ``make signoff-1.2`` its sign-off and own checks. Three things differ from
+release 1.1:
+
+- Release 1.1's final database was read from DEF and has no global routes, and the global router skips routed
+  nets. The patch session reads the guides of release 1.1's timing ECO database instead.
+- Synthesis of the changed RTL restructures far more logic than the change touches, so few of the cone's nets
+  match a released net by structure. The cone tool also values every net of both netlists under random register
+  values, biased towards 0 and 1 in turns, and takes a released net whose values equal a cone net's, once a SAT
+  run (the open synthesis tool's) has proved the two equal from their shared registers. About one in six value
+  matches is refuted and left out. With structure alone the cone held 5,308 cells and its routing did not close
+  around the router.
+- The 9 new flip-flops (the end flag copies after the read) take their sibling's master, clock leaf, reset and
+  scan enable, start on the sibling's place, and enter the sibling's scan chain just ahead of it, so each of three
+  chains grows by three.
+
 Hand-off views
 --------------
 
