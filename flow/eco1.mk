@@ -44,7 +44,7 @@ ECO1_RESULTS := $(ECO1_DIR)/results
 ECO1_FROZEN := signoff/sibillini-eco1.frozen.toml
 
 # write the table of sweep list $(1) to $(2) and compare it with $(3)
-ECO1_FROZEN_ARGS :=
+ECO1_FROZEN_ARGS ?=
 define eco1_frozen_compare
 	python3 flow/eco1_frozen.py $(1) --output $(2) $(ECO1_FROZEN_ARGS)
 	@cmp -s $(2) $(3) || { echo "$(3) differs from this build's sweep: diff $(2) $(3)"; exit 1; }
