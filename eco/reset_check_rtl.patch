@@ -1,6 +1,6 @@
 --- a/rtl/frame_layer.sv
 +++ b/rtl/frame_layer.sv
-@@ -182,9 +182,20 @@
+@@ -182,9 +182,22 @@
      end
    end
  
@@ -12,6 +12,8 @@
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      reset_applied <= 1'b1;
++    end else begin
++      reset_applied <= reset_applied;
 +    end
 +  end
 +
@@ -24,7 +26,7 @@
      end
 --- a/rtl/frame_transmitter.sv
 +++ b/rtl/frame_transmitter.sv
-@@ -777,9 +777,19 @@
+@@ -777,9 +777,21 @@
      end
    end
  
@@ -35,6 +37,8 @@
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      reset_applied <= 1'b1;
++    end else begin
++      reset_applied <= reset_applied;
 +    end
 +  end
 +
