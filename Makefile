@@ -110,7 +110,7 @@ ECO2_CHECK_VARS := FINAL_DEF=$(ECO2_RESULTS)/final.def FINAL_NETLIST=$(ECO2_RESU
 $(SIGNOFF_DB)/eco2.odb: $(ECO2_RESULTS)/final.def flow/def_to_odb.tcl
 	$(def_to_odb)
 
-signoff-run-eco2: eco2-frozen eco2-source eco2-synth $(SIGNOFF_DB)/eco2.odb $(ECO2_RESULTS)/final.gds
+signoff-run-eco2: eco2-frozen eco2-source eco2-synth eco2-gds $(SIGNOFF_DB)/eco2.odb
 	signoff run $(ECO2_CONFIG) -j 8 $(ECO2_SIGNOFF_ARGS)
 
 signoff-eco2: signoff-run-eco2

@@ -23,6 +23,15 @@ foreach lef $::env(ECO1_HOLD_LEFS) {
 read_def $::env(ECO1_HOLD_INPUT)
 set block [ord::get_db_block]
 
+# A layout whose start was read from DEF has no supply rules, so the cells that the ECO added are on
+# no supply net. Give it the rules of the pad ring and grid, and connect every cell.
+if {[info exists ::env(ECO1_SUPPLY_RULES)] && $::env(ECO1_SUPPLY_RULES)} {
+  foreach {net pattern} {VDD vdd VSS vss IOVDD iovdd IOVSS iovss VDD VDD VSS VSS VDD VDD! VDD VDDARRAY! VSS VSS!} {
+    add_global_connection -net $net -pin_pattern "^$pattern\$"
+  }
+  global_connect
+}
+
 # timing figures, extraction and the scenes of both modes
 source [file join [file dirname [info script]] eco_timing.tcl]
 define_timing_scenes
