@@ -199,9 +199,9 @@ change alone, and their last column gives the outcome in release 1.2.
        uncorrectable word whose copies vote for an end ends the discard there. Broken packets gives, for every
        way a packet breaks, where its discard ends.
      - Release 1.2 bench (``test=broken`` run): ``end_flag_one_word`` on both VCs of every lane port,
-       ``end_flag_eop_word``, ``end_flag_middle_word`` and ``end_flag_wrap`` (run 028).
-     - Open in releases 1.0 and 1.1. Met in the release 1.2 bench, where every new test fails on the 1.1 RTL
-       (run 028).
+       ``end_flag_eop_word``, ``end_flag_middle_word`` and ``end_flag_wrap`` (run 029).
+     - Open in releases 1.0 and 1.1. Met in the release 1.2 bench and sign-off bench, where every new test
+       fails on the 1.1 RTL; the 1.2 layout is not signed off (run 029).
    * - F3
      - The held routing of the release 1.1 ECO held every unchanged net as special wiring, which the router spaces
        by the layer's rule only. New wires ran on the next track beside the clock nets drawn with double spacing:
@@ -224,17 +224,17 @@ change alone, and their last column gives the outcome in release 1.2.
        write cycle sets all three wrongly.
      - minor
      - The specification says so. The three copies stay in three registers at the SRAM pins.
-     - The final netlist of release 1.2 (run 028): the three inputs of each receive buffer macro are driven by
+     - The final netlist of release 1.2 (run 029): the three inputs of each receive buffer macro are driven by
        three registers.
-     - Stated in release 1.2.
+     - Stated in release 1.2; the netlist query found three registers (run 029).
    * - E3
      - The change adds flip-flops (the copies after the read), while the draft revision said that no register
        was added and the Scan section gave the 1.0 count.
      - minor
      - The revision and the Scan section give the 9 new flip-flops, which the ECO adds as scan flops on their
        neighbours' clock leaves and chains.
-     - Own scan shift check on the release 1.2 netlist (run 028).
-     - Met if the scan check passes on the 1.2 layout (run 028).
+     - Own scan shift check on the release 1.2 netlist (run 029).
+     - Met: the scan check shifts all 11,322 flops through 24 chains of 471 to 474 (run 029).
    * - E4
      - The specification said that every voter reports a disagreement, and the end flag vote reports none.
      - minor

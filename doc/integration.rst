@@ -25,13 +25,15 @@ ones still empties a field, so software written for 1.0 keeps working. Release 1
 figure names one. Its lane bus windows are its own and lie within 0.040 ns of release 1.0's (Lane pin timing).
 
 Release 1.2 keeps the end flag of every receive-buffer word, so that an uncorrectable word no longer takes the next
-packet on its VC with it (Software). It is an ECO on the routed layout of release 1.1 and is being built, so this
-note gives none of its figures yet.
+packet on its VC with it (Software). It is an ECO on the routed layout of release 1.1, with the pins, pad list and
+outline of release 1.0. Its layout is built but not signed off: its sign-off fails on three clock leaves over the
+fanout limit, one SRAM output net over its load limit and the ECO's own goals (run 029). Do not take its views for
+tape-out.
 
 Each release has views of its own, built by its own command into its own folder, with a sign-off run of its own for
 the parasitics, power and IR drop. The make variable ``RELEASE`` selects the release and is 1.0 unless you set it.
-The sign-off run of the views goes to ``build/signoff/handoff`` for release 1.0 and to
-``build/signoff/handoff-1.1`` for release 1.1.
+The sign-off run of the views goes to ``build/signoff/handoff``, ``build/signoff/handoff-1.1`` or
+``build/signoff/handoff-1.2``.
 
 =======  ============================  =====================  ================================================
 Release  Command                       Views                  Built from
@@ -42,12 +44,12 @@ Release  Command                       Views                  Built from
 1.1      ``make handoff RELEASE=1.1``  ``build/handoff-1.1``  ``build/eco1/results``,
                                                               ``build/signoff-db/eco1.odb`` and
                                                               ``signoff/sibillini-eco1.toml``
-1.2      ``make handoff RELEASE=1.2``  to be built            release 1.2's final layout, final database and
-                                                              sign-off configuration
+1.2      ``make handoff RELEASE=1.2``  ``build/handoff-1.2``  ``build/eco2/results``,
+                                                              ``build/signoff-db/eco2.odb`` and
+                                                              ``signoff/sibillini-eco2.toml``
 =======  ============================  =====================  ================================================
 
-The views of release 1.2 are to be built once its layout exists. Until the hand-off build knows release 1.2,
-``make handoff`` stops with an error for any ``RELEASE`` other than 1.0 and 1.1.
+The views of release 1.2 come from a layout that is not signed off (run 029).
 
 Release 1.1 is signed off (``runs/``, run 027). Its hand-off build (``make handoff RELEASE=1.1`` on the layout of
 run 027) built all 17 views. Its three timing models gave worst setup and hold slacks of +0.072 and +0.243 ns

@@ -11,37 +11,39 @@ with SEC-DED, and triplicated link state and configuration registers.
 
 ## Targets and results
 
-Release 1.0 is signed off, and so is release 1.1, an ECO on its layout. Release 1.2 is being built, and its
-figures will be added when it has been signed off.
+Release 1.0 is signed off, and so is release 1.1, an ECO on its layout. Release 1.2, an ECO on the layout of 1.1,
+is built but not signed off: its sign-off passes 28 checks and fails `electrical` and `goals` (run 029, in the
+project's build folder at `1ce0535`). Its column gives that run's figures.
 
-| Target | Limit | 1.0 (run 017) | 1.1 (run 027) | 1.2 |
+| Target | Limit | 1.0 (run 017) | 1.1 (run 027) | 1.2 (run 029) |
 |---|---|---|---|---|
-| core clock 118 MHz (8.474 ns), setup at the slow corner, functional mode | 0 | +1.070 ns | +0.072 ns | not yet run |
-| hold, every corner and mode | 0 | +0.075 ns (fast) | +0.075 ns (fast) | not yet run |
-| setup in scan shift (20 MHz), slow corner | 0 | +2.202 ns | +2.167 ns | not yet run |
-| sustained line rate, worst of six directions | at least 99% | 99.94% | 99.94% | not yet run |
-| static IR drop at 1.25 times the workload power, six pads a rail, VDD and VSS | 2% per rail | 0.267%, 0.233% (83.47 mW) | 0.268%, 0.233% (83.58 mW) | not yet run |
-| supply EM at 1.25 times the workload power, VDD and VSS | 35% of the DC limit | 12.7%, 10.7% (Metal1 rails) | 12.7%, 11.0% | not yet run |
-| lane_clk insertion, slow corner, from the board's edge | 3.0 ns | 2.58 to 2.87 ns | 2.59 to 2.87 ns | not yet run |
-| core_clk trunk, pad to first buffer | double width, no taper | 0.400 um on Metal2 and Metal3, 0.17% of the DC limit | the same | not yet run |
-| clock wires drawn with a non-default rule | the rule's spacing | kept (run 027) | kept | not yet run |
-| core utilization | 53% at RTL freeze | 53.2% at freeze, 55.9% final | 56.7% final | not yet run |
-| die area | at most 6,589,500 um2 | 6,589,489 um2 | the same, outline kept | not yet run |
-| cells, synthesized and placed | 51,000 logic cells planned | 50,639, 64,428 | 52,910, 67,176 | not yet run |
-| scan chains | 24, balanced within 10% | 24 of 471 to 473 flops, 24 lockup latches | 24 of 471 to 473 flops | not yet run |
-| TMR copies in the final netlist | every protected bit | 98 of 98 | 98 of 98 | not yet run |
-| control outputs after reset, four-state | none unknown | none unknown | none unknown | not yet run |
-| mutants caught, all and control | 85% of 30, 70% of 20 | 93% (28 of 30), 85% (17 of 20) | 93.3%, 90.0% | not yet run |
-| coverage, lines and branches | 90% | 99.0%, 96.0% | 99.04%, 96.31% | not yet run |
-| equivalence with the RTL | pass | pass in functional mode | pass against the patched RTL and its synthesis | not yet run |
-| register match with the RTL (rtl check) | pass | pass, no `[[retimed]]` entry, 4 of 35,563 compare points on random runs (not a full proof) | pass, 2 compare points on random runs (not a full proof) | not yet run |
-| DRC (main deck and density after fill), LVS | clean | 0 markers, clean | 0 markers, clean | not yet run |
-| frozen: ports, pins, pin order, outline, clock tree, placement | kept | (start) | kept, 0 released cells moved, the 850 swept cells listed | not yet run |
-| goal: cells added | at most 3,745 in 1.1 | (start) | 3,598 | not yet run |
-| goal: nets rerouted | at most 5,642 in 1.1 | (start) | 5,592 | not yet run |
+| core clock 118 MHz (8.474 ns), setup at the slow corner, functional mode | 0 | +1.070 ns | +0.072 ns | +0.103 ns |
+| hold, every corner and mode | 0 | +0.075 ns (fast) | +0.075 ns (fast) | +0.075 ns (fast) |
+| setup in scan shift (20 MHz), slow corner | 0 | +2.202 ns | +2.167 ns | +2.167 ns |
+| sustained line rate, worst of six directions | at least 99% | 99.94% | 99.94% | 99.94% |
+| static IR drop at 1.25 times the workload power, six pads a rail, VDD and VSS | 2% per rail | 0.267%, 0.233% (83.47 mW) | 0.268%, 0.233% (83.58 mW) | 0.268%, 0.234% (83.75 mW) |
+| supply EM at 1.25 times the workload power, VDD and VSS | 35% of the DC limit | 12.7%, 10.7% (Metal1 rails) | 12.7%, 11.0% | 12.7%, 11.0% |
+| lane_clk insertion, slow corner, from the board's edge | 3.0 ns | 2.58 to 2.87 ns | 2.59 to 2.87 ns | 2.59 to 2.88 ns |
+| core_clk trunk, pad to first buffer | double width, no taper | 0.400 um on Metal2 and Metal3, 0.17% of the DC limit | the same | the same |
+| clock wires drawn with a non-default rule | the rule's spacing | kept (run 027) | kept | kept |
+| core utilization | 53% at RTL freeze | 53.2% at freeze, 55.9% final | 56.7% final | 57.1% final |
+| die area | at most 6,589,500 um2 | 6,589,489 um2 | the same, outline kept | the same, outline kept |
+| cells, synthesized and placed | 51,000 logic cells planned | 50,639, 64,428 | 52,910, 67,176 | 52,819, 68,744 |
+| scan chains | 24, balanced within 10% | 24 of 471 to 473 flops, 24 lockup latches | 24 of 471 to 473 flops | 24 of 471 to 474 flops, all 11,322 scan flops shift |
+| TMR copies in the final netlist | every protected bit | 98 of 98 | 98 of 98 | 98 of 98 |
+| control outputs after reset, four-state | none unknown | none unknown | none unknown | none unknown |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 93% (28 of 30), 85% (17 of 20) | 93.3%, 90.0% | 93.3%, 90.0% |
+| coverage, lines and branches | 90% | 99.0%, 96.0% | 99.04%, 96.31% | 99.00%, 96.25% |
+| equivalence with the RTL | pass | pass in functional mode | pass against the patched RTL and its synthesis | pass against the patched RTL and its synthesis |
+| register match with the RTL (rtl check) | pass | pass, no `[[retimed]]` entry, 4 of 35,563 compare points on random runs (not a full proof) | pass, 2 compare points on random runs (not a full proof) | pass, 3 of 35,590 compare points on random runs (not a full proof) |
+| DRC (main deck and density after fill), LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
+| frozen: ports, pins, pin order, outline, clock tree, placement | kept | (start) | kept, 0 released cells moved, the 850 swept cells listed | kept, 0 released cells moved, the 545 swept cells and 9 added flip-flops listed |
+| goal: cells added | at most 3,745 in 1.1, 1,735 in 1.2 | (start) | 3,598 | **2,113, missed** |
+| goal: nets rerouted | at most 5,642 in 1.1, 3,877 in 1.2 | (start) | 5,592 | **4,593, missed** |
+| slew, load and fanout limits (electrical) | none over | none over | none over | **3 clock leaves at fanout 11 (at most 8), one SRAM output at 80.2 fF (at most 64)** |
 
 Timing, mutants, coverage, equivalence, register match, die area, cell counts, DRC, LVS, the frozen table and the
-1.1 goals come from sign-off. IR drop, EM, the clock insertion, the trunk, the clock spacing, utilization, scan
+ECO goals come from sign-off. IR drop, EM, the clock insertion, the trunk, the clock spacing, utilization, scan
 chains, TMR copies and the four-state reset come from the project's own checks, and the line rate from the bench's
 `test=workload`. The extra DRC rules are left out, as a release of over 10,000 cells does.
 
@@ -56,7 +58,7 @@ of `region_credit` of router output 1, and one more. In release 1.1, 2 points do
 |---|---|---|---|
 | 1.0 | first release | `3072f44` (release run at `0f46271`, RTL freeze at `996637d`) | signed off (runs 017 to 019) |
 | 1.1 | a write to a statistics counter subtracts the written value, stopping at 0 | `8c75fc4` (record of the clean-checkout sign-off of `74d22af`) | signed off (run 027) |
-| 1.2 | receive-buffer words keep their end flag, so an uncorrectable word never takes the next packet with it (Design review, F2) | sources at `d126a5b` | in progress |
+| 1.2 | receive-buffer words keep their end flag, so an uncorrectable word never takes the next packet with it (Design review, F2) | `1ce0535` (layout and sign-off of run 029) | not signed off: `electrical` and `goals` fail (`signoff/pending`) |
 
 Release 1.0 froze its RTL at `996637d`, and no RTL file has changed since. Its outline was fixed at RTL freeze (die
 2,567 x 2,567 um, core 1,846.56 x 1,840.86 um), as the specification derives it. `make signoff` from a clean
@@ -77,10 +79,21 @@ PASS for both releases with 9 of 9 own checks on each layout. Release 1.0's reco
 release 1.1's was written and committed as `8c75fc4`. `signoff run signoff/sibillini-eco1.toml --release` then
 passed at `8c75fc4` (30 checks, record 22 of 22 within 2%), and `make handoff RELEASE=1.1` built its 17 views on
 the same layout. Run 027 also keeps the clock nets' non-default spacing in the held routing (an own check had found
-9 ECO wires at default spacing beside clock nets in run 026) and sharpens the 1.1 bench. `signoff/pending` holds no
-row. The integration notes (Releases) describe how the ECO is built.
+9 ECO wires at default spacing beside clock nets in run 026) and sharpens the 1.1 bench. The integration notes (Releases) describe how the ECO is built.
 
-Release 1.2 is a functional ECO on the routed layout of release 1.1. Its layout and sign-off are being built.
+Release 1.2 is a functional ECO on the routed layout of release 1.1. Each receive-buffer word keeps three copies
+of its end flag beside the code, and an uncorrectable word whose copies vote for an end ends the discard there
+(specification, Revisions). Its patches in `eco/` apply after release 1.1's, and `make eco2-gds` runs release
+1.1's ECO stages again on 1.1's final database (integration notes, Building release 1.2). The ECO adds 1,437 cells
+and 9 scan flip-flops and sweeps 545 cells; its patched netlist was proved equal to the 1.2 RTL. `make signoff-1.2
+ECO2_SIGNOFF_ARGS=--record` in the project's build folder (run 029) gave SIGNOFF FAIL: 28 checks pass, timing,
+DRC, LVS, equivalence, register match, mutants, coverage and the frozen table among them. Three clock leaves drive
+11 registers where the limit is 8, one new SRAM output net carries 80.2 fF where the limit is 64, and the repair of
+the router's state paths took cells added and nets rerouted past their goals. `signoff/pending` lists both with
+their causes. The record of that run was not kept, and the `--release` run and a clean-checkout `make signoff` of
+all three releases were not made. Release 1.1, rebuilt in a separate build folder with the changed ECO scripts,
+gave its released final DEF and netlist again (SHA-256 `8b6bd558...`, `0537ef82...`), and release 1.0's stage
+inputs did not change.
 
 ## Open
 
@@ -88,27 +101,40 @@ Release 1.2 is a functional ECO on the routed layout of release 1.1. Its layout 
   channels, which is the corrected planned size.
 - The protocol models (`make model`) run outside CI and were last run at RTL freeze, not in the closing run.
 - Flat timing across a hierarchy does not apply, since the chip is one level with no hardened partition.
-- The register match is not a full proof on either release (4 and 2 compare points on random runs, see above).
+- The register match is not a full proof on any release (4, 2 and 3 compare points on random runs, see above).
+- Release 1.2 is not signed off. Its sign-off fails `electrical` (three clock leaves at fanout 11, one SRAM output
+  net at 80.2 fF) and `goals` (cells added 2,113 of at most 1,735, nets rerouted 4,593 of at most 3,877). The
+  electrical fix, a clock leaf with room for each new flip-flop and a buffer at each SRAM output that the ECO newly
+  reads, is not yet run. Its `--release` run, its hand-off views from a signed-off layout and a clean-checkout
+  `make signoff` of all three releases were not made.
+- In release 1.2 the end flag vote cannot be tested from the pins, since `INJECT` flips check bits only (Design
+  review, E1).
 - In releases 1.0 and 1.1, a one-word packet whose only receive-buffer word is uncorrectable takes the next packet
-  on its VC with it (Design review, F2). The specification and the integration notes say so, and no test can aim
-  at a behaviour that no requirement decides. Release 1.2, in progress, fixes it.
+  on its VC with it (Design review, F2). The specification and the integration notes say so. Release 1.2 fixes it
+  in its RTL and bench, and its layout is not yet signed off.
 - Release 1.1 setup margin is +0.072 ns at the slow corner, on the scrub counter's path, whose nets the held
   routing routes again around the held wiring (+0.192 ns before held routing, run 023).
 - The release 1.1 port 3 receive window lies up to 0.040 ns later than in release 1.0, because ECO wires run beside
   two `lane_clk` branch nets that carry no spacing rule. The integration notes give both tables.
 - Release 1.1 bench: "clear wins over an increment" on `TMR_STATUS` cannot be aimed from the pins (run 027 gives
   the reason). The `PORT_STATS` counts that `counter_limits` expects for a cable drop rest on the design's observed
-  behaviour, not on the specification. `reset_phase` with random start values stops at 4 ns on the
-  `transmit_fifo_room` assertion for seed 4, and the bench runs seed 3. The `refill_failure` coincidence of control
+  behaviour, not on the specification. In releases 1.0 and 1.1 `reset_phase` with random start values stops at
+  4 ns on the `transmit_fifo_room` assertion for seed 4, which samples before a reset that is low from time zero
+  reaches the frame layer; release 1.2 holds that check and the transmitter's read check off until a reset has
+  arrived, and `make check-reset-seeds` passes 16 seeds (run 029). The `refill_failure` coincidence of control
   mutant 107 was confirmed only in a probe build with hierarchical references.
 - Mutants: in release 1.0, the two of 30 that survive (a queued count that is also cleared while the link is down,
   and one stuck copy of a lane reset synchronizer that the voted reload hides) cannot be reached at the pins. In
-  release 1.1, mutants 2, 29, 93 and 100 survive. `runs/015-mutant-tests.rst` gives the reasons, and
+  releases 1.1 and 1.2, mutants 2, 29, 93 and 100 survive. `runs/015-mutant-tests.rst` gives the reasons, and
   `reset_round_trip` was aimed at 93 and showed that it leaves no delay at the pins.
 - The clock spacing check compares wires and patches, not vias.
 - Set-up lines of `flow/eco.tcl` and `flow/eco1_patch.tcl`, and the route and antenna loop of
   `flow/eco1_hold_route.tcl` and `flow/eco1_patch.tcl`, repeat each other. Sharing them would change the stage
-  inputs of the signed-off layout, so they stay as they are until the next layout change.
+  inputs of the signed-off layout, so they stay as they are until the next layout change. `flow/eco1_hold_route.tcl`
+  still opens with a summary of its steps, for the same reason.
+- The ECO stages redo a stage when a file's date changes, not only its content: a synthesis that rewrites an equal
+  netlist restarts the cone and every stage after it. Run 029 says where the build folder's dates were set back
+  by hand after byte-equal rewrites.
 
 ## Documents
 
