@@ -164,7 +164,7 @@ Own checks
 
 The sign-off's failure stopped ``make signoff-1.2`` before the project's own checks, which then ran with release
 1.2's variables on its final DEF, netlist and sign-off run (``make eco1-own-checks`` with ``ECO2_CHECK_VARS`` and
-``RELEASE_CHECKS=check-reset-seeds``):
+``RELEASE_CHECKS=check-reset-seeds``), and passed 10 of 10:
 
 .. code-block:: text
 

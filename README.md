@@ -89,7 +89,8 @@ and 9 scan flip-flops and sweeps 545 cells; its patched netlist was proved equal
 ECO2_SIGNOFF_ARGS=--record` in the project's build folder (run 029) gave SIGNOFF FAIL: 28 checks pass, timing,
 DRC, LVS, equivalence, register match, mutants, coverage and the frozen table among them. Three clock leaves drive
 11 registers where the limit is 8, one new SRAM output net carries 80.2 fF where the limit is 64, and the repair of
-the router's state paths took cells added and nets rerouted past their goals. `signoff/pending` lists both with
+the router's state paths took cells added and nets rerouted past their goals. The project's own checks pass 10 of
+10 on its layout. `signoff/pending` lists both with
 their causes. The record of that run was not kept, and the `--release` run and a clean-checkout `make signoff` of
 all three releases were not made. Release 1.1, rebuilt in a separate build folder with the changed ECO scripts,
 gave its released final DEF and netlist again (SHA-256 `8b6bd558...`, `0537ef82...`), and release 1.0's stage
@@ -158,12 +159,14 @@ layout, simulation and equivalence live in `tools/`, and `tools/README.rst` name
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, the release 1.1 bench on the patched copy, the frozen table's own tests, reference model tests, router burst bench, synthesis, placement, equivalence, early sign-off in both modes, floorplan check; `.ci/run` passed 10 of 10 steps in 7 min 44 s in a fresh clone of `8c75fc4` with an empty `HOME`, the held routing's own tests included |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, the release 1.1 and 1.2 benches on their patched copies, the 16 reset seeds, the frozen table's own tests, reference model tests, router burst bench, synthesis, placement, equivalence, early sign-off in both modes, floorplan check; `.ci/run` passed 12 of 12 steps in 12 min 27 s in a fresh clone of `1ce0535` with an empty `HOME`, with the release 1.2 bench and `check-reset-seeds` |
 | `make synth` | synthesized netlist in `build/synth` |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | each layout stage in `build/flow/results`, restarting from the stage whose inputs changed |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
-| `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks, for release 1.0 and then release 1.1 |
-| `make eco1-gds`, `make signoff-eco1` | release 1.1 alone: its layout in `build/eco1`, and its sign-off and own checks (stages in the integration notes) |
-| `make handoff`, `make handoff RELEASE=1.1` | the hand-off views of release 1.0 in `build/handoff`, and of release 1.1 in `build/handoff-1.1` |
+| `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks, for releases 1.0, 1.1 and 1.2 in turn |
+| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | one release's sign-off and own checks |
+| `make eco1-gds`, `make eco2-gds` | the layout of release 1.1 in `build/eco1`, or of release 1.2 in `build/eco2` (stages in the integration notes) |
+| `make check-reset-seeds` | `reset_phase` of the release 1.2 bench from 16 random start states |
+| `make handoff`, `make handoff RELEASE=1.1`, `make handoff RELEASE=1.2` | the hand-off views of a release in `build/handoff`, `build/handoff-1.1` or `build/handoff-1.2` |
 
 Make `build/` a link to a folder outside the checkout if you like; every result is rebuilt from committed files.
