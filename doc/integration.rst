@@ -49,7 +49,9 @@ Release  Command                       Views                  Built from
                                                               ``signoff/sibillini-eco2.toml``
 =======  ============================  =====================  ================================================
 
-The views of release 1.2 come from a layout that is not signed off (run 029).
+The views of release 1.2 come from a layout that is not signed off (run 029). ``make handoff RELEASE=1.2`` built
+all 17 of them there in 13 min 47 s, and its lane windows (``lane_windows.txt``) lie within 0.017 ns of release
+1.1's, for example the port 1 receive window at the slow corner at 1.324 ns setup and 1.018 ns hold.
 
 Release 1.1 is signed off (``runs/``, run 027). Its hand-off build (``make handoff RELEASE=1.1`` on the layout of
 run 027) built all 17 views. Its three timing models gave worst setup and hold slacks of +0.072 and +0.243 ns

@@ -177,6 +177,9 @@ The sign-off's failure stopped ``make signoff-1.2`` before the project's own che
    clock_spacing: PASS: every wire drawn with a rule keeps its spacing to the wires of 69127 other nets
    clock_report: lane_clk insertion 2.590 to 2.883 ns at 1479 registers (func, slow)
 
+``make handoff RELEASE=1.2`` then built all 17 views in 13 min 47 s. Its lane windows lie within 0.017 ns of
+release 1.1's (port 1 receive hold at the slow corner, 1.018 ns against 1.001 ns).
+
 Not run
 -------
 

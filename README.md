@@ -106,8 +106,8 @@ inputs did not change.
 - Release 1.2 is not signed off. Its sign-off fails `electrical` (three clock leaves at fanout 11, one SRAM output
   net at 80.2 fF) and `goals` (cells added 2,113 of at most 1,735, nets rerouted 4,593 of at most 3,877). The
   electrical fix, a clock leaf with room for each new flip-flop and a buffer at each SRAM output that the ECO newly
-  reads, is not yet run. Its `--release` run, its hand-off views from a signed-off layout and a clean-checkout
-  `make signoff` of all three releases were not made.
+  reads, is not yet run. Its `--release` run and a clean-checkout `make signoff` of all three releases were not made;
+  `make handoff RELEASE=1.2` built its 17 views on the unsigned layout.
 - In release 1.2 the end flag vote cannot be tested from the pins, since `INJECT` flips check bits only (Design
   review, E1).
 - In releases 1.0 and 1.1, a one-word packet whose only receive-buffer word is uncorrectable takes the next packet
