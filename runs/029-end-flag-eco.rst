@@ -90,9 +90,10 @@ held routing                               6 rounds (2,140, 103, 91, 6, 1 and 0 
 =========================================  ==============================================================
 
 The patched netlist was proved equal to the release 1.2 RTL by the project's equivalence rule before repair
-(EQUIVALENT, 22 s). Release 1.1 was rebuilt in a separate build folder with the changed ECO scripts: its final DEF
-and netlist have the released SHA-256 (``8b6bd558...``, ``0537ef82...``), and release 1.0's stage inputs did not
-change.
+(EQUIVALENT, 22 s). Release 1.1 was rebuilt in a separate build folder with the ECO scripts of ``cb05111``: its
+final DEF and netlist have the released SHA-256 (``8b6bd558...``, ``0537ef82...``), and release 1.0's stage inputs
+did not change. The held routing's database step gained its supply rules later (``1ce0535``), behind a switch
+that only release 1.2 sets; release 1.1 was not rebuilt again after that.
 
 The held routing's database step also gives the layout the supply rules of the pad ring and grid. Release 1.1's
 final layout was read from DEF and has none, so in a first sign-off of this layout the grid check found the added
