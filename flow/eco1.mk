@@ -69,6 +69,12 @@ check-own-tests-eco1:
 	grep -q "the 2 new registers join the clock tree" $(ECO1_FROZEN_OUT)/good.toml
 	grep -q 'start = "build/signoff-db/eco1.odb"' $(ECO1_FROZEN_OUT)/good.toml
 	$(EXPECT_FAIL) "or a swept cell" $(call eco1_frozen,good) --added $(ECO1_FROZEN_CASES)/added_swept.txt
+	$(call eco1_frozen,good) --added $(ECO1_FROZEN_CASES)/added.txt --clock-buffers $(ECO1_FROZEN_CASES)/clock.txt
+	grep -q "on 1 copy of its leaf buffer" $(ECO1_FROZEN_OUT)/good.toml
+	grep -q "^  'eco2_clkbuf_leaf_1_clk',$$" $(ECO1_FROZEN_OUT)/good.toml
+	$(EXPECT_FAIL) "or an added register" $(call eco1_frozen,good) --added $(ECO1_FROZEN_CASES)/added.txt \
+	  --clock-buffers $(ECO1_FROZEN_CASES)/added.txt
+	$(EXPECT_FAIL) "but no register was added" $(call eco1_frozen,good) --clock-buffers $(ECO1_FROZEN_CASES)/clock.txt
 	$(MAKE) --no-print-directory check-own-tests-eco1-hold
 
 eco1-frozen-case:

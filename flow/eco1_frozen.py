@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--start", default="build/signoff-db/final.odb", help="layout that the ECO starts from")
     parser.add_argument("--logic", default="of the old counter logic", help="what the swept gates computed")
     parser.add_argument("--added", help="list of the registers that the ECO added, one a line")
+    parser.add_argument("--clock-buffers", help="list of the clock leaf buffers that the ECO copied for its new registers, one a line")
     parser.add_argument("--target", default="eco1", help="prefix of the make targets that build the ECO")
     args = parser.parse_args()
 
@@ -47,15 +48,29 @@ def main():
         if len(set(added) | set(cells)) != len(added) + len(cells):
             sys.exit(f"eco1_frozen: {args.added} lists a cell twice or a swept cell")
 
+    clock = []
+    if args.clock_buffers:
+        if not added:
+            sys.exit(f"eco1_frozen: {args.clock_buffers} names clock buffers, but no register was added")
+        with open(args.clock_buffers) as file:
+            clock = [line.strip() for line in file if line.strip()]
+        if len(set(clock) | set(added) | set(cells)) != len(clock) + len(added) + len(cells):
+            sys.exit(f"eco1_frozen: {args.clock_buffers} lists a cell twice, a swept cell or an added register")
+
     with open(args.output, "w") as file:
         file.write(HEADER.format(start=args.start, target=args.target))
         diode_text = f" and {diodes} antenna diodes on their nets" if diodes else ""
         added_text = (f"; the {len(added)} new registers join the clock tree on their siblings' leaves"
                       if added else "")
+        if clock:
+            copies = "copy" if len(clock) == 1 else "copies"
+            added_text = (f"; the {len(added)} new registers join the clock tree beside their siblings, where a "
+                          f"sibling's leaf had no room on {len(clock)} {copies} of its leaf buffer, driven from the "
+                          f"same net as the buffer copied")
         file.write(f'reason = "no register reads these {len(cells) - diodes} gates {args.logic}{diode_text} '
                    f'once the changed registers take their new cones: the ECO sweeps them as dead{added_text}"\n')
         file.write("except = [\n")
-        for name in sorted(cells) + sorted(added):
+        for name in sorted(cells) + sorted(added) + sorted(clock):
             file.write(f"  '{name}',\n")
         file.write("]\n")
     print(f"eco1_frozen: {len(cells)} swept cells into {args.output}")

@@ -173,6 +173,70 @@ foreach register $eco1_new_registers {
   lappend added_registers [list $inst $sibling]
 }
 
+# A new register stays on its sibling's clock leaf while that leaf keeps within the cells' fanout
+# limit. Where it would not, the new registers of that leaf go onto a copy of its buffer, driven from
+# the same net and placed beside it, so that they see the leaf's delay and no leaf grows past the
+# limit. Release 1.2's first layout put three registers on each full leaf (11 sinks, run 029).
+set clock_fanout_limit 8
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+set leaf_groups {}
+foreach added $added_registers {
+  dict lappend leaf_groups [[cell_pin [lindex $added 0] CLK] getNet] [lindex $added 0]
+}
+set clock_buffers {}
+dict for {leaf group} $leaf_groups {
+  if {[input_count $leaf] <= $clock_fanout_limit} {
+    continue
+  }
+  set leaf_buffer NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq "NULL" || [llength [$leaf_buffer getITerms]] == 0} {
+    utl::error FLW 67 "ECO: clock leaf [$leaf getName] has no driving cell to copy."
+  }
+  set buffer_input NULL
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffer_input $iterm
+    }
+  }
+  set parent [$buffer_input getNet]
+  if {[input_count $parent] + 1 > $clock_fanout_limit} {
+    utl::error FLW 68 "ECO: [$parent getName] has no room for a copy of [$leaf_buffer getName]."
+  }
+  set copy [odb::dbInst_create $block [$leaf_buffer getMaster] ${prefix}_[$leaf_buffer getName]]
+  $copy setLocation {*}[$leaf_buffer getLocation]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block ${prefix}_[$leaf getName]]
+  $copy_net setSigType CLOCK
+  [cell_pin $copy [[$buffer_input getMTerm] getName]] connect $parent
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $copy_net
+    }
+  }
+  foreach inst $group {
+    [cell_pin $inst CLK] disconnect
+    [cell_pin $inst CLK] connect $copy_net
+  }
+  if {[input_count $copy_net] > $clock_fanout_limit} {
+    utl::error FLW 69 "ECO: [$copy_net getName] drives [input_count $copy_net] registers."
+  }
+  lappend clock_buffers $copy
+}
+puts "eco1: [llength $clock_buffers] clock leaf buffers copied for the new registers"
+
 # connect the registers to the new cones
 foreach register $registers {
   lassign $register inst data_net
@@ -182,6 +246,53 @@ foreach register $registers {
   [cell_pin $inst D] connect [dict get $net_map $data_net]
 }
 puts "eco1: [llength $new_cells] cells, [llength $added_registers] registers and $net_count nets added, [llength $registers] registers connected"
+
+# A macro output that no released cell read and that the cone now reads gets a buffer at its pin, so
+# that the macro drives a short wire and the buffer the run to the cone: the port 2 receive-buffer
+# SRAM drove 80 fF (at most 64) over 180 um in release 1.2's first layout (run 029).
+set macro_buffer_master [$db findMaster sg13g2_buf_2]
+set macro_buffers {}
+foreach leaf $eco1_leaves {
+  lassign $leaf net_name driver_name pin
+  set driver [released_cell $driver_name]
+  if {[[$driver getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set net [dict get $net_map $net_name]
+  if {![dict exists $nets_before [$net getName]] \
+    || [dict get $nets_before [$net getName]] ne [list "[$driver getName]/$pin"]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer_master ${prefix}_macro_buffer_[llength $macro_buffers]]
+  set buffer_net [odb::dbNet_create $block ${prefix}_macro_net_[llength $macro_buffers]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [cell_pin $buffer A] connect $net
+  [cell_pin $buffer X] connect $buffer_net
+  # just outside the macro's edge at the pin
+  set pin_box [[cell_pin $driver $pin] getBBox]
+  set macro_box [$driver getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set height [$macro_buffer_master getHeight]
+  if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+    set y [expr {[$macro_box yMin] - 2 * $height}]
+  } else {
+    set y [expr {[$macro_box yMax] + $height}]
+  }
+  $buffer setLocation [expr {$pin_x - [$macro_buffer_master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers $buffer
+}
+puts "eco1: [llength $macro_buffers] buffers at macro outputs that the cone newly reads"
 
 # Return 1 for a cell that the sweep may take out: logic, buffers and antenna diodes, never
 # registers, latches, clock gates, macros, pads or cells held for the clock tree.
@@ -277,6 +388,11 @@ foreach added $added_registers {
   puts $added_file [[lindex $added 0] getName]
 }
 close $added_file
+set clock_file [open [file join $output_dir eco1_clock_buffers.txt] w]
+foreach inst $clock_buffers {
+  puts $clock_file [$inst getName]
+}
+close $clock_file
 
 # Place each new cell at the mean of the changed registers that it feeds, so that each cone gathers
 # beside its registers and only the leaf nets run far. Placed at the mean of their neighbours, cones
@@ -350,6 +466,9 @@ foreach inst $new_cells {
 foreach added $added_registers {
   lassign $added inst sibling
   dict set positions [$inst getName] [$sibling getLocation]
+}
+foreach inst [concat $clock_buffers $macro_buffers] {
+  dict set positions [$inst getName] [$inst getLocation]
 }
 
 # connect the supplies of the new cells
@@ -455,6 +574,8 @@ lappend lines [format "%-34s %d" "cone cells added" [llength $new_cells]]
 lappend lines [format "%-34s %d" "nets added" $net_count]
 lappend lines [format "%-34s %d" "registers reconnected" [expr {[llength $registers] - [llength $added_registers]}]]
 lappend lines [format "%-34s %d" "registers added" [llength $added_registers]]
+lappend lines [format "%-34s %d" "clock leaf buffers copied" [llength $clock_buffers]]
+lappend lines [format "%-34s %d" "buffers at macro outputs" [llength $macro_buffers]]
 lappend lines [format "%-34s %d" "cells swept" [llength $swept_cells]]
 lappend lines [format "%-34s %d" "nets swept" $swept_nets]
 lappend lines [format "%-34s %d" "released cells moved" $moved]

@@ -11,7 +11,7 @@ ECO2_FROZEN := signoff/sibillini-eco2.frozen.toml
 # would take from the command line as targets, so they go in the environment, as does the request for
 # supply rules: release 1.1's final layout was read from DEF and has none.
 ECO2_MAKE = ECO1_SUPPLY_RULES=1 ECO1_FROZEN_ARGS="--start build/signoff-db/eco1.odb --logic 'of the logic that the change replaced' \
-  --added $(ECO2_RESULTS)/eco1_added.txt --target eco2" $(MAKE) --no-print-directory ECO1_RELEASE=1.2 ECO1_DIR=$(ECO2_DIR) ECO1_PATCHES="$(ECO2_PATCHES)" \
+  --added $(ECO2_RESULTS)/eco1_added.txt --clock-buffers $(ECO2_RESULTS)/eco1_clock_buffers.txt --target eco2" $(MAKE) --no-print-directory ECO1_RELEASE=1.2 ECO1_DIR=$(ECO2_DIR) ECO1_PATCHES="$(ECO2_PATCHES)" \
   ECO1_START=$(ECO1_RESULTS)/final ECO1_REGISTERS=flow/eco2_registers.txt ECO1_PREFIX=eco2 ECO1_GUIDE_DB=$(ECO1_RESULTS)/eco.odb \
   ECO1_MATCH_LIBERTY=$(ECO_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   ECO1_FROZEN=$(ECO2_FROZEN) \
