@@ -231,8 +231,8 @@ change alone, and their last column gives the outcome in release 1.2.
      - The change adds flip-flops (the copies after the read), while the draft revision said that no register
        was added and the Scan section gave the 1.0 count.
      - minor
-     - The revision and the Scan section give the 9 new flip-flops, which the ECO adds as scan flops on their
-       neighbours' clock leaves and chains.
+     - The revision and the Scan section give the 9 new flip-flops, which the ECO adds as scan flops in their
+       neighbours' chains, clocked from copies of their neighbours' leaf buffers.
      - Own scan shift check on the release 1.2 netlist (run 029).
      - Met: the scan check shifts all 11,322 flops through 24 chains of 471 to 474 (run 029).
    * - E4

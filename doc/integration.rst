@@ -117,9 +117,15 @@ release 1.1:
   run (the open synthesis tool's) has proved the two equal from their shared registers. About one in six value
   matches is refuted and left out. With structure alone the cone held 5,308 cells and its routing did not close
   around the router.
-- The 9 new flip-flops (the end flag copies after the read) take their sibling's master, clock leaf, reset and
-  scan enable, start on the sibling's place, and enter the sibling's scan chain just ahead of it, so each of three
-  chains grows by three.
+- The 9 new flip-flops (the end flag copies after the read) take their sibling's master, reset and scan enable,
+  start on the sibling's place, and enter the sibling's scan chain just ahead of it, so each of three chains grows
+  by three. A new flip-flop takes its sibling's clock leaf only while that leaf stays within the cells' fanout
+  limit of 8. The three siblings' leaves drove 8, 8 and 7 flip-flops, so the ECO copies each of their buffers, with
+  the same master, onto the same parent net beside it, and the three new flip-flops of that port hang on the copy.
+  The parent nets then drive 7, 6 and 8 cells.
+- Each SRAM output that no released cell read and that the cone now reads (bits 43 to 45 of each receive buffer,
+  9 pins) gets a buffer just outside the macro at its pin, so that the SRAM drives a short wire. Without it, one
+  such output drove 80 fF over about 180 um, against its limit of 64 fF (run 029).
 
 Hand-off views
 --------------
