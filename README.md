@@ -12,35 +12,35 @@ with SEC-DED, and triplicated link state and configuration registers.
 ## Targets and results
 
 Release 1.0 is signed off, and so is release 1.1, an ECO on its layout. Release 1.2, an ECO on the layout of 1.1,
-is built but not signed off: its sign-off passes 28 checks and fails `electrical` and `goals` (run 029, in the
-project's build folder at `1ce0535`). Its column gives that run's figures.
+is built but not signed off: its sign-off passes every check but `goals`, whose row stands open in
+`signoff/pending` (run 030, in the project's build folder at `53c11a1`). Its column gives that run's figures.
 
-| Target | Limit | 1.0 (run 017) | 1.1 (run 027) | 1.2 (run 029) |
+| Target | Limit | 1.0 (run 017) | 1.1 (run 027) | 1.2 (run 030) |
 |---|---|---|---|---|
-| core clock 118 MHz (8.474 ns), setup at the slow corner, functional mode | 0 | +1.070 ns | +0.072 ns | +0.103 ns |
+| core clock 118 MHz (8.474 ns), setup at the slow corner, functional mode | 0 | +1.070 ns | +0.072 ns | +0.099 ns |
 | hold, every corner and mode | 0 | +0.075 ns (fast) | +0.075 ns (fast) | +0.075 ns (fast) |
 | setup in scan shift (20 MHz), slow corner | 0 | +2.202 ns | +2.167 ns | +2.167 ns |
 | sustained line rate, worst of six directions | at least 99% | 99.94% | 99.94% | 99.94% |
-| static IR drop at 1.25 times the workload power, six pads a rail, VDD and VSS | 2% per rail | 0.267%, 0.233% (83.47 mW) | 0.268%, 0.233% (83.58 mW) | 0.268%, 0.234% (83.75 mW) |
+| static IR drop at 1.25 times the workload power, six pads a rail, VDD and VSS | 2% per rail | 0.267%, 0.233% (83.47 mW) | 0.268%, 0.233% (83.58 mW) | 0.269%, 0.234% (83.76 mW) |
 | supply EM at 1.25 times the workload power, VDD and VSS | 35% of the DC limit | 12.7%, 10.7% (Metal1 rails) | 12.7%, 11.0% | 12.7%, 11.0% |
 | lane_clk insertion, slow corner, from the board's edge | 3.0 ns | 2.58 to 2.87 ns | 2.59 to 2.87 ns | 2.59 to 2.88 ns |
 | core_clk trunk, pad to first buffer | double width, no taper | 0.400 um on Metal2 and Metal3, 0.17% of the DC limit | the same | the same |
 | clock wires drawn with a non-default rule | the rule's spacing | kept (run 027) | kept | kept |
-| core utilization | 53% at RTL freeze | 53.2% at freeze, 55.9% final | 56.7% final | 57.1% final |
+| core utilization | 53% at RTL freeze | 53.2% at freeze, 55.9% final | 56.7% final | 57.2% final |
 | die area | at most 6,589,500 um2 | 6,589,489 um2 | the same, outline kept | the same, outline kept |
-| cells, synthesized and placed | 51,000 logic cells planned | 50,639, 64,428 | 52,910, 67,176 | 52,819, 68,744 |
+| cells, synthesized and placed | 51,000 logic cells planned | 50,639, 64,428 | 52,910, 67,176 | 52,819, 68,764 |
 | scan chains | 24, balanced within 10% | 24 of 471 to 473 flops, 24 lockup latches | 24 of 471 to 473 flops | 24 of 471 to 474 flops, all 11,322 scan flops shift |
 | TMR copies in the final netlist | every protected bit | 98 of 98 | 98 of 98 | 98 of 98 |
 | control outputs after reset, four-state | none unknown | none unknown | none unknown | none unknown |
 | mutants caught, all and control | 85% of 30, 70% of 20 | 93% (28 of 30), 85% (17 of 20) | 93.3%, 90.0% | 93.3%, 90.0% |
 | coverage, lines and branches | 90% | 99.0%, 96.0% | 99.04%, 96.31% | 99.00%, 96.25% |
 | equivalence with the RTL | pass | pass in functional mode | pass against the patched RTL and its synthesis | pass against the patched RTL and its synthesis |
-| register match with the RTL (rtl check) | pass | pass, no `[[retimed]]` entry, 4 of 35,563 compare points on random runs (not a full proof) | pass, 2 compare points on random runs (not a full proof) | pass, 3 of 35,590 compare points on random runs (not a full proof) |
+| register match with the RTL (rtl check) | pass | pass, no `[[retimed]]` entry, 4 of 35,563 compare points on random runs (not a full proof) | pass, 2 compare points on random runs (not a full proof) | pass, 4 of 35,590 compare points on random runs (not a full proof) |
 | DRC (main deck and density after fill), LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
-| frozen: ports, pins, pin order, outline, clock tree, placement | kept | (start) | kept, 0 released cells moved, the 850 swept cells listed | kept, 0 released cells moved, the 545 swept cells and 9 added flip-flops listed |
-| goal: cells added | at most 3,745 in 1.1, 1,735 in 1.2 | (start) | 3,598 | **2,113, missed** |
-| goal: nets rerouted | at most 5,642 in 1.1, 3,877 in 1.2 | (start) | 5,592 | **4,593, missed** |
-| slew, load and fanout limits (electrical) | none over | none over | none over | **3 clock leaves at fanout 11 (at most 8), one SRAM output at 80.2 fF (at most 64)** |
+| frozen: ports, pins, pin order, outline, clock tree, placement | kept | (start) | kept, 0 released cells moved, the 850 swept cells listed | kept, 0 released cells moved, the 545 swept cells, 9 added flip-flops and 3 copied clock leaf buffers listed |
+| goal: cells added | at most 3,745 in 1.1, 1,735 in 1.2 | (start) | 3,598 | **2,133, missed** |
+| goal: nets rerouted | at most 5,642 in 1.1, 3,877 in 1.2 | (start) | 5,592 | **4,636, missed** |
+| slew, load and fanout limits (electrical) | none over | none over | none over | none over |
 
 Timing, mutants, coverage, equivalence, register match, die area, cell counts, DRC, LVS, the frozen table and the
 ECO goals come from sign-off. IR drop, EM, the clock insertion, the trunk, the clock spacing, utilization, scan
@@ -49,8 +49,8 @@ chains, TMR copies and the four-state reset come from the project's own checks, 
 
 Sign-off's register match notes that it is not a full proof on either release. In release 1.0, 4 of 35,563 compare
 points rest on random runs of 20,000 cycles: bit 0 of `frame_crc` in the frame receivers of ports 2 and 3, bit 7
-of `region_credit` of router output 1, and one more. In release 1.1, 2 points do. Run 014 lists only the
-`frame_crc[0]` pair.
+of `region_credit` of router output 1, and one more. In release 1.1, 2 points do, and in release 1.2 4 (3 in run
+029). Run 014 lists only the `frame_crc[0]` pair.
 
 ## Releases
 
@@ -58,7 +58,7 @@ of `region_credit` of router output 1, and one more. In release 1.1, 2 points do
 |---|---|---|---|
 | 1.0 | first release | `3072f44` (release run at `0f46271`, RTL freeze at `996637d`) | signed off (runs 017 to 019) |
 | 1.1 | a write to a statistics counter subtracts the written value, stopping at 0 | `8c75fc4` (record of the clean-checkout sign-off of `74d22af`) | signed off (run 027) |
-| 1.2 | receive-buffer words keep their end flag, so an uncorrectable word never takes the next packet with it (Design review, F2) | `1ce0535` (layout and sign-off of run 029) | not signed off: `electrical` and `goals` fail (`signoff/pending`) |
+| 1.2 | receive-buffer words keep their end flag, so an uncorrectable word never takes the next packet with it (Design review, F2) | `53c11a1` (layout and sign-off of run 030) | not signed off: `goals` open (`signoff/pending`) |
 
 Release 1.0 froze its RTL at `996637d`, and no RTL file has changed since. Its outline was fixed at RTL freeze (die
 2,567 x 2,567 um, core 1,846.56 x 1,840.86 um), as the specification derives it. `make signoff` from a clean
@@ -84,17 +84,18 @@ the same layout. Run 027 also keeps the clock nets' non-default spacing in the h
 Release 1.2 is a functional ECO on the routed layout of release 1.1. Each receive-buffer word keeps three copies
 of its end flag beside the code, and an uncorrectable word whose copies vote for an end ends the discard there
 (specification, Revisions). Its patches in `eco/` apply after release 1.1's, and `make eco2-gds` runs release
-1.1's ECO stages again on 1.1's final database (integration notes, Building release 1.2). The ECO adds 1,437 cells
-and 9 scan flip-flops and sweeps 545 cells; its patched netlist was proved equal to the 1.2 RTL. `make signoff-1.2
-ECO2_SIGNOFF_ARGS=--record` in the project's build folder (run 029) gave SIGNOFF FAIL: 28 checks pass, timing,
-DRC, LVS, equivalence, register match, mutants, coverage and the frozen table among them. Three clock leaves drive
-11 registers where the limit is 8, one new SRAM output net carries 80.2 fF where the limit is 64, and the repair of
-the router's state paths took cells added and nets rerouted past their goals. The project's own checks pass 10 of
-10 on its layout. `signoff/pending` lists both with
-their causes. The record of that run was not kept, and the `--release` run and a clean-checkout `make signoff` of
-all three releases were not made. Release 1.1, rebuilt in a separate build folder with the changed ECO scripts,
-gave its released final DEF and netlist again (SHA-256 `8b6bd558...`, `0537ef82...`), and release 1.0's stage
-inputs did not change.
+1.1's ECO stages again on 1.1's final database (integration notes, Building release 1.2). The ECO adds 1,437 cone
+cells, 9 scan flip-flops, 3 copies of full clock leaf buffers for them and 9 buffers at newly read SRAM outputs,
+and sweeps 545 cells; its patched netlist was proved equal to the 1.2 RTL. Run 029's sign-off failed
+`electrical` (three clock leaves at fanout 11, one SRAM output at 80.2 fF); with the copied leaf buffers and the
+SRAM output buffers, `make signoff-1.2` in the project's build folder (run 030, layout of `53c11a1`) passed every
+check of the design but `goals`: the repair took cells added to 2,133 (at most 1,735) and nets rerouted to 4,636
+(at most 3,877). That run still failed on two rows of its own papers: the pending row of `electrical`, which no
+longer failed and is removed, and the record, which had no row for release 1.2.
+The goals were set from the cone before layout and stay as they were; `signoff/pending` keeps the row with its
+cause. The project's own checks pass 10 of 10 on its layout. The `--release` run cannot pass while a row is open.
+A clean checkout of `53c11a1` rebuilt release 1.0's final DEF and release 1.1's final DEF and netlist with their
+released SHA-256 (`55d707ff...`, `8b6bd558...`, `0537ef82...`).
 
 ## Open
 
@@ -103,11 +104,10 @@ inputs did not change.
 - The protocol models (`make model`) run outside CI and were last run at RTL freeze, not in the closing run.
 - Flat timing across a hierarchy does not apply, since the chip is one level with no hardened partition.
 - The register match is not a full proof on any release (4, 2 and 3 compare points on random runs, see above).
-- Release 1.2 is not signed off. Its sign-off fails `electrical` (three clock leaves at fanout 11, one SRAM output
-  net at 80.2 fF) and `goals` (cells added 2,113 of at most 1,735, nets rerouted 4,593 of at most 3,877). The
-  electrical fix, a clock leaf with room for each new flip-flop and a buffer at each SRAM output that the ECO newly
-  reads, is not yet run. Its `--release` run and a clean-checkout `make signoff` of all three releases were not made;
-  `make handoff RELEASE=1.2` built its 17 views on the unsigned layout.
+- Release 1.2 is not signed off: `goals` stays open (cells added 2,133 of at most 1,735, nets rerouted 4,636 of at
+  most 3,877, run 030). 624 of the repair's 681 buffers and inverters sit on released nets that the cone reads,
+  whose drivers the ECO holds at their size; repair with cell moves, or sizing before buffering, did not lower the
+  count. `make handoff RELEASE=1.2` built its 17 views on the run 029 layout, not on this one.
 - In release 1.2 the end flag vote cannot be tested from the pins, since `INJECT` flips check bits only (Design
   review, E1).
 - In releases 1.0 and 1.1, a one-word packet whose only receive-buffer word is uncorrectable takes the next packet
