@@ -26,9 +26,8 @@ figure names one. Its lane bus windows are its own and lie within 0.040 ns of re
 
 Release 1.2 keeps the end flag of every receive-buffer word, so that an uncorrectable word no longer takes the next
 packet on its VC with it (Software). It is an ECO on the routed layout of release 1.1, with the pins, pad list and
-outline of release 1.0. Its layout is built but not signed off: its sign-off fails on three clock leaves over the
-fanout limit, one SRAM output net over its load limit and the ECO's own goals (run 029). Do not take its views for
-tape-out.
+outline of release 1.0. Its layout is built but not signed off: its sign-off passes every check of the design but
+the ECO's own goals on cells added and nets rerouted (run 030). Do not take its views for tape-out.
 
 Each release has views of its own, built by its own command into its own folder, with a sign-off run of its own for
 the parasitics, power and IR drop. The make variable ``RELEASE`` selects the release and is 1.0 unless you set it.
@@ -49,9 +48,9 @@ Release  Command                       Views                  Built from
                                                               ``signoff/sibillini-eco2.toml``
 =======  ============================  =====================  ================================================
 
-The views of release 1.2 come from a layout that is not signed off (run 029). ``make handoff RELEASE=1.2`` built
-all 17 of them there in 13 min 47 s, and its lane windows (``lane_windows.txt``) lie within 0.017 ns of release
-1.1's, for example the port 1 receive window at the slow corner at 1.324 ns setup and 1.018 ns hold.
+The views of release 1.2 come from a layout that is not signed off (run 030). ``make handoff RELEASE=1.2`` built
+all 17 of them there in 13 min 55 s, and its lane windows (``lane_windows.txt``) lie within 0.017 ns of release
+1.1's, for example the port 1 receive window at the slow corner at 1.326 ns setup and 1.016 ns hold.
 
 Release 1.1 is signed off (``runs/``, run 027). Its hand-off build (``make handoff RELEASE=1.1`` on the layout of
 run 027) built all 17 views. Its three timing models gave worst setup and hold slacks of +0.072 and +0.243 ns

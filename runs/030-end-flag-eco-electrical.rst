@@ -118,3 +118,14 @@ A clean checkout of ``53c11a1`` built release 1.0's layout and release 1.1's fin
 (``make build/eco1/results/final.def build/eco1/results/final.v``, empty HOME). Release 1.0's final DEF has
 SHA-256 ``55d707ff...`` and release 1.1's final DEF and netlist ``8b6bd558...`` and ``0537ef82...``, the released
 values.
+
+The layout is reproducible: its final DEF and netlist from the clean checkout (``make eco2-gds``, 93 min together
+with the GDS of releases 1.0 and 1.1) are byte-equal to those of the project's build folder (SHA-256
+``5675c585...`` and ``0a768828...``).
+
+Hand-off
+--------
+
+``make handoff RELEASE=1.2`` on this layout built all 17 views in 13 min 55 s. Its lane windows lie within
+0.017 ns of release 1.1's (port 3 receive setup at the slow corner, 1.285 against 1.302 ns), and the port 1
+receive window at the slow corner is 1.326 ns setup and 1.016 ns hold.
