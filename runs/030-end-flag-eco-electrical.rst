@@ -106,10 +106,12 @@ layout, each in a copy of the repair stage outside the build, and neither is use
 - Letting the setup repair move the free cells (no ``-skip_cell_moves``) inserted the same 533 buffers.
 - Sizing alone first (``-skip_buffering``) resized 143 cells and left 29 endpoints at -0.577 ns against the
   0.4 ns margin; the full repair after it then inserted 578 buffers, more than without the first pass.
+- Leaving the 560 released gates that drive the cone's leaf nets free to be sized (held in place) inserted 550
+  buffers and resized 223 cells; this copy stopped after legalization and was not routed.
 
-The bounds therefore stay missed, and ``signoff/pending`` keeps the row with this cause. Sizing the released
-drivers of the cone's leaf nets in place, or reading fewer released nets of weak drivers, are the next things to
-try; both change what the ECO may touch.
+The bounds therefore stay missed, and ``signoff/pending`` keeps the row with this cause. The repair reaches for
+buffers whatever it may size; a cone that reads fewer released nets of weak drivers, or a repair that counts the
+cells it adds, is the next thing to try.
 
 Release 1.1 from a clean checkout
 ---------------------------------

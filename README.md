@@ -106,8 +106,8 @@ released SHA-256 (`55d707ff...`, `8b6bd558...`, `0537ef82...`).
 - The register match is not a full proof on any release (4, 2 and 3 compare points on random runs, see above).
 - Release 1.2 is not signed off: `goals` stays open (cells added 2,133 of at most 1,735, nets rerouted 4,636 of at
   most 3,877, run 030). 624 of the repair's 681 buffers and inverters sit on released nets that the cone reads,
-  whose drivers the ECO holds at their size; repair with cell moves, or sizing before buffering, did not lower the
-  count. `make handoff RELEASE=1.2` built its 17 views on the run 030 layout, which is not signed off.
+  whose drivers the ECO holds at their size; repair with cell moves, sizing before buffering, or those
+  drivers free to size did not lower the count. `make handoff RELEASE=1.2` built its 17 views on the run 030 layout, which is not signed off.
 - In release 1.2 the end flag vote cannot be tested from the pins, since `INJECT` flips check bits only (Design
   review, E1).
 - In releases 1.0 and 1.1, a one-word packet whose only receive-buffer word is uncorrectable takes the next packet
