@@ -131,3 +131,22 @@ Hand-off
 ``make handoff RELEASE=1.2`` on this layout built all 17 views in 13 min 55 s. Its lane windows lie within
 0.017 ns of release 1.1's (port 3 receive setup at the slow corner, 1.285 against 1.302 ns), and the port 1
 receive window at the slow corner is 1.326 ns setup and 1.016 ns hold.
+
+Sign-off from a clean checkout
+------------------------------
+
+The clean checkout of ``53c11a1``, fast-forwarded to ``c6ec417`` (which changes only ``signoff/pending``, documents
+and run records, so no stage ran again), ran ``make signoff-1.2 ECO2_SIGNOFF_ARGS=--record`` with an empty HOME in
+74 min 49 s, beside the project's lock:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   OPEN  goals        2 of 4 items passed, 0 s
+           fail cells_added: 2133 (at most 1735) [open: ...]
+           fail nets_rerouted: 4636 (at most 3877) [open: ...]
+   SIGNOFF OPEN sibillini-eco2 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+The own checks that follow passed 10 of 10 (``10 passed, 0 failed``). The record that the run wrote is committed in
+``runs/signoff.csv``, so that a later run of release 1.2 is compared with it; it is the record of a run that is
+not signed off.

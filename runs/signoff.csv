@@ -39,3 +39,23 @@ sibillini-eco1,setup_slack_ns,0.0719
 sibillini-eco1,synth_cells,56214
 sibillini-eco1,timed_endpoints,57603
 sibillini-eco1,wire_length_um,3.57806e+06
+sibillini-eco2,bench_cycles,43516
+sibillini-eco2,bench_line_rate_pct,99.94
+sibillini-eco2,bench_replay_end_ns,205752
+sibillini-eco2,bench_retry_delay_ns,581
+sibillini-eco2,bench_slow_vc_rate_pct,94.9
+sibillini-eco2,bench_window_end_ns,185752
+sibillini-eco2,bench_window_start_ns,105752
+sibillini-eco2,cell_area_um2,1.25175e+06
+sibillini-eco2,core_area_um2,3.39926e+06
+sibillini-eco2,die_area_um2,6.58949e+06
+sibillini-eco2,excepted_endpoints,844
+sibillini-eco2,exceptions,18
+sibillini-eco2,hold_slack_ns,0.075043
+sibillini-eco2,max_delays_ns,8
+sibillini-eco2,period_ns,8.474
+sibillini-eco2,power_mw,83.762
+sibillini-eco2,setup_slack_ns,0.099346
+sibillini-eco2,synth_cells,56082
+sibillini-eco2,timed_endpoints,57648
+sibillini-eco2,wire_length_um,3.72957e+06

@@ -12,8 +12,9 @@ with SEC-DED, and triplicated link state and configuration registers.
 ## Targets and results
 
 Release 1.0 is signed off, and so is release 1.1, an ECO on its layout. Release 1.2, an ECO on the layout of 1.1,
-is built but not signed off: its sign-off passes every check but `goals`, whose row stands open in
-`signoff/pending` (run 030, in the project's build folder at `53c11a1`). Its column gives that run's figures.
+is built but not signed off: `make signoff-1.2` from a clean checkout gives SIGNOFF OPEN, every check passing but
+`goals`, whose row stands open in `signoff/pending` (run 030, layout of `53c11a1`). Its column gives that run's
+figures.
 
 | Target | Limit | 1.0 (run 017) | 1.1 (run 027) | 1.2 (run 030) |
 |---|---|---|---|---|
@@ -90,12 +91,12 @@ and sweeps 545 cells; its patched netlist was proved equal to the 1.2 RTL. Run 0
 `electrical` (three clock leaves at fanout 11, one SRAM output at 80.2 fF); with the copied leaf buffers and the
 SRAM output buffers, `make signoff-1.2` in the project's build folder (run 030, layout of `53c11a1`) passed every
 check of the design but `goals`: the repair took cells added to 2,133 (at most 1,735) and nets rerouted to 4,636
-(at most 3,877). That run still failed on two rows of its own papers: the pending row of `electrical`, which no
-longer failed and is removed, and the record, which had no row for release 1.2.
-The goals were set from the cone before layout and stay as they were; `signoff/pending` keeps the row with its
-cause. The project's own checks pass 10 of 10 on its layout. The `--release` run cannot pass while a row is open.
-A clean checkout of `53c11a1` rebuilt release 1.0's final DEF and release 1.1's final DEF and netlist with their
-released SHA-256 (`55d707ff...`, `8b6bd558...`, `0537ef82...`).
+(at most 3,877). A clean checkout of `53c11a1`, fast-forwarded to `c6ec417` (documents and `signoff/pending` only),
+built a byte-equal layout and gave SIGNOFF OPEN with 29 checks passing and `goals` open, and 10 of 10 own checks;
+its record is committed in `runs/signoff.csv`. The goals were set from the cone before layout and stay as they
+were; `signoff/pending` keeps the row with its cause. The `--release` run cannot pass while a row is open. The same
+clean checkout rebuilt release 1.0's final DEF and release 1.1's final DEF and netlist with their released SHA-256
+(`55d707ff...`, `8b6bd558...`, `0537ef82...`).
 
 ## Open
 
