@@ -160,7 +160,7 @@ layout, simulation and equivalence live in `tools/`, and `tools/README.rst` name
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, the release 1.1 and 1.2 benches on their patched copies, the 16 reset seeds, the frozen table's own tests, reference model tests, router burst bench, synthesis, placement, equivalence, early sign-off in both modes, floorplan check; `.ci/run` passed 12 of 12 steps in 12 min 27 s in a fresh clone of `1ce0535` with an empty `HOME`, with the release 1.2 bench and `check-reset-seeds` |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, the release 1.1 and 1.2 benches on their patched copies, the 16 reset seeds, the frozen table's own tests, reference model tests, router burst bench, synthesis, placement, equivalence, early sign-off in both modes, floorplan check; `.ci/run` passed 12 of 12 steps in 15 min 6 s in a fresh clone of `444cb94` with an empty `HOME`, at low priority beside a sign-off run |
 | `make synth` | synthesized netlist in `build/synth` |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | each layout stage in `build/flow/results`, restarting from the stage whose inputs changed |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
