@@ -150,3 +150,12 @@ and run records, so no stage ran again), ran ``make signoff-1.2 ECO2_SIGNOFF_ARG
 The own checks that follow passed 10 of 10 (``10 passed, 0 failed``). The record that the run wrote is committed in
 ``runs/signoff.csv``, so that a later run of release 1.2 is compared with it; it is the record of a run that is
 not signed off.
+
+The same checkout then ran ``make signoff-1.1`` (61 min 54 s): SIGNOFF PASS for ``sibillini-eco1``, 31 checks,
+record 22 of 22, and 9 of 9 own checks. ``make signoff-1.0`` was not run there; release 1.0's stage inputs and
+final DEF are unchanged.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sibillini-eco1: 31 passed; not applicable: rebuilt, levels, faults

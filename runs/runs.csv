@@ -27,4 +27,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 027-clock-spacing-and-bench,sign-off,0.072,0.000,0.075,0,0,67176,1237363,"held routing keeps the clock nets' non-default spacing (9 pairs at default spacing in run 026, 0 now, own clock spacing check); sharper 1.1 bench; make signoff ECO1_SIGNOFF_ARGS=--record from a clean checkout of 74d22af in 119 min 2 s: release 1.0 SIGNOFF PASS (record 22 of 22) and release 1.1 SIGNOFF PASS (29 checks, nets_rerouted 5,592), 9 of 9 own checks on each layout; 1.1 --release at 8c75fc4: SIGNOFF PASS, 30 checks, record 22 of 22"
 028-eco-cells-picture,picture,,,,,,,,"doc/eco1_cells.png had drawn no ECO cell, since the script selected them before the GUI existed; selection and picture now in one headless GUI session: 3,099 eco1* cells highlighted on the 1.1 final DEF of a rebuild, 0 before"
 029-end-flag-eco,sign-off,0.103,0.000,0.075,0,0,68744,1251586,"release 1.2 ECO on the 1.1 layout: 186 changed registers, cone 1,437 cells and 9 scan flip-flops, value matches proved by SAT, equivalent to the 1.2 RTL; make signoff-1.2 in the build folder: SIGNOFF FAIL, 28 checks pass, electrical (3 clock leaves at fanout 11, one SRAM output at 80.2 fF) and goals (cells_added 2,113 of 1,735, nets_rerouted 4,593 of 3,877) fail; release 1.1 rebuilt to its released final DEF with the changed scripts"
-030-end-flag-eco-electrical,sign-off,0.099,0.000,0.075,0,0,68764,1251745,"release 1.2 with copied clock leaf buffers for the 9 new flip-flops (3 copies) and buffers at the 9 newly read SRAM outputs: make signoff-1.2 in the build folder at 53c11a1: electrical passes, goals open (cells_added 2,133 of 1,735, nets_rerouted 4,636 of 3,877), 10 of 10 own checks; 624 of 681 repair buffers and inverters on released nets that the cone reads; a clean checkout of 53c11a1 rebuilt the released 1.0 and 1.1 final DEFs; make signoff-1.2 --record from that clean checkout (at c6ec417, 74 min 49 s): SIGNOFF OPEN, 29 checks pass, goals open, 10 of 10 own checks, record committed"
+030-end-flag-eco-electrical,sign-off,0.099,0.000,0.075,0,0,68764,1251745,"release 1.2 with copied clock leaf buffers for the 9 new flip-flops (3 copies) and buffers at the 9 newly read SRAM outputs: make signoff-1.2 in the build folder at 53c11a1: electrical passes, goals open (cells_added 2,133 of 1,735, nets_rerouted 4,636 of 3,877), 10 of 10 own checks; 624 of 681 repair buffers and inverters on released nets that the cone reads; a clean checkout of 53c11a1 rebuilt the released 1.0 and 1.1 final DEFs; make signoff-1.2 --record from that clean checkout (at c6ec417, 74 min 49 s): SIGNOFF OPEN, 29 checks pass, goals open, 10 of 10 own checks, record committed; make signoff-1.1 there: SIGNOFF PASS, 31 checks, record 22 of 22, 9 of 9 own checks"

@@ -96,7 +96,8 @@ built a byte-equal layout and gave SIGNOFF OPEN with 29 checks passing and `goal
 its record is committed in `runs/signoff.csv`. The goals were set from the cone before layout and stay as they
 were; `signoff/pending` keeps the row with its cause. The `--release` run cannot pass while a row is open. The same
 clean checkout rebuilt release 1.0's final DEF and release 1.1's final DEF and netlist with their released SHA-256
-(`55d707ff...`, `8b6bd558...`, `0537ef82...`).
+(`55d707ff...`, `8b6bd558...`, `0537ef82...`), and its `make signoff-1.1` gave SIGNOFF PASS (31 checks, record 22
+of 22) with 9 of 9 own checks; `make signoff-1.0` was not run there.
 
 ## Open
 
