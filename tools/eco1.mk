@@ -29,7 +29,14 @@ ECO1_CONE := $(ECO1_RESULTS)/cone.tcl
 ECO1_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
   $(foreach sram,$(ECO_SRAMS),$(ECO_SRAM_DIR)/lef/$(sram).lef)
 
-$(ECO1_CONE): $(ECO1_NETLIST) $(ECO1_START).v flow/eco1_cone.py $(ECO1_REGISTERS) $(ECO1_MATCH_LIBERTY)
+# Each ECO stage runs again when the content of one of its inputs changes, not its date: a stage's
+# hash file lists its scripts and the results of the stage before it, and changes only with them.
+$(ECO1_DIR)/cone-state/inputs.sha256: $(ECO1_NETLIST) $(ECO1_START).v
+$(ECO1_DIR)/cone-state/inputs.sha256: STAGE_TOOLS = python3 --version
+$(ECO1_DIR)/cone-state/inputs.sha256: STAGE_INPUTS = $(ECO1_NETLIST) $(ECO1_START).v flow/eco1_cone.py \
+  $(ECO1_REGISTERS) $(ECO1_MATCH_LIBERTY) $(ECO1_LEFS)
+
+$(ECO1_CONE): $(ECO1_DIR)/cone-state/inputs.sha256
 	@mkdir -p $(@D)
 	python3 flow/eco1_cone.py $(ECO1_NETLIST) --registers $(ECO1_REGISTERS) --lef $(ECO1_LEFS) \
 	  --released $(ECO1_START).v --output $@ --summary $(ECO1_RESULTS)/size.txt \
@@ -40,12 +47,14 @@ eco1-cone: $(ECO1_CONE)
 .PHONY: eco1-cone
 
 # copy the cones into the released final layout, place and route them
-ECO1_PATCH_INPUTS := flow/eco1_patch.tcl flow/write_guides.tcl flow/fastroute.tcl flow/routing.mk tools/eco1.mk
+ECO1_PATCH_INPUTS := flow/eco1_patch.tcl flow/eco1_route.tcl flow/write_guides.tcl flow/fastroute.tcl flow/routing.mk \
+  tools/eco1.mk
 
+$(ECO1_DIR)/patch-state/inputs.sha256: $(ECO1_CONE) $(ECO1_START).odb $(ECO1_GUIDE_DB)
 $(ECO1_DIR)/patch-state/inputs.sha256: STAGE_TOOLS = laypnr --version
-$(ECO1_DIR)/patch-state/inputs.sha256: STAGE_INPUTS = $(ECO1_PATCH_INPUTS)
+$(ECO1_DIR)/patch-state/inputs.sha256: STAGE_INPUTS = $(ECO1_PATCH_INPUTS) $(ECO1_CONE) $(ECO1_START).odb $(ECO1_GUIDE_DB)
 
-$(ECO1_RESULTS)/patched.odb: $(ECO1_CONE) $(ECO1_START).odb $(ECO1_GUIDE_DB) $(ECO1_DIR)/patch-state/inputs.sha256
+$(ECO1_RESULTS)/patched.odb: $(ECO1_DIR)/patch-state/inputs.sha256
 	@echo "functional ECO: $(ECO1_START).odb into $(ECO1_RESULTS)"
 	rm -f $@ $(ECO1_RESULTS)/patched-failed.odb
 	$(if $(ECO1_GUIDE_DB),STAGE_ODB=$(ECO1_GUIDE_DB) GUIDE_FILE=$(ECO1_RESULTS)/start.guide \
@@ -67,6 +76,8 @@ eco1-patch: $(ECO1_RESULTS)/patched.odb
 # The sub-make sets ECO_FREE_CELLS, which leaves this rule out there. Setup is repaired to 0.4 ns:
 # sign-off times the slow corner at 1.12 times the extraction's capacitance, and on the new counter
 # paths it read 0.32 ns less than the layout session's extraction (runs 022 and 023).
+# The repair keeps release 1.0's rule, which goes by the patched layout's date; the patch stage
+# rewrites that layout only when its inputs' content changes.
 ECO1_REPAIRED := $(ECO1_RESULTS)/eco.odb
 ECO1_SETUP_SLACK_MARGIN := 0.4
 
@@ -93,11 +104,13 @@ ECO1_HOLD_ENV = NUM_CORES=8 PLATFORM_DIR=$(ECO_PLATFORM_DIR) ECO1_HOLD_LEFS="$(s
   DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) MAX_REPAIR_ANTENNAS_ITER_DRT=$(ECO_ANTENNA_ROUNDS)
 ECO1_HOLD_SPLICE_ARGS = --start $(ECO1_START).def --base $(ECO1_RESULTS)/eco.def --held $(ECO1_HOLD_DIR)/held.txt
 
+$(ECO1_DIR)/hold-state/inputs.sha256: $(ECO1_REPAIRED) $(ECO1_START).def
 $(ECO1_DIR)/hold-state/inputs.sha256: STAGE_TOOLS = laypnr --version
 $(ECO1_DIR)/hold-state/inputs.sha256: STAGE_INPUTS = flow/eco1_hold.py flow/eco1_hold_route.tcl flow/eco1_hold_db.tcl \
-  flow/eco_timing.tcl flow/fastroute.tcl flow/routing.mk constraints/func.sdc constraints/shift.sdc tools/eco1.mk
+  flow/eco1_route.tcl flow/eco_timing.tcl flow/fastroute.tcl flow/routing.mk constraints/func.sdc constraints/shift.sdc \
+  tools/eco1.mk $(ECO1_RESULTS)/eco.def $(ECO1_START).def
 
-$(ECO1_HELD): $(ECO1_REPAIRED) $(ECO1_START).def $(ECO1_DIR)/hold-state/inputs.sha256
+$(ECO1_HELD): $(ECO1_DIR)/hold-state/inputs.sha256
 	@echo "held routing: $(ECO1_RESULTS)/eco.def into $(ECO1_HOLD_DIR)"
 	rm -rf $@ $(ECO1_HOLD_DIR) && mkdir -p $(ECO1_HOLD_DIR) && : > $(ECO1_HOLD_DIR)/free.txt
 	for round in $$(seq 1 $(ECO1_HOLD_ROUNDS)); do \
@@ -141,7 +154,12 @@ ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(ECO1_STAGES))/1_2_yosys.v \
   -o $(abspath $(ECO1_STAGES))/1_2_yosys.sdc
 
-$(ECO1_RESULTS)/final.odb: $(ECO1_HELD) $(ECO1_START).odb
+$(ECO1_DIR)/final-state/inputs.sha256: $(ECO1_HELD)
+$(ECO1_DIR)/final-state/inputs.sha256: STAGE_TOOLS = laypnr --version
+$(ECO1_DIR)/final-state/inputs.sha256: STAGE_INPUTS = $(ECO1_HELD) $(FLOW_STAGES)/5_route.sdc flow/config.mk \
+  flow/write_def.tcl tools/eco1.mk
+
+$(ECO1_RESULTS)/final.odb: $(ECO1_DIR)/final-state/inputs.sha256
 	@echo "release $(ECO1_RELEASE) final: $(ECO1_STAGES)"
 	rm -rf $(ECO1_STAGES) && mkdir -p $(ECO1_STAGES)
 	cp $(ECO1_HELD) $(ECO1_STAGES)/5_route.odb
@@ -158,7 +176,12 @@ $(ECO1_RESULTS)/final.def $(ECO1_RESULTS)/final.v: $(ECO1_RESULTS)/final.odb
 ECO1_DIE_SIZE = $(word 4,$(shell grep -m1 "^DIEAREA" $(ECO1_RESULTS)/final.def | tr -d '()'))
 
 # GDS of the release, merged, sealed and filled as release 1.0's
-$(ECO1_RESULTS)/final.gds: $(ECO1_RESULTS)/final.odb $(FLOW_DIR)/gds/inputs.sha256
+$(ECO1_DIR)/gds-state/inputs.sha256: $(ECO1_RESULTS)/final.odb $(FLOW_DIR)/gds/inputs.sha256
+$(ECO1_DIR)/gds-state/inputs.sha256: STAGE_TOOLS = klayout -v
+$(ECO1_DIR)/gds-state/inputs.sha256: STAGE_INPUTS = $(ECO1_RESULTS)/final.odb $(ECO1_RESULTS)/final.def \
+  $(FLOW_DIR)/gds/inputs.sha256 tools/eco1.mk
+
+$(ECO1_RESULTS)/final.gds: $(ECO1_DIR)/gds-state/inputs.sha256
 	@echo "release $(ECO1_RELEASE) GDS: $(ECO1_STAGES)"
 	$(ECO1_ORFS) do-gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
