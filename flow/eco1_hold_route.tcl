@@ -1,10 +1,4 @@
 # Held routing of the functional ECO: route the changed nets around the released wiring
-#
-# Reads the scratch layout that flow/eco1_hold.py writes (the repaired layout with the released
-# wiring on every net whose pins did not change, and no wiring on the rest), makes every held net
-# special with its released shapes as special wiring, which the router keeps, widens the segments
-# that a non-default rule spaces, and routes the other nets. Writes the routed scratch layout as DEF;
-# flow/eco1_hold.py then splices it.
 
 set_thread_count $::env(NUM_CORES)
 set output_dir [file dirname $::env(ECO1_HOLD_OUTPUT)]
@@ -18,6 +12,7 @@ set block [ord::get_db_block]
 
 # routing layers and resources as in the released flow
 source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] eco1_route.tcl]
 
 # Return the net of a DEF name, whose brackets the database may keep escaped or not.
 proc layout_net {name} {
@@ -125,32 +120,15 @@ puts "held routing: $to_route nets to route"
 
 # global and detailed routing of the changed nets with the flow's settings
 global_route -congestion_iterations 30 -congestion_report_file [file join $output_dir hold_congestion.rpt]
-set route_args [list -output_drc [file join $output_dir hold_route_drc.rpt] -verbose 1 -drc_report_iter_step 5]
-foreach {variable option} {DETAILED_ROUTE_END_ITERATION -droute_end_iter OR_SEED -or_seed} {
-  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-    lappend route_args $option $::env($variable)
-  }
-}
-detailed_route {*}$route_args
+eco1_detailed_route [file join $output_dir hold_route_drc.rpt]
 remove_keep_outs
 
 # repair antennas as the flow's detailed routing does, with the wider shapes back while it routes
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  add_keep_outs
-  repair_antennas
-  detailed_route {*}$route_args
-  remove_keep_outs
-  incr antenna_rounds
-}
-set antenna_violations [check_antennas -report_file [file join $output_dir hold_antennas.rpt]]
+lassign [eco1_antenna_rounds [file join $output_dir hold_antennas.rpt] add_keep_outs remove_keep_outs] \
+  antenna_rounds antenna_violations
 
 # check the finished wiring, held shapes included
-set marker_report [file join $output_dir hold_markers.rpt]
-drt::check_drc -output_file $marker_report
-set file [open $marker_report]
-set markers [regexp -all -line {^violation type} [read $file]]
-close $file
+set markers [eco1_wiring_markers [file join $output_dir hold_markers.rpt]]
 set routed [design_is_routed]
 
 set lines [list "Held routing of $::env(ECO1_HOLD_INPUT)" ""]

@@ -17,6 +17,7 @@ puts "eco1: [llength $eco1_cells] cells in the cone, [llength $eco1_leaves] leaf
 # set wire values, cells and routing layers
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] eco1_route.tcl]
 
 # Return the released cell of a netlist name. The layout keeps the synthesized names with their
 # brackets escaped.
@@ -531,23 +532,9 @@ dict for {name flag} $changed_nets {
 }
 global_route -end_incremental
 
-# route with the flow's settings of detailed routing
-set route_args [list -output_drc [file join $output_dir eco1_route_drc.rpt] -verbose 1 -drc_report_iter_step 5]
-foreach {variable option} {DETAILED_ROUTE_END_ITERATION -droute_end_iter OR_SEED -or_seed} {
-  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-    lappend route_args $option $::env($variable)
-  }
-}
-detailed_route {*}$route_args
-
-# repair antennas as the flow's detailed routing does
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-set antenna_violations [check_antennas -report_file [file join $output_dir eco1_antennas.rpt]]
+# route with the flow's settings of detailed routing, and repair antennas
+eco1_detailed_route [file join $output_dir eco1_route_drc.rpt]
+lassign [eco1_antenna_rounds [file join $output_dir eco1_antennas.rpt]] antenna_rounds antenna_violations
 
 # fill the rows again
 filler_placement $::env(FILL_CELLS)
@@ -561,11 +548,7 @@ foreach inst [$block getInsts] {
 }
 
 # check the finished wiring
-set marker_report [file join $output_dir eco1_markers.rpt]
-drt::check_drc -output_file $marker_report
-set file [open $marker_report]
-set markers [regexp -all -line {^violation type} [read $file]]
-close $file
+set markers [eco1_wiring_markers [file join $output_dir eco1_markers.rpt]]
 set routed [design_is_routed]
 
 # write the report
