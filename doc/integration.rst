@@ -65,6 +65,9 @@ Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 time
                                                                                     project checks
 1.1      +0.072 ns        +0.075 ns        83.58 mW         0.268%, 0.233%          sign-off of run 027 and
                                                                                     the project checks on it
+1.2      +0.099 ns        +0.075 ns        83.76 mW         0.269%, 0.234%          sign-off of run 030 (not
+                                                                                    signed off: goals open)
+                                                                                    and the project checks
 =======  ===============  ===============  ===============  ======================  ==========================
 
 Building release 1.1
@@ -95,6 +98,11 @@ rebuilds with the same final DEF and netlist (SHA-256 compared in runs 026 and 0
    wires keep the rule's spacing.
 6. ``make eco1-gds`` runs the final stage, which fills, reports, streams, seals and fills the GDS as release 1.0
    does.
+
+Each of these stages runs again only when the content of one of its inputs changes, not its date: its hash file
+(``build/eco1/*-state/inputs.sha256``) lists its scripts and the results of the stage before it, so a synthesis
+that rewrites an equal netlist starts nothing after it. The repair keeps release 1.0's timing ECO rule, which goes
+by the patched database's date; the patch stage rewrites that database only when its own inputs change.
 
 ``make signoff-eco1`` then runs release 1.1's sign-off and the project's own checks on its layout, and
 ``make eco1-image`` draws ``doc/eco1_cells.png``, the layout with the ECO's cells highlighted.

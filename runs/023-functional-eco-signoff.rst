@@ -17,7 +17,7 @@ item                                       count
 cells of the cone                          3,121
 nets of the cone                           3,121
 leaf nets                                  759
-leaf nets that the released layout computes 385
+leaf nets computed in the released layout  385
 cells and nets that the sweep removes      850
 released nets whose readers change         731
 nets touched, the three kinds              4,702

@@ -1,5 +1,5 @@
 Run 024: both releases from a clean checkout, and the 1.1 hand-off
-=================================================================
+==================================================================
 
 ``make signoff`` ran in a fresh clone of commit ``8934778`` with an empty build folder and an empty ``HOME``. In one
 call of 91 min 42 s it built release 1.0 from the RTL to the filled GDS, signed it off and ran the project's own

@@ -12,9 +12,10 @@ with SEC-DED, and triplicated link state and configuration registers.
 ## Targets and results
 
 Release 1.0 is signed off, and so is release 1.1, an ECO on its layout. Release 1.2, an ECO on the layout of 1.1,
-is built but not signed off: `make signoff-1.2` from a clean checkout gives SIGNOFF OPEN, every check passing but
-`goals`, whose row stands open in `signoff/pending` (run 030, layout of `53c11a1`). Its column gives that run's
-figures.
+is built but not signed off: its sign-off gives SIGNOFF OPEN, every check passing but `goals`, whose row stands
+open in `signoff/pending` (run 030, layout of `53c11a1`). `make signoff` from a clean checkout of `9f1d7e0` gave
+SIGNOFF PASS for releases 1.0 and 1.1 and SIGNOFF OPEN for release 1.2, with every own check passing and each
+record met (run 031). The 1.2 column gives run 030's figures, which that run repeated.
 
 | Target | Limit | 1.0 (run 017) | 1.1 (run 027) | 1.2 (run 030) |
 |---|---|---|---|---|
@@ -59,7 +60,7 @@ of `region_credit` of router output 1, and one more. In release 1.1, 2 points do
 |---|---|---|---|
 | 1.0 | first release | `3072f44` (release run at `0f46271`, RTL freeze at `996637d`) | signed off (runs 017 to 019) |
 | 1.1 | a write to a statistics counter subtracts the written value, stopping at 0 | `8c75fc4` (record of the clean-checkout sign-off of `74d22af`) | signed off (run 027) |
-| 1.2 | receive-buffer words keep their end flag, so an uncorrectable word never takes the next packet with it (Design review, F2) | `53c11a1` (layout and sign-off of run 030) | not signed off: `goals` open (`signoff/pending`) |
+| 1.2 | receive-buffer words keep their end flag, so an uncorrectable word never takes the next packet with it (Design review, F2) | `53c11a1` (layout and sign-off of run 030; clean-checkout `make signoff` of `9f1d7e0`, run 031) | not signed off: `goals` open (`signoff/pending`) |
 
 Release 1.0 froze its RTL at `996637d`, and no RTL file has changed since. Its outline was fixed at RTL freeze (die
 2,567 x 2,567 um, core 1,846.56 x 1,840.86 um), as the specification derives it. `make signoff` from a clean
@@ -67,7 +68,7 @@ checkout of `26c0fb6` gave SIGNOFF PASS for `sibillini` with all eight project c
 run, `signoff run signoff/sibillini.toml --release`, passed at `0f46271` with every figure within 2% of that
 record (run 018), and `make handoff` built every view there. The clean-checkout `make signoff` of the release
 commit `3072f44` (run 019), and of both releases at `8934778` (run 024), `26e6de5` (run 026) and `74d22af` (run
-027), gave SIGNOFF PASS with the same figures. Apart from what builds the ECOs, the commits after `0f46271` change
+027), and of all three releases at `9f1d7e0` (run 031), gave SIGNOFF PASS with the same figures. Apart from what builds the ECOs, the commits after `0f46271` change
 only documents and run records, and release 1.0 rebuilds with the same final DEF and netlist (SHA-256 compared in
 runs 026 and 027).
 
@@ -94,10 +95,14 @@ check of the design but `goals`: the repair took cells added to 2,133 (at most 1
 (at most 3,877). A clean checkout of `53c11a1`, fast-forwarded to `c6ec417` (documents and `signoff/pending` only),
 built a byte-equal layout and gave SIGNOFF OPEN with 29 checks passing and `goals` open, and 10 of 10 own checks;
 its record is committed in `runs/signoff.csv`. The goals were set from the cone before layout and stay as they
-were; `signoff/pending` keeps the row with its cause. The `--release` run cannot pass while a row is open. The same
-clean checkout rebuilt release 1.0's final DEF and release 1.1's final DEF and netlist with their released SHA-256
-(`55d707ff...`, `8b6bd558...`, `0537ef82...`), and its `make signoff-1.1` gave SIGNOFF PASS (31 checks, record 22
-of 22) with 9 of 9 own checks; `make signoff-1.0` was not run there.
+were; `signoff/pending` keeps the row with its cause. The `--release` run cannot pass while a row is open, and was
+not run. The same clean checkout rebuilt release 1.0's final DEF and release 1.1's final DEF and netlist with their
+released SHA-256 (`55d707ff...`, `8b6bd558...`, `0537ef82...`). Fast-forwarded to `9f1d7e0`, it ran `make signoff`
+for all three releases in one call (run 031, 3 hours): SIGNOFF PASS for 1.0 (30 checks) and 1.1 (31 checks), each
+with 9 of 9 own checks, and SIGNOFF OPEN for 1.2 (30 checks pass, `goals` open) with 10 of 10 own checks; every
+record was met. Run 031 then made the ECO stages go by their inputs' content and shared the ECO sessions' routing
+steps; releases 1.1 and 1.2 rebuilt byte-equal with them. Its fourth try at the goals, the cone taking the places of
+swept cells, reached 1,867 cells at best with timing met and left the nets rerouted where they were.
 
 ## Open
 
@@ -105,11 +110,14 @@ of 22) with 9 of 9 own checks; `make signoff-1.0` was not run there.
   channels, which is the corrected planned size.
 - The protocol models (`make model`) run outside CI and were last run at RTL freeze, not in the closing run.
 - Flat timing across a hierarchy does not apply, since the chip is one level with no hardened partition.
-- The register match is not a full proof on any release (4, 2 and 3 compare points on random runs, see above).
+- The register match is not a full proof on any release (4, 2 and 4 compare points on random runs, see above).
 - Release 1.2 is not signed off: `goals` stays open (cells added 2,133 of at most 1,735, nets rerouted 4,636 of at
-  most 3,877, run 030). 624 of the repair's 681 buffers and inverters sit on released nets that the cone reads,
-  whose drivers the ECO holds at their size; repair with cell moves, sizing before buffering, or those
-  drivers free to size did not lower the count. `make handoff RELEASE=1.2` built its 17 views on the run 030 layout, which is not signed off.
+  most 3,877, run 030). The cone's cells sit beside the registers that they feed, as the change asks, so released
+  nets that they read grow long: 624 of the repair's 681 buffers and inverters sit on such nets, whose drivers the
+  ECO holds at their size, and a released router path with +1.816 ns in release 1.1 reads -0.652 ns before repair.
+  Three cones, three repair variants and a fourth try with cone cells in the swept cells' places (1,867 cells at
+  best, the nets rerouted not lowered) did not reach the bounds (runs 030 and 031); the bounds, set before layout,
+  are not changed. `make handoff RELEASE=1.2` built its 17 views on the run 030 layout, which is not signed off.
 - In release 1.2 the end flag vote cannot be tested from the pins, since `INJECT` flips check bits only (Design
   review, E1).
 - In releases 1.0 and 1.1, a one-word packet whose only receive-buffer word is uncorrectable takes the next packet
@@ -131,13 +139,10 @@ of 22) with 9 of 9 own checks; `make signoff-1.0` was not run there.
   releases 1.1 and 1.2, mutants 2, 29, 93 and 100 survive. `runs/015-mutant-tests.rst` gives the reasons, and
   `reset_round_trip` was aimed at 93 and showed that it leaves no delay at the pins.
 - The clock spacing check compares wires and patches, not vias.
-- Set-up lines of `flow/eco.tcl` and `flow/eco1_patch.tcl`, and the route and antenna loop of
-  `flow/eco1_hold_route.tcl` and `flow/eco1_patch.tcl`, repeat each other. Sharing them would change the stage
-  inputs of the signed-off layout, so they stay as they are until the next layout change. `flow/eco1_hold_route.tcl`
-  still opens with a summary of its steps, for the same reason.
-- The ECO stages redo a stage when a file's date changes, not only its content: a synthesis that rewrites an equal
-  netlist restarts the cone and every stage after it. Run 029 says where the build folder's dates were set back
-  by hand after byte-equal rewrites.
+- Set-up lines and the layout-state procedure of `flow/eco.tcl`, release 1.0's timing ECO script, repeat in
+  `flow/eco1_patch.tcl` and `flow/eco1_hold_db.tcl`. The release 1.0 files stay unchanged, so they are not shared.
+- The ECO's repair stage keeps release 1.0's rule, which goes by the patched database's date; every other ECO
+  stage goes by its inputs' content.
 
 ## Documents
 
@@ -149,7 +154,7 @@ of 22) with 9 of 9 own checks; `make signoff-1.0` was not run there.
 | `doc/models.rst` | the protocol models and the reference model |
 | `doc/integration.rst` | hand-off views of each release, how each ECO is built, and what the board and software must provide |
 | `doc/ir_map.png`, `doc/em_map.png` | IR drop and EM maps at 1.25 times the workload power |
-| `doc/eco1_cells.png` | the release 1.1 layout with the ECO's cells highlighted (`make eco1-image`) |
+| `doc/eco1_cells.png`, `doc/eco2_cells.png` | the release 1.1 and 1.2 layouts with each ECO's cells highlighted (`make eco1-image`, `make eco2-image`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/README.rst` | which tool runs each step, with versions |
 
@@ -161,7 +166,7 @@ layout, simulation and equivalence live in `tools/`, and `tools/README.rst` name
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, the release 1.1 and 1.2 benches on their patched copies, the 16 reset seeds, the frozen table's own tests, reference model tests, router burst bench, synthesis, placement, equivalence, early sign-off in both modes, floorplan check; `.ci/run` passed 12 of 12 steps in 15 min 6 s in a fresh clone of `444cb94` with an empty `HOME`, at low priority beside a sign-off run |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, the release 1.1 and 1.2 benches on their patched copies, the 16 reset seeds, the frozen table's own tests, reference model tests, router burst bench, synthesis, placement, equivalence, early sign-off in both modes, floorplan check; `.ci/run` passed 12 of 12 steps in 11 min 20 s in a fresh clone of `e719f89` with an empty `HOME`, at low priority beside a sign-off run |
 | `make synth` | synthesized netlist in `build/synth` |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | each layout stage in `build/flow/results`, restarting from the stage whose inputs changed |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
