@@ -88,21 +88,15 @@ of its end flag beside the code, and an uncorrectable word whose copies vote for
 (specification, Revisions). Its patches in `eco/` apply after release 1.1's, and `make eco2-gds` runs release
 1.1's ECO stages again on 1.1's final database (integration notes, Building release 1.2). The ECO adds 1,437 cone
 cells, 9 scan flip-flops, 3 copies of full clock leaf buffers for them and 9 buffers at newly read SRAM outputs,
-and sweeps 545 cells; its patched netlist was proved equal to the 1.2 RTL. Run 029's sign-off failed
-`electrical` (three clock leaves at fanout 11, one SRAM output at 80.2 fF); with the copied leaf buffers and the
-SRAM output buffers, `make signoff-1.2` in the project's build folder (run 030, layout of `53c11a1`) passed every
-check of the design but `goals`: the repair took cells added to 2,133 (at most 1,735) and nets rerouted to 4,636
-(at most 3,877). A clean checkout of `53c11a1`, fast-forwarded to `c6ec417` (documents and `signoff/pending` only),
-built a byte-equal layout and gave SIGNOFF OPEN with 29 checks passing and `goals` open, and 10 of 10 own checks;
-its record is committed in `runs/signoff.csv`. The goals were set from the cone before layout and stay as they
-were; `signoff/pending` keeps the row with its cause. The `--release` run cannot pass while a row is open, and was
-not run. The same clean checkout rebuilt release 1.0's final DEF and release 1.1's final DEF and netlist with their
-released SHA-256 (`55d707ff...`, `8b6bd558...`, `0537ef82...`). Fast-forwarded to `9f1d7e0`, it ran `make signoff`
-for all three releases in one call (run 031, 3 hours): SIGNOFF PASS for 1.0 (30 checks) and 1.1 (31 checks), each
-with 9 of 9 own checks, and SIGNOFF OPEN for 1.2 (30 checks pass, `goals` open) with 10 of 10 own checks; every
-record was met. Run 031 then made the ECO stages go by their inputs' content and shared the ECO sessions' routing
-steps; releases 1.1 and 1.2 rebuilt byte-equal with them. Its fourth try at the goals, the cone taking the places of
-swept cells, reached 1,867 cells at best with timing met and left the nets rerouted where they were.
+and sweeps 545 cells; its patched netlist was proved equal to the 1.2 RTL. Its layout (run 030, `53c11a1`) passes
+every sign-off check but `goals`: the repair took cells added to 2,133 (at most 1,735) and nets rerouted to 4,636
+(at most 3,877). Its record, written from a clean checkout, is committed in `runs/signoff.csv`. `make signoff` of
+all three releases from a clean checkout of `9f1d7e0` (run 031, 3 hours) gave SIGNOFF PASS for 1.0 (30 checks)
+and 1.1 (31 checks), each with 9 of 9 own checks, and SIGNOFF OPEN for 1.2 (30 checks pass, `goals` open) with 10
+of 10 own checks; every record was met, and that checkout had rebuilt the released final DEFs of 1.0 and 1.1 with
+their SHA-256 (`55d707ff...`, `8b6bd558...`). The goals were set before layout and stay as they were;
+`signoff/pending` keeps the row with its cause, and the `--release` run, which cannot pass while a row is open,
+was not run. Releases 1.1 and 1.2 rebuild byte-equal with the content-hashed ECO stages of run 031.
 
 ## Open
 
