@@ -8,7 +8,9 @@ of the plan. The last column gives the outcome on the frozen RTL in the closing 
 signoff`` from a clean checkout. Findings F1 to F3 come from the review of release 1.0 and from the release 1.1
 bench, and their last column gives the outcome in release 1.1, or in release 1.2 for F2. Findings E1 to E4 come
 from a review of the release 1.2 change (the receive buffer's word format), made with the specification and the
-change alone, and their last column gives the outcome in release 1.2.
+change alone, and their last column gives the outcome in release 1.2. Findings G1 to G12 come from a review of the
+release 2.0 change (clock gating), made with the specification and the change alone before the RTL, and their last
+column gives the outcome in release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +244,95 @@ change alone, and their last column gives the outcome in release 1.2.
        report nothing. The uncorrectable word is counted in ``ECC_COUNT_i``.
      - Specification text only.
      - Stated in release 1.2.
+   * - G1
+     - The draft said that an upset in a gate's latch adds or removes one edge and that an added edge changes
+       nothing. A latch that flips to 1 in the high phase adds an edge while the router output word's grant is
+       still settling, so a half-settled word can load; a latch that flips to 0 cuts the pulse short and can
+       load some bits only.
+     - moderate
+     - The specification gives each latch fault its outcome, one wrong or stale word, and compares the added
+       latch with the bank's own flip-flops (3 to 13% more upset rate for the bank).
+     - Specification text only.
+     - Stated in release 2.0.
+   * - G2
+     - A removed edge on a retry-buffer FIFO word keeps the word pushed 12 writes earlier; it is sent with a CRC
+       computed over it, so the far end takes it, and an EOP in it splits the packet. The same holds for every
+       gated word register.
+     - serious
+     - None in the logic. The outcome is the one of an upset in one flip-flop of that word, which the design
+       already has, and the gate adds one latch to the word's 36 flip-flops. The bank table gives the outcome of
+       each bank. The proposed wrap bit in every word would widen the buffers and is left out.
+     - Specification text only.
+     - Stated in release 2.0, not mended.
+   * - G3
+     - Gated receive-buffer pointers: a removed edge of the write pointer's restore after a bad frame commits that
+       frame's words with the next good frame.
+     - serious
+     - Buffer pointers are never gated.
+     - ``make check-clock-gates`` lists the registers behind each gate of the final netlist.
+     - Met when the pointers stay on the free clock (see the gate list of the release 2.0 run).
+   * - G4
+     - Gated router region credit: a removed decrement leaves the room one word high until port K is reset, and
+       the crossbar then overwrites an unacknowledged word.
+     - serious
+     - Credit counts are never gated.
+     - ``make check-clock-gates``, as for G3.
+     - As for G3.
+   * - G5
+     - Gated frame transmitter table: a removed load at an EDF leaves an old frame's entry, whose replay the far
+       end drops as a duplicate, and the VC stalls for good.
+     - serious
+     - The frame transmitter's table, sequence numbers and timers are never gated.
+     - ``make check-clock-gates``, as for G3.
+     - As for G3.
+   * - G6
+     - A wider enable built from a register that only the gate reads brings new state whose upset removes loads.
+     - moderate
+     - A wider enable may use only registers that the load condition itself reads.
+     - The bank table of the specification, one enable a bank, written from the RTL.
+     - Stated in release 2.0.
+   * - G7
+     - Gated statistics counters: a removed subtract edge makes the host count v events twice.
+     - moderate
+     - The statistics counters are never gated; the specification says that they are not triplicated.
+     - ``make check-clock-gates``, as for G3.
+     - As for G3.
+   * - G8
+     - Gated frame transmitter credit: a removed increment gives one word of credit too many until the link
+       restarts, and at full load the far region overflows and frames are replayed.
+     - moderate
+     - Credit counts are never gated.
+     - ``make check-clock-gates``, as for G3.
+     - As for G3.
+   * - G9
+     - An enable from another unit ends at the gate's clock pin, which is earlier than the bank's flip-flops, and
+       the draft gave no budget for it.
+     - moderate
+     - The specification gives the enable's budget (about 1 ns before the end of the cycle at the slow corner),
+       and sign-off times every enable as a clock gating check.
+     - Sign-off ``slack`` (gating checks) in every mode and corner.
+     - See the release 2.0 run.
+   * - G10
+     - A link loss clears the core side of port K synchronously (sequence, credit, frame table, receive buffer);
+       an enable without it would keep a stale count over the new link start.
+     - moderate
+     - Every condition that loads a bank opens its gate, a link loss included; the banks that a link loss clears
+       are control state and stay on the free clock.
+     - The release 1.2 bench's link-loss and soft-reset tests (``test=soft_reset,reset_round_trip``) on the
+       release 2.0 RTL.
+     - See the release 2.0 run.
+   * - G11
+     - The draft did not say whether the statistics counters are triplicated, so a planned gate might have sat on
+       a triplicated copy.
+     - minor
+     - The specification says that they are not triplicated, and they are not gated.
+     - ``make check-clock-gates`` fails on any triplicated copy behind a gate.
+     - See the release 2.0 run.
+   * - G12
+     - A stuck-at-1 fault on a gate's enable or latch cannot be seen; the Scan section gave release 1.2's
+       figures; the Revisions table had no 2.0 row.
+     - minor
+     - The specification states the untestable faults, and the Scan section and Revisions table are brought up to
+       release 2.0.
+     - Specification text only.
+     - Stated in release 2.0.

@@ -626,13 +626,69 @@ order written. Packets that arrive for port 0 wait in the 16-word extraction FIF
 shows the word at its head, and reading ``EXT_DATA`` returns that word's data and removes it. A word written for a
 VC at or above ``VC_COUNT`` is lost and flagged like a word for a full FIFO.
 
+Clock gating
+------------
+
+At the peak workload a port moves one 32-bit word each way about every 9.4 core cycles, so most word, pipeline and
+storage registers hold their value on most ``core_clk`` edges. From revision 2.0 these banks take their clock
+through a clock gate. A gate is the kit's latch-based gate with a test enable, behind the ``clock_gate`` wrapper,
+and serves one bank of one unit. The clock tree runs to the gates, and each gate drives a tree of its own below
+it.
+
+Only data is gated: words, pipeline stages, FIFO and spill storage, and the SRAM write registers. Control state
+stays on the free clock, because a lost load there lasts until a reset. These banks are never gated:
+
+- the copies of the triplicated state machines and configuration registers, so that each copy keeps loading the
+  voted value of all three on every edge and an upset in one copy still lasts one cycle;
+- the reset synchronizers and majorities, and every synchronizer of a clock crossing;
+- buffer pointers, region and link credit counts, the frame transmitter's table, sequence numbers and timers;
+- the statistics counters, which are not triplicated, so that a host's subtracting write is never lost;
+- banks of fewer than 8 bits, and every ``lane_clk`` register but the crossing FIFO entries.
+
+The final netlist is checked for the first two kinds.
+
+Every gated bank follows three rules:
+
+- The bank keeps its own load condition in its logic. The gate's enable is that condition, or a wider one made
+  only of registers that the load condition itself reads, so the gate takes away only edges on which the bank
+  would hold its value.
+- Every condition that loads the bank opens its gate, including a synchronous clear at a link loss, a
+  configuration write and the first cycle after a reset.
+- The test enable of every gate is ``scan_enable``, so every gated flip-flop shifts in scan shift. In capture the
+  gates follow their enables.
+
+The enable is timed at the gate's clock pin, which the clock reaches earlier than the bank's flip-flops by the
+delay of the tree below the gate, about 0.5 ns at the slow corner. An enable must therefore arrive about 1 ns before
+the end of the cycle, and sign-off times it as a clock gating check in every mode and corner.
+
+The chip reset and the soft resets reach every register through the asynchronous clears of the reset
+synchronizers' outputs, so a reset needs no clock edge and works with every gate closed. A gate's latch starts at
+an unknown value. It takes its enable in the first low phase of ``core_clk``, while the reset still holds the bank
+cleared.
+
+An upset in a gate's latch while ``core_clk`` is low is overwritten by the enable before the next edge. In the high
+phase, a latch that flips to 1 adds a rising edge within the cycle, and the bank loads what its inputs show at
+that moment: the held value once the load condition has settled, or an unsettled word before that. A latch that
+flips to 0 cuts the pulse short, and a pulse too short for the flip-flops can leave some bits loaded and others
+not. A glitch on the enable just before the latch closes removes an edge, and the bank keeps its old word. In
+every case the bank ends up with one wrong or stale word, the same outcome as an upset in one of the bank's own
+flip-flops, and the table gives what that word does. The gate adds one latch to a bank of 8 to 36 flip-flops, so
+it raises that bank's upset rate by 3 to 13%. A stuck-at-1 fault on a gate's enable or latch cannot be seen at the
+pins, because the bank still reloads its own value, and scan tests do not cover it.
+
+======================  ==============================  =======================================  ==================================================
+Unit                    Bank                            Gate enable                              One wrong or stale word
+======================  ==============================  =======================================  ==================================================
+(filled in with the RTL of revision 2.0)
+======================  ==============================  =======================================  ==================================================
+
 Scan
 ----
 
 Every register is a scan flop, stitched into 24 chains. Chain b of port side K enters on ``pK_rx_data[b]`` and
 leaves on ``pK_tx_data[b]`` while ``test_mode`` is high. The chains are balanced within 10%. A lockup latch sits
 where a chain passes between the ``lane_clk`` and ``core_clk`` trees, and no chain ends on the first stage of a
-synchronizer. Clock gates are the kit's gate with a test enable, driven by ``scan_enable``. Synthesis reduces the RTL's scan
+synchronizer. Clock gates are the kit's gate with a test enable, driven by ``scan_enable`` (see Clock gating), and no chain runs through a gate. Synthesis reduces the RTL's scan
 output multiplexer to a gate that holds the transmit data low in test mode, so the stitching puts a multiplexer
 in front of each of the 24 transmit data pads, selected by ``test_mode``. With 11,313 flip-flops the chains hold
 471 to 473 flip-flops each (release 1.2 adds 9 flip-flops, one at a time into a chain beside a flip-flop of the
