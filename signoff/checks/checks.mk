@@ -1,6 +1,6 @@
 # Project sign-off checks
 
-.PHONY: checks-always check-em check-trunk check-clock-spacing check-clocks check-tmr check-own-tests check-own-tests-em check-own-tests-trunk check-own-tests-clock-spacing check-own-tests-clocks check-own-tests-tmr check-python-packages
+.PHONY: checks-always check-em check-trunk check-clock-spacing check-clocks check-tmr check-clock-gates check-own-tests-clock-gates check-own-tests check-own-tests-em check-own-tests-trunk check-own-tests-clock-spacing check-own-tests-clocks check-own-tests-tmr check-python-packages
 
 CHECKS_DIR := signoff/checks
 CHECKS_OUT ?= $(BUILD)/checks
@@ -32,6 +32,21 @@ check-clock-spacing:
 # judge the triplicated registers
 check-tmr:
 	python3 $(CHECKS_DIR)/tmr_copies.py $(FINAL_NETLIST) --rtl $(TMR_RTL) --out $(CHECKS_OUT)/tmr_copies.txt
+
+# judge the clock gates' test enables and the registers behind them
+check-clock-gates:
+	python3 $(CHECKS_DIR)/clock_gates.py $(FINAL_NETLIST) --out $(CHECKS_OUT)/clock_gates.txt
+
+GATE_CASES := $(CASES)/clock_gates
+gates_check = python3 $(CHECKS_DIR)/clock_gates.py $(GATE_CASES)/$(1).v --out $(CHECKS_OUT)/cases/clock_gates/$(1).txt
+
+check-own-tests-clock-gates:
+	$(call gates_check,good)
+	$(EXPECT_FAIL) "triplicated copy or synchronizer stage behind gate" $(call gates_check,copy_gated)
+	$(EXPECT_FAIL) "test enable SCE on tie_low is not u_pad_scan_enable" $(call gates_check,test_enable_tied)
+	$(EXPECT_FAIL) "missing netlist" $(call gates_check,absent)
+
+check-own-tests: check-own-tests-clock-gates
 
 # report clocks for each mode and corner, one corner a session
 CLOCK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

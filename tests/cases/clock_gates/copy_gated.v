@@ -1,0 +1,22 @@
+module sibillini_chip (clk, scan_enable, load, d, q);
+  input clk;
+  input scan_enable;
+  input load;
+  input d;
+  output q;
+  wire clk_core;
+  wire scan_enable_core;
+  wire scan_enable_buffered;
+  wire gated_clk;
+  wire gated_clk_buffered;
+  wire \u_core.word[0] ;
+  wire \u_core.u_state.value_copy_a[0] ;
+  sg13g2_IOPadIn u_pad_core_clk (.pad(clk), .p2c(clk_core));
+  sg13g2_IOPadIn u_pad_scan_enable (.pad(scan_enable), .p2c(scan_enable_core));
+  sg13g2_buf_4 fanout1 (.A(scan_enable_core), .X(scan_enable_buffered));
+  sg13g2_slgcp_1 \u_core.u_word_gate.u_cell  (.CLK(clk_core), .GATE(load), .SCE(scan_enable_buffered), .GCLK(gated_clk));
+  sg13g2_buf_4 gated_clock_buffer (.A(gated_clk), .X(gated_clk_buffered));
+  sg13g2_sdfrbpq_1 \u_core.word[0]$_DFFE_PN0P_  (.CLK(gated_clk_buffered), .D(d), .Q(\u_core.word[0] ), .RESET_B(load), .SCD(d), .SCE(scan_enable_buffered));
+  sg13g2_sdfrbpq_1 \u_core.u_state.value_copy_a[0]$_DFF_PN0_  (.CLK(gated_clk_buffered), .D(d), .Q(\u_core.u_state.value_copy_a[0] ), .RESET_B(load), .SCD(d), .SCE(scan_enable_buffered));
+  assign q = \u_core.word[0] ;
+endmodule
