@@ -676,11 +676,31 @@ flip-flops, and the table gives what that word does. The gate adds one latch to 
 it raises that bank's upset rate by 3 to 13%. A stuck-at-1 fault on a gate's enable or latch cannot be seen at the
 pins, because the bank still reloads its own value, and scan tests do not cover it.
 
-======================  ==============================  =======================================  ==================================================
-Unit                    Bank                            Gate enable                              One wrong or stale word
-======================  ==============================  =======================================  ==================================================
-(filled in with the RTL of revision 2.0)
-======================  ==============================  =======================================  ==================================================
+=====================  ====================================  ========================================  ================================================
+Unit                   Bank                                  Gate enable                               One wrong or stale word
+=====================  ====================================  ========================================  ================================================
+``retry_buffer``       each write FIFO entry (37 bits)       a push into that entry                    a stale word is sent under a good CRC
+                       SRAM write data                       a pop from the write FIFO                 the slot keeps an older word, sent on a replay
+                       read word, output data                the SRAM read or word valid               the previous word is passed on again
+``rx_buffer``          SRAM write data                       a write request                           the slot keeps an older word with a valid code
+                       read word, output data                the SRAM read or word valid               the router gets the previous word again
+``router_input``       each spill entry (38 bits)            the registered input valid                a stale word in the packet, not caught
+                       held word of each VC                  a live operation of that VC               a stale header or cut word: a misroute
+                       pipeline stages 1 to 5                the stage before is valid                 one operation takes its predecessor's fields
+                       input word                            the input's registered valid              the previous word is forwarded again
+``router_output``      output word                           an operation for this output              the previous word goes out again
+``injection_queue``    each entry (37 bits), output data     a push into that entry, a read            a stale injected word
+``extraction_queue``   each entry (37 bits)                  a push into that entry                    the host reads a stale word
+``config_port``        read data                             a read request                            the host reads the previous value
+``spi_slave``          receive and transmit shift registers  a ``spi_sclk`` edge while selected        one bit lost or repeated in that transaction
+``frame_transmitter``  word to the lane                      a word written, a link loss               a wrong word: the far end's CRC catches it
+                       held retry word                       retry read data due, a link loss          a wrong word under a good CRC, not caught
+                       frame CRC                             an SDF or data word written, a link loss  the EDF carries a wrong CRC: NACK and replay
+``frame_receiver``     decoded word                          a received word valid                     the CRC check fails: NACK and replay
+                       receive buffer word                   a data word decoded, a link loss          an older word is stored, not caught
+                       frame VC, sequence, CRC, length       an SDF or data word, a link loss          the EDF's checks fail: NACK and replay
+``lane_if``            core-side receive word                the receive FIFO is not empty             the previous word again: a CRC error
+=====================  ====================================  ========================================  ================================================
 
 Scan
 ----
