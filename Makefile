@@ -4,7 +4,7 @@ BUILD ?= build
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/sibillini.toml
 
-.PHONY: all ci handoff signoff-run signoff-run-eco1 signoff-eco1 eco1-own-checks signoff-run-eco2 signoff-eco2 signoff-1.0 signoff-1.1 signoff-1.2 test-router-burst test sim model synth floorplan place check-floorplan equivalence early signoff gds clean
+.PHONY: all ci handoff signoff-all check-releases ci-lp-function signoff-run signoff-run-eco1 signoff-eco1 eco1-own-checks signoff-run-eco2 signoff-eco2 signoff-1.0 signoff-1.1 signoff-1.2 test-router-burst test sim model synth floorplan place check-floorplan equivalence early signoff gds clean
 
 all: place
 
@@ -14,6 +14,7 @@ include tools/layout.mk
 include tools/eco.mk
 include tools/eco1.mk
 include flow/eco2.mk
+include flow/lp.mk
 
 -include model/model.mk
 
@@ -23,7 +24,7 @@ include signoff/checks/scan.mk
 include tools/checks.mk
 
 # continuous integration, the README's test command
-CI_STEPS := ci-function ci-eco1-function ci-eco2-function ci-reset-seeds ci-eco1-frozen ci-reference ci-router-burst ci-synth ci-place ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-eco1-function ci-eco2-function ci-lp-function ci-reset-seeds ci-eco1-frozen ci-reference ci-router-burst ci-synth ci-place ci-equivalence ci-early ci-floorplan
 
 ci:
 	tests/ci_steps.sh $(CI_STEPS)
@@ -41,6 +42,10 @@ ci-eco1-frozen: check-own-tests-eco1
 # release 1.2 bench on its patched copy, and its reset phase from sixteen random start states
 ci-eco2-function: eco2-source
 	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco2-function
+
+# release 2.0 bench on its patched copy
+ci-lp-function: lp-source
+	signoff run $(LP_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/lp-function
 
 ci-reset-seeds: eco2-source
 	$(MAKE) --no-print-directory check-reset-seeds
@@ -124,9 +129,21 @@ signoff-1.1: signoff-eco1
 
 signoff-1.2: signoff-eco2
 
-signoff: signoff-1.0
+# the newest release, and every release in order
+signoff: signoff-2.0
+
+signoff-all: signoff-1.0
 	$(MAKE) --no-print-directory signoff-eco1
 	$(MAKE) --no-print-directory signoff-eco2
+	$(MAKE) --no-print-directory signoff-2.0
+
+# Rebuild the older releases' final DEF and netlist and compare their SHA-256 with the released ones, so
+# that their sign-off need not run again while nothing of theirs has changed.
+RELEASE_HASHES := signoff/releases.sha256
+
+check-releases: $(BUILD)/flow/results/final.def $(BUILD)/flow/results/final.v
+	$(MAKE) --no-print-directory eco1-gds eco2-gds
+	sha256sum --check $(RELEASE_HASHES)
 
 # hand-off views from the final database
 include flow/handoff.mk

@@ -92,15 +92,15 @@ $lane_clock_mux setDoNotTouch 1
 # which gives the SRAM inputs hold margin and its read data time. The pin goes onto the branch
 # that clocks the nearest of those registers, as many levels up as the early arrival needs.
 set sram_early 0.5
+set clock_fanout_limit 8
 foreach name $::sram_clock_pins {
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm A_CLK]
   lassign [$clock_pin getAvgXY] valid pin_x pin_y
 
-  # registers on the SRAM's address, data and read pins
+  # registers on the SRAM's address, data and read pins, nearest first
   set arrivals {}
-  set nearest NULL
-  set nearest_distance 1e12
+  set candidates {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
@@ -113,11 +113,7 @@ foreach name $::sram_clock_pins {
       }
       lappend arrivals [arrival $register_clock]
       lassign [$register_clock getAvgXY] valid x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $nearest_distance} {
-        set nearest $register_clock
-        set nearest_distance $distance
-      }
+      lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $register_clock]
     }
   }
   if {[llength $arrivals] == 0} {
@@ -126,30 +122,38 @@ foreach name $::sram_clock_pins {
   set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set target [expr {$register_arrival - $sram_early}]
 
-  # climb the nearest register's branch, keeping the count of inverters even
-  set net [$nearest getNet]
-  set inverted 0
+  # Climb the nearest register's branch, keeping the count of inverters even, to a net that still
+  # has room for one more load. A branch behind a clock gate ends at the gate, so the next nearest
+  # register is tried.
   set chosen NULL
-  while {$net != "NULL"} {
-    set driver [driver_pin $net]
-    if {$driver == "NULL"} {
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set nearest [lindex $candidate 1]
+    set net [$nearest getNet]
+    set inverted 0
+    while {$net != "NULL"} {
+      set driver [driver_pin $net]
+      if {$driver == "NULL"} {
+        break
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {!$inverted && [arrival $driver] <= $target && [llength [$net getITerms]] <= $clock_fanout_limit} {
+        set chosen $net
+        break
+      }
+      if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
+        break
+      }
+      if {$kind == "inv"} {
+        set inverted [expr {!$inverted}]
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$chosen != "NULL"} {
       break
     }
-    set master [[[$driver getInst] getMaster] getName]
-    if {!$inverted && [arrival $driver] <= $target} {
-      set chosen $net
-      break
-    }
-    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
-      break
-    }
-    if {$kind == "inv"} {
-      set inverted [expr {!$inverted}]
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
   if {$chosen == "NULL"} {
-    utl::error FLW 43 "No net on the branch of [[$nearest getInst] getName] switches before [format %.3f $target] ns."
+    utl::error FLW 43 "No net on the branch of any register beside SRAM $name switches before [format %.3f $target] ns."
   }
   $clock_pin connect $chosen
   utl::info FLW 44 [format "SRAM %s on %s: registers at %.3f ns over %d pins, net driven at %.3f ns." \

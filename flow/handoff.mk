@@ -2,8 +2,8 @@
 
 .PHONY: handoff handoff-check
 
-# Release 1.0 is the released layout. Releases 1.1 and 1.2 are ECOs, each with a sign-off configuration
-# and a sign-off run of its own, and their views go to folders of their own.
+# Release 1.0 is the released layout. Releases 1.1 and 1.2 are ECOs and release 2.0 a layout of its own,
+# each with a sign-off configuration and a sign-off run of its own, and their views go to folders of their own.
 RELEASE ?= 1.0
 
 ifeq ($(RELEASE),1.0)
@@ -27,8 +27,15 @@ HANDOFF_RESULTS := $(ECO2_RESULTS)
 HANDOFF_ODB := $(BUILD)/signoff-db/eco2.odb
 HANDOFF_CONFIG := signoff/sibillini-eco2.toml
 HANDOFF_SOURCES := $(ECO2_SOURCE)/applied
+else ifeq ($(RELEASE),2.0)
+HANDOFF := $(BUILD)/handoff-2.0
+HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff-2.0
+HANDOFF_RESULTS := $(LP_RESULTS)
+HANDOFF_ODB := $(BUILD)/signoff-db/lp.odb
+HANDOFF_CONFIG := $(LP_CONFIG)
+HANDOFF_SOURCES := $(LP_SOURCE)/applied
 else
-$(error RELEASE is $(RELEASE), and the hand-off knows releases 1.0, 1.1 and 1.2)
+$(error RELEASE is $(RELEASE), and the hand-off knows releases 1.0, 1.1, 1.2 and 2.0)
 endif
 
 HANDOFF_WORK := $(HANDOFF)/work
