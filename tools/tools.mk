@@ -120,3 +120,17 @@ test-router-burst:
 	  test $${PIPESTATUS[0]} -eq 0
 	@grep -qx "BENCH PASS" $(ROUTER_BURST_DIR)/run.log
 	@! grep -q "BENCH FAIL" $(ROUTER_BURST_DIR)/run.log
+
+# clock gate wrapper with the kit's cell model, and a wrapper whose test enable is left open, which must fail
+CELL_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+CLOCK_GATE_DIR := $(BUILD)/unit/clock_gate
+clock_gate_list = printf "%s\n" $(abspath $(1) tests/unit/clock_gate_tb.sv) $(CELL_MODELS) > $(CLOCK_GATE_DIR)/$(2).f
+clock_gate_sim = poppy sim -f $(CLOCK_GATE_DIR)/$(1).f --top clock_gate_tb
+
+test-clock-gate:
+	@mkdir -p $(CLOCK_GATE_DIR)
+	$(call clock_gate_list,rtl/clock_gate.sv,good)
+	$(call clock_gate_sim,good) | tee $(CLOCK_GATE_DIR)/good.log; test $${PIPESTATUS[0]} -eq 0
+	@grep -qx "BENCH PASS" $(CLOCK_GATE_DIR)/good.log
+	$(call clock_gate_list,tests/cases/clock_gate/clock_gate_no_test_enable.sv,bad)
+	$(EXPECT_FAIL) "FAIL test enable" $(call clock_gate_sim,bad)
