@@ -710,10 +710,10 @@ leaves on ``pK_tx_data[b]`` while ``test_mode`` is high. The chains are balanced
 where a chain passes between the ``lane_clk`` and ``core_clk`` trees, and no chain ends on the first stage of a
 synchronizer. Clock gates are the kit's gate with a test enable, driven by ``scan_enable`` (see Clock gating), and no chain runs through a gate. Synthesis reduces the RTL's scan
 output multiplexer to a gate that holds the transmit data low in test mode, so the stitching puts a multiplexer
-in front of each of the 24 transmit data pads, selected by ``test_mode``. With 11,313 flip-flops the chains hold
-471 to 473 flip-flops each (release 1.2 adds 9 flip-flops, one at a time into a chain beside a flip-flop of the
-same register), and each passes once from the ``lane_clk`` tree to the ``core_clk`` tree through a
-lockup latch.
+in front of each of the 24 transmit data pads, selected by ``test_mode``. With 11,322 flip-flops (11,313 up to release 1.1)
+the chains hold 471 to 474 flip-flops each, and each passes once from the ``lane_clk`` tree to the ``core_clk`` tree
+through a lockup latch. Release 1.2 added its 9 flip-flops one at a time into a chain beside a flip-flop of the same
+register. From release 2.0 the chains are stitched anew, and the clock gates, which hold no state, are in no chain.
 
 Floorplan
 ---------
@@ -765,4 +765,11 @@ Revision          Change
                   ``transmit_fifo_room`` assertion of the frame layer now waits for a reset to reach it, since
                   a simulation that starts with a soft reset already asserted gives the frame layer no reset
                   edge before its first clock; the logic is unchanged.
+2.0               The release 1.2 function with clock gating (see Clock gating), as a new layout on the same
+                  outline and pad ring. Data banks of the buffers, the router, the packet queues, the SPI slave,
+                  the frame layer and the lane interfaces' receive words take their clock through 167 new gates;
+                  control state, triplicated copies and synchronizers stay on the free clock. A gated bank keeps
+                  its own load condition, so outcomes at the pins are those of release 1.2. Some word and pipeline
+                  registers that loaded unused values on every edge now load only when their value is used. No
+                  pin or software-visible register was added, and the flip-flop count is unchanged.
 ================  ===============================================================================================
