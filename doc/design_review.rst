@@ -270,21 +270,22 @@ column gives the outcome in release 2.0.
      - serious
      - Buffer pointers are never gated.
      - ``make check-clock-gates`` lists the registers behind each gate of the final netlist.
-     - Met when the pointers stay on the free clock (see the gate list of the release 2.0 run).
+     - Met: no buffer pointer, credit, table, counter, tail or offset register is behind a gate in the final
+       netlist of release 2.0 (run 033).
    * - G4
      - Gated router region credit: a removed decrement leaves the room one word high until port K is reset, and
        the crossbar then overwrites an unacknowledged word.
      - serious
      - Credit counts are never gated.
      - ``make check-clock-gates``, as for G3.
-     - As for G3.
+     - Met, as for G3 (run 033).
    * - G5
      - Gated frame transmitter table: a removed load at an EDF leaves an old frame's entry, whose replay the far
        end drops as a duplicate, and the VC stalls for good.
      - serious
      - The frame transmitter's table, sequence numbers and timers are never gated.
      - ``make check-clock-gates``, as for G3.
-     - As for G3.
+     - Met, as for G3 (run 033).
    * - G6
      - A wider enable built from a register that only the gate reads brings new state whose upset removes loads.
      - moderate
@@ -296,14 +297,14 @@ column gives the outcome in release 2.0.
      - moderate
      - The statistics counters are never gated; the specification says that they are not triplicated.
      - ``make check-clock-gates``, as for G3.
-     - As for G3.
+     - Met, as for G3 (run 033).
    * - G8
      - Gated frame transmitter credit: a removed increment gives one word of credit too many until the link
        restarts, and at full load the far region overflows and frames are replayed.
      - moderate
      - Credit counts are never gated.
      - ``make check-clock-gates``, as for G3.
-     - As for G3.
+     - Met, as for G3 (run 033).
    * - G9
      - An enable from another unit ends at the gate's clock pin, which is earlier than the bank's flip-flops, and
        the draft gave no budget for it.
@@ -311,7 +312,8 @@ column gives the outcome in release 2.0.
      - The specification gives the enable's budget (about 1 ns before the end of the cycle at the slow corner),
        and sign-off times every enable as a clock gating check.
      - Sign-off ``slack`` (gating checks) in every mode and corner.
-     - See the release 2.0 run.
+     - Met: every gating check passes in both modes at every corner; setup slack is +1.306 ns at the slow corner
+       (run 033).
    * - G10
      - A link loss clears the core side of port K synchronously (sequence, credit, frame table, receive buffer);
        an enable without it would keep a stale count over the new link start.
@@ -320,14 +322,15 @@ column gives the outcome in release 2.0.
        are control state and stay on the free clock.
      - The release 1.2 bench's link-loss and soft-reset tests (``test=soft_reset,reset_round_trip``) on the
        release 2.0 RTL.
-     - See the release 2.0 run.
+     - Met: both tests pass on the release 2.0 RTL (run 033).
    * - G11
      - The draft did not say whether the statistics counters are triplicated, so a planned gate might have sat on
        a triplicated copy.
      - minor
      - The specification says that they are not triplicated, and they are not gated.
      - ``make check-clock-gates`` fails on any triplicated copy behind a gate.
-     - See the release 2.0 run.
+     - Met: the check passes on release 2.0 with 7,515 registers behind 215 gates, and fails on the test netlist with a
+       triplicated copy behind a gate (run 033).
    * - G12
      - A stuck-at-1 fault on a gate's enable or latch cannot be seen; the Scan section gave release 1.2's
        figures; the Revisions table had no 2.0 row.

@@ -35,7 +35,7 @@ check-tmr:
 
 # judge the clock gates' test enables and the registers behind them
 check-clock-gates:
-	python3 $(CHECKS_DIR)/clock_gates.py $(FINAL_NETLIST) --out $(CHECKS_OUT)/clock_gates.txt
+	python3 $(CHECKS_DIR)/clock_gates.py $(FINAL_NETLIST) --out $(CHECKS_OUT)/clock_gates.txt --registers $(CHECKS_OUT)/clock_gate_registers.tsv
 
 GATE_CASES := $(CASES)/clock_gates
 gates_check = python3 $(CHECKS_DIR)/clock_gates.py $(GATE_CASES)/$(1).v --out $(CHECKS_OUT)/cases/clock_gates/$(1).txt

@@ -55,6 +55,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--scan-enable-pad", default="u_pad_scan_enable")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--registers", help="list of each gate and the registers behind it")
     options = parser.parse_args()
     print(f"clock_gates: netlist {options.netlist}")
 
@@ -133,6 +134,10 @@ def main():
     with open(options.out, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(f"clock_gates: {line}" for line in lines))
+    if options.registers:
+        with open(options.registers, "w") as listing:
+            for gate in sorted(behind):
+                listing.write("".join(f"{gate}\t{name}\n" for name in sorted(behind[gate])))
     if failures:
         print(f"clock_gates: FAILED, {len(failures)} faults")
         return 1
