@@ -29,10 +29,14 @@ packet on its VC with it (Software). It is an ECO on the routed layout of releas
 outline of release 1.0. Its layout is built but not signed off: its sign-off passes every check of the design but
 the ECO's own goals on cells added and nets rerouted (run 030). Do not take its views for tape-out.
 
+Release 2.0 is a new layout, from synthesis to GDS, of the release 1.2 function with clock gating. Its target is at
+most 34 mW of core power at the peak workload, against 52.1 mW in release 1.2 (83.76 mW in all, less 31.65 mW of
+pads, in run 031), with every other target kept. It is in progress and not signed off. Once it is signed off, it
+supersedes release 1.2 for new builds. Until then, this note covers releases 1.0 to 1.2 only.
+
 Each release has views of its own, built by its own command into its own folder, with a sign-off run of its own for
 the parasitics, power and IR drop. The make variable ``RELEASE`` selects the release and is 1.0 unless you set it.
-The sign-off run of the views goes to ``build/signoff/handoff``, ``build/signoff/handoff-1.1`` or
-``build/signoff/handoff-1.2``.
+The sign-off run of the views goes to ``build/signoff/handoff`` or ``build/signoff/handoff-RELEASE``.
 
 =======  ============================  =====================  ================================================
 Release  Command                       Views                  Built from
@@ -46,7 +50,13 @@ Release  Command                       Views                  Built from
 1.2      ``make handoff RELEASE=1.2``  ``build/handoff-1.2``  ``build/eco2/results``,
                                                               ``build/signoff-db/eco2.odb`` and
                                                               ``signoff/sibillini-eco2.toml``
+2.0      ``make handoff RELEASE=2.0``  ``build/handoff-2.0``  ``build/lp/flow/results``,
+                                                              ``build/signoff-db/lp.odb`` and
+                                                              ``signoff/sibillini-lp.toml``
 =======  ============================  =====================  ================================================
+
+``make handoff RELEASE=2.0`` built all 17 views of release 2.0 on the layout of run 033 in 20 min 37 s, with its
+lane windows in Lane pin timing.
 
 The views of release 1.2 come from a layout that is not signed off (run 030). ``make handoff RELEASE=1.2`` built
 all 17 of them there in 13 min 55 s, and its lane windows (``lane_windows.txt``) lie within 0.017 ns of release
@@ -113,8 +123,8 @@ Building release 1.2
 Release 1.2 runs release 1.1's stages again, in a sub-make that points them at ``build/eco2``, at release 1.1's
 final database as the start, at ``flow/eco2_registers.txt`` (186 changed registers) and at the cell prefix
 ``eco2``. ``make eco2-source``, ``eco2-synth``, ``eco2-cone``, ``eco2-patch``, ``eco2-repair``, ``eco2-hold`` and
-``eco2-gds`` run the stages, and ``make signoff-1.2`` its sign-off and own checks. Three things differ from
-release 1.1:
+``eco2-gds`` run the stages, and ``make signoff-1.2`` its sign-off and own checks. Its RTL and bench patches in
+``eco/`` apply after release 1.1's, to a copy in ``build/eco2/source``. Four things differ from release 1.1:
 
 - Release 1.1's final database was read from DEF and has no global routes, and the global router skips routed
   nets. The patch session reads the guides of release 1.1's timing ECO database instead.
@@ -133,6 +143,24 @@ release 1.1:
 - Each SRAM output that no released cell read and that the cone now reads (bits 43 to 45 of each receive buffer,
   9 pins) gets a buffer just outside the macro at its pin, so that the SRAM drives a short wire. Without it, one
   such output drove 80 fF over about 180 um, against its limit of 64 fF (run 029).
+
+Building release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is built from its own synthesis, not by an ECO. Its RTL is release 1.2's with one more patch,
+``eco/clock_gating_rtl.patch``, applied after release 1.2's patches to a copy in ``build/lp/source``. The releases
+stay a patch series, so that each one builds from committed files and the power change reads as one diff of 14
+files against release 1.2, with release 1.0's RTL and the locked bench untouched. ``make lp-source``, ``lp-synth``,
+``lp-floorplan``, ``lp-place``, ``lp-cts``, ``lp-global-route``, ``lp-route``, ``lp-eco``, ``lp-final`` and
+``lp-gds`` run the stages, and ``make signoff-2.0`` its sign-off and own checks.
+
+The layout stages are release 1.0's rules and scripts, run in a sub-make with ``FLOW_DIR=build/lp/flow``, so release
+2.0 keeps the outline, pad ring, power grid, scan stitching, clock entry and routing settings of release 1.0. One
+shared script changed for the gates. The step after the clock tree hangs each SRAM clock pin on a register branch
+about 0.5 ns early, and the nearest register beside an SRAM now often sits behind a clock gate, where the climb up
+its branch ends. The step now tries the registers in order of distance and takes the first branch that reaches the
+early arrival with room for one more load under the fanout limit of 8. Release 1.0's clock tree stage was redone
+with it and gave the released final DEF and netlist again (``make check-releases``).
 
 Hand-off views
 --------------
@@ -198,10 +226,11 @@ following when you read the views:
 - The LVS netlist is written from the final database and has not been run through LVS itself. Sign-off's LVS,
   which compares the GDS with the database, passed in ``full5`` on the final layout (347,384 instances, 64,879 nets
   and 67 ports), as it did in run 013.
-- The netlist passed sign-off's equivalence and register match (rtl) checks in both releases, but the register
-  match notes that it is not a full proof. In release 1.0, 4 of its 35,563 compare points rest on random runs of
-  20,000 cycles: bit 0 of ``frame_crc`` in the frame receivers of ports 2 and 3, bit 7 of ``region_credit`` of
-  router output 1, and one more. In release 1.1, 2 points do. Run 014 lists only the ``frame_crc[0]`` pair.
+- The netlist passed sign-off's equivalence and register match (rtl) checks in all three releases, but the
+  register match notes that it is not a full proof. In release 1.0, 4 of its 35,563 compare points rest on random
+  runs of 20,000 cycles: bit 0 of ``frame_crc`` in the frame receivers of ports 2 and 3, bit 7 of
+  ``region_credit`` of router output 1, and one more. In release 1.1, 2 points do, and in release 1.2, 4 of 35,590
+  in run 030 (3 in run 029). Run 014 lists only the ``frame_crc[0]`` pair.
 
 Clocks
 ------
@@ -320,6 +349,33 @@ and 0.013 pF of coupling. A board for both releases uses the wider of the two wi
    p2_rx  fast_1p32V_m40C  9     -                 -                 0.865              0.499
    p3_tx  fast_1p32V_m40C  9     2.655             3.512             -                  -
    p3_rx  fast_1p32V_m40C  9     -                 -                 0.791              0.477
+
+The lane windows of release 2.0, from the output of ``make handoff RELEASE=2.0`` on the layout of run 033, follow.
+Release 2.0 is a new layout, so its ``lane_clk`` tree is its own: its insertion at the slow corner is 2.18 to 2.48
+ns, against 2.58 to 2.87 ns in release 1.0. Beside release 1.0's windows, its transmit clock-to-out comes 0.26 to
+0.40 ns earlier at the slow corner, its receive pins need their data 0.26 to 0.39 ns less before the edge, and up
+to 0.045 ns longer after it at the slow corner and up to 0.131 ns longer at the fast corner (port 3, 0.601 ns
+against 0.470 ns). A board for releases 1.0 and 2.0 uses the wider of the two windows::
+
+   group  corner           pins  clock_to_out_min  clock_to_out_max  setup_before_edge  hold_after_edge
+   p1_tx  slow_1p08V_125C  9     6.392             8.005             -                  -
+   p1_rx  slow_1p08V_125C  9     -                 -                 1.088              1.041
+   p2_tx  slow_1p08V_125C  9     6.375             7.838             -                  -
+   p2_rx  slow_1p08V_125C  9     -                 -                 1.076              1.032
+   p3_tx  slow_1p08V_125C  9     6.284             7.843             -                  -
+   p3_rx  slow_1p08V_125C  9     -                 -                 0.945              1.026
+   p1_tx  typ_1p20V_25C    9     3.791             4.965             -                  -
+   p1_rx  typ_1p20V_25C    9     -                 -                 0.850              0.719
+   p2_tx  typ_1p20V_25C    9     3.780             4.863             -                  -
+   p2_rx  typ_1p20V_25C    9     -                 -                 0.797              0.731
+   p3_tx  typ_1p20V_25C    9     3.720             4.856             -                  -
+   p3_rx  typ_1p20V_25C    9     -                 -                 0.759              0.742
+   p1_tx  fast_1p32V_m40C  9     2.561             3.435             -                  -
+   p1_rx  fast_1p32V_m40C  9     -                 -                 0.704              0.530
+   p2_tx  fast_1p32V_m40C  9     2.549             3.371             -                  -
+   p2_rx  fast_1p32V_m40C  9     -                 -                 0.674              0.557
+   p3_tx  fast_1p32V_m40C  9     2.502             3.350             -                  -
+   p3_rx  fast_1p32V_m40C  9     -                 -                 0.640              0.601
 
 Some receive pins have their worst path into the scan data input of the first register of their scan chain. The
 timer times that input in functional mode too, although the register then takes its data input, so the receive
