@@ -59,3 +59,24 @@ sibillini-eco2,setup_slack_ns,0.099346
 sibillini-eco2,synth_cells,56082
 sibillini-eco2,timed_endpoints,57648
 sibillini-eco2,wire_length_um,3.72957e+06
+sibillini-lp,bench_cycles,43516
+sibillini-lp,bench_line_rate_pct,99.94
+sibillini-lp,bench_replay_end_ns,205752
+sibillini-lp,bench_retry_delay_ns,581
+sibillini-lp,bench_slow_vc_rate_pct,94.9
+sibillini-lp,bench_window_end_ns,185752
+sibillini-lp,bench_window_start_ns,105752
+sibillini-lp,cell_area_um2,1.25769e+06
+sibillini-lp,core_area_um2,3.39926e+06
+sibillini-lp,core_power_mw,26.8309
+sibillini-lp,die_area_um2,6.58949e+06
+sibillini-lp,excepted_endpoints,840
+sibillini-lp,exceptions,18
+sibillini-lp,hold_slack_ns,0.068757
+sibillini-lp,max_delays_ns,8
+sibillini-lp,period_ns,8.474
+sibillini-lp,power_mw,58.4876
+sibillini-lp,setup_slack_ns,1.30551
+sibillini-lp,synth_cells,57522
+sibillini-lp,timed_endpoints,57980
+sibillini-lp,wire_length_um,3.51035e+06
