@@ -114,9 +114,19 @@ power, IR (0.113%), DRC and LVS. ``goals`` passes with ``core_power_mw`` 26.83. 
 configuration has no record yet; the record comes from the clean-checkout run below. Mutants: 90.0% of all and
 90.0% of control mutants caught (bars 85% and 70%). Survivors 1 (``queued_count`` never reset), 3 (a bit of the
 router input's speculative count), 29 (a reset synchronizer's bypass input), 95 (the receive crossing FIFO's read
-pointer never reset) and 102 (``do_push`` stuck at 1 in a spill entry's load condition). Mutant 102 loads a word
-into the free spill slot that the push pointer names, whenever the input is valid; a free slot is never read
-before its next push, so no bench can see it. Coverage: 99.04% of lines and 94.52% of branches.
+pointer never reset) and 102 (``do_push`` stuck at 1 in a spill entry's load condition). Survivors 1, 29 and 95 are the
+cases 2, 29 and 93 of the earlier releases (Tests for the surviving mutants, run 015), checked again on the release
+2.0 RTL. Mutant 102 loads a returned word into spill entry 3 whenever the input's registered valid is high, push or
+not. That harms only while the input's spill queue is full, so that the entry holds the queue's head, and a word
+of the other VC returns without a push. A probe of all 12 bench runs saw input 2's queue full for 13 cycles
+(``broken``), but never such a word then, so the bench cannot catch it. By the RTL it can happen: a path-addressed
+packet whose end word waits for credit, five words of its next packet pushed behind it, and one read of the other
+VC issued as the end word reaches the crossbar stage. It is open, with no test yet. Mutant 3 (a bit of the count
+of speculative reads of input 0, the injection port) can let the second VC issue a read one or two cycles early
+after a stall with injected words interleaved by VC; no change of packet content was found. Coverage: 99.04% of
+lines and 94.52% of branches, against 96.25% in release 1.2. The 16 branches that are new in the list of
+uncovered ones are the hold arms of gated banks whose gate enable equals their load condition: the gate passes only
+edges on which the bank loads, so only a gate fault or scan shift takes such an arm.
 
 Own checks
 ----------
@@ -143,7 +153,30 @@ Older releases
 --------------
 
 The change to the step after the clock tree redoes release 1.0's clock tree stage and all after it.
-``make check-releases`` in a clean checkout of ``0fe97e9`` rebuilt release 1.0's final DEF and netlist
-(``55d707ff...``, ``446986f3...``) and release 1.1's (``8b6bd558...``, ``0537ef82...``), the released SHA-256.
-The release 2.0 layout of the clean checkout's record run equals the one above (final DEF ``cff06951...``,
-netlist ``d7b3c62e...``).
+``make check-releases`` in a clean checkout of ``0fe97e9`` (whose build folder held run 031's, made before the ECO
+stages hashed their inputs, so that every ECO stage ran once more) rebuilt release 1.0's final DEF and netlist
+(``55d707ff...``, ``446986f3...``), release 1.1's (``8b6bd558...``, ``0537ef82...``) and release 1.2's
+(``5675c585...``, ``0a768828...``), and ``sha256sum --check`` passed all six against ``signoff/releases.sha256``,
+in 130 min 52 s at 8 threads beside the other runs.
+Record and release
+------------------
+
+``make signoff-2.0 LP_SIGNOFF_ARGS=--record`` in a clean checkout of ``e9e2b03`` with an empty HOME, 81 min 43 s in
+all: its layout equals the one above (final DEF ``cff06951...``, netlist ``d7b3c62e...``), and the sign-off gave
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS sibillini-lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=1.3055 hold_slack_ns=0.068757 ... core_power_mw=26.831 ...
+   11 passed, 0 failed
+
+The record is in ``runs/signoff.csv`` (``45f4607``).
+
+Continuous integration and hand-off
+-----------------------------------
+
+``.ci/run`` in a fresh clone of ``c8c39c9`` with an empty HOME, at low priority beside the clean-checkout sign-off:
+14 of 14 steps passed in 20 min 26 s, among them the release 2.0 bench (``ci-lp-function``) and the clock gate
+wrapper bench (``ci-clock-gate``). ``make handoff RELEASE=2.0`` built the 17 views in 20 min 37 s; the lane windows
+stand beside release 1.0's in the integration notes (Lane pin timing).
