@@ -134,3 +134,20 @@ test-clock-gate:
 	@grep -qx "BENCH PASS" $(CLOCK_GATE_DIR)/good.log
 	$(call clock_gate_list,tests/cases/clock_gate/clock_gate_no_test_enable.sv,bad)
 	$(EXPECT_FAIL) "FAIL test enable" $(call clock_gate_sim,bad)
+
+# router alone on release 2.0's source, and a copy with the spill entry load of mutant 102, which must fail
+ROUTER_SPILL_DIR := $(BUILD)/unit/router_spill
+ROUTER_SPILL_FILES = $(addprefix $(LP_SOURCE)/rtl/,sibillini_pkg.sv router.sv router_output.sv round_robin_arbiter.sv clock_gate.sv)
+router_spill_list = printf "%s\n" $(abspath $(ROUTER_SPILL_FILES) $(1) tests/unit/router_spill_tb.sv) $(CELL_MODELS) > $(ROUTER_SPILL_DIR)/$(2).f
+router_spill_sim = poppy sim -f $(ROUTER_SPILL_DIR)/$(1).f --top router_spill_tb --threads 3
+
+test-router-spill: lp-source
+	@mkdir -p $(ROUTER_SPILL_DIR)
+	$(call router_spill_list,$(LP_SOURCE)/rtl/router_input.sv,good)
+	$(call router_spill_sim,good) | tee $(ROUTER_SPILL_DIR)/good.log; test $${PIPESTATUS[0]} -eq 0
+	@grep -qx "BENCH PASS" $(ROUTER_SPILL_DIR)/good.log
+	@! grep -q "BENCH FAIL" $(ROUTER_SPILL_DIR)/good.log
+	sed -f tests/cases/router_spill/mutant_102.sed $(LP_SOURCE)/rtl/router_input.sv > $(ROUTER_SPILL_DIR)/router_input.sv
+	@! cmp -s $(LP_SOURCE)/rtl/router_input.sv $(ROUTER_SPILL_DIR)/router_input.sv
+	$(call router_spill_list,$(ROUTER_SPILL_DIR)/router_input.sv,mutant)
+	$(EXPECT_FAIL) "BENCH FAIL" $(call router_spill_sim,mutant)
