@@ -4,7 +4,7 @@ BUILD ?= build
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/sibillini.toml
 
-.PHONY: all ci handoff signoff-all check-releases ci-lp-function ci-clock-gate test-clock-gate signoff-run signoff-run-eco1 signoff-eco1 eco1-own-checks signoff-run-eco2 signoff-eco2 signoff-1.0 signoff-1.1 signoff-1.2 test-router-burst test sim model synth floorplan place check-floorplan equivalence early signoff gds clean
+.PHONY: all ci handoff signoff-all check-releases ci-lp-function ci-clock-gate test-clock-gate ci-router-spill test-router-spill signoff-run signoff-run-eco1 signoff-eco1 eco1-own-checks signoff-run-eco2 signoff-eco2 signoff-1.0 signoff-1.1 signoff-1.2 test-router-burst test sim model synth floorplan place check-floorplan equivalence early signoff gds clean
 
 all: place
 
@@ -24,7 +24,7 @@ include signoff/checks/scan.mk
 include tools/checks.mk
 
 # continuous integration, the README's test command
-CI_STEPS := ci-function ci-eco1-function ci-eco2-function ci-lp-function ci-reset-seeds ci-eco1-frozen ci-reference ci-router-burst ci-clock-gate ci-synth ci-place ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-eco1-function ci-eco2-function ci-lp-function ci-reset-seeds ci-eco1-frozen ci-reference ci-router-burst ci-router-spill ci-clock-gate ci-synth ci-place ci-equivalence ci-early ci-floorplan
 
 ci:
 	tests/ci_steps.sh $(CI_STEPS)
@@ -57,6 +57,8 @@ ci-reference:
 ci-router-burst: test-router-burst
 
 ci-clock-gate: test-clock-gate
+
+ci-router-spill: test-router-spill
 
 ci-synth: synth
 
