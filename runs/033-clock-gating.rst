@@ -119,9 +119,13 @@ cases 2, 29 and 93 of the earlier releases (Tests for the surviving mutants, run
 2.0 RTL. Mutant 102 loads a returned word into spill entry 3 whenever the input's registered valid is high, push or
 not. That harms only while the input's spill queue is full, so that the entry holds the queue's head, and a word
 of the other VC returns without a push. A probe of all 12 bench runs saw input 2's queue full for 13 cycles
-(``broken``), but never such a word then, so the bench cannot catch it. By the RTL it can happen: a path-addressed
-packet whose end word waits for credit, five words of its next packet pushed behind it, and one read of the other
-VC issued as the end word reaches the crossbar stage. It is open, with no test yet. Mutant 3 (a bit of the count
+(``broken``), but never such a word then, so the bench cannot catch it. A bench of the router alone
+(``tests/unit/router_spill_tb.sv``, ``make test-router-spill``, in CI) now reaches it. A path-addressed packet's
+end word marked uncorrectable lets six reads of the next packet issue, so one becomes its header and five fill the
+spill queue, and the other VC's word returns without a push while each of the five entries is the head once. The
+bench checks every output word; it passes on the release 2.0 router and fails on the mutant (a copy made by
+``tests/cases/router_spill/mutant_102.sed``) with 10 wrong words. The sign-off's mutant check runs the chip's bench
+only, so its count of release 2.0 stays as above. Mutant 3 (a bit of the count
 of speculative reads of input 0, the injection port) can let the second VC issue a read one or two cycles early
 after a stall with injected words interleaved by VC; no change of packet content was found. Coverage: 99.04% of
 lines and 94.52% of branches, against 96.25% in release 1.2. The 16 branches that are new in the list of

@@ -71,7 +71,7 @@ Releases 1.1 and 1.2 are ECOs, built as the integration notes (Releases) describ
 - Release 1.1 setup margin is +0.072 ns, on the scrub counter's path (run 023).
 - Some bench cases cannot be aimed from the pins or rest on observed behaviour (runs 027, 029); mutant 107's catch was seen in a probe build only.
 - Release 1.1's port 3 receive window lies up to 0.040 ns later than 1.0's (integration notes).
-- Mutants survive: 2 of 30 in 1.0; 2, 29, 93 and 100 in 1.1 and 1.2 (run 015); 1, 3, 29, 95 and 102 in 2.0 (run 033).
+- Mutants survive: 2 of 30 in 1.0; 2, 29, 93 and 100 in 1.1 and 1.2 (run 015); 1, 3, 29, 95 and 102 in 2.0, of which a router bench catches 102 (run 033).
 - The clock spacing check compares wires and patches, not vias (run 027).
 - The ECO repair stage reruns by the patched database's date, the other ECO stages by content (run 031).
 - Set-up lines of `flow/eco.tcl` repeat in two release 1.1 ECO scripts, since release 1.0's files stay unchanged.
