@@ -54,6 +54,9 @@ pads                        31.653               31.655                  31.657
 core (total less pads)      52.109               51.871                  **26.831**
 ==========================  ===================  ======================  ======================
 
+The first complete layout of release 2.0, whose SRAM clock pins broke the fanout limit, gave 26.84 mW of core power
+in a ``signoff run --only power`` (8.24 mW clock, 15.71 mW sequential); the SRAM pin change did not move it.
+
 By unit (``runs/033-power-units-2.0.tsv``, port units summed over the three ports):
 
 ================================  ==========  ===========  ===========
@@ -80,7 +83,9 @@ Gates and clock tree
 of the crossing FIFO entries and 167 new ones. No triplicated copy or synchronizer stage is behind a gate, and every
 gate's test enable is ``scan_enable``. No buffer pointer, credit count, table, counter, tail or offset register is
 behind a gate; the only sequence register behind one is the receiver's frame sequence, whose error the EDF's checks
-catch. The clock tree has 2,982 buffers, against 1,926 in release 1.2, since the tree builder builds one below each
+catch. The placer put each gate by its registers: in the final DEF a gate stands a median 14.9 um (90th percentile
+128 um, largest 326 um) from the centre of the registers behind it, which themselves lie a median 93 um from that
+centre. The clock tree has 2,982 buffers, against 1,926 in release 1.2, since the tree builder builds one below each
 gate and the flow puts a buffer behind each gate. Sign-off gives a mean ``core_clk`` arrival of 2.50 ns at the slow corner. The
 tree step's log puts the registers beside the SRAMs at about 2.67 ns, against about 3.08 ns in release 1.0,
 because the tree above the gates has fewer sinks.
