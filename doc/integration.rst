@@ -29,10 +29,10 @@ packet on its VC with it (Software). It is an ECO on the routed layout of releas
 outline of release 1.0. Its layout is built but not signed off: its sign-off passes every check of the design but
 the ECO's own goals on cells added and nets rerouted (run 030). Do not take its views for tape-out.
 
-Release 2.0 is a new layout, from synthesis to GDS, of the release 1.2 function with clock gating. Its target is at
-most 34 mW of core power at the peak workload, against 52.1 mW in release 1.2 (83.76 mW in all, less 31.65 mW of
-pads, in run 031), with every other target kept. It is in progress and not signed off. Once it is signed off, it
-supersedes release 1.2 for new builds. Until then, this note covers releases 1.0 to 1.2 only.
+Release 2.0 is a new layout, from synthesis to GDS, of the release 1.2 function with clock gating, on the outline,
+pad ring and pins of release 1.0. It takes 26.8 mW of core power at the peak workload, against 52.1 mW in release
+1.2 (run 033), with every other target kept, and it is signed off (run 033). It supersedes release 1.2 for new
+builds. Its lane bus windows are its own (Lane pin timing).
 
 Each release has views of its own, built by its own command into its own folder, with a sign-off run of its own for
 the parasitics, power and IR drop. The make variable ``RELEASE`` selects the release and is 1.0 unless you set it.

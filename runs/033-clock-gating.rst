@@ -180,12 +180,22 @@ all: its layout equals the one above (final DEF ``cff06951...``, netlist ``d7b3c
    figures: ... setup_slack_ns=1.3055 hold_slack_ns=0.068757 ... core_power_mw=26.831 ...
    11 passed, 0 failed
 
-The record is in ``runs/signoff.csv`` (``45f4607``).
+The record is in ``runs/signoff.csv`` (``45f4607``). Then ``signoff run signoff/sibillini-lp.toml --release`` in
+that checkout, pulled to ``45f4607`` (the record and documents only), with an empty HOME, 50 min 48 s:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS sibillini-lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 2.0 is signed off.
 
 Continuous integration and hand-off
 -----------------------------------
 
 ``.ci/run`` in a fresh clone of ``c8c39c9`` with an empty HOME, at low priority beside the clean-checkout sign-off:
 14 of 14 steps passed in 20 min 26 s, among them the release 2.0 bench (``ci-lp-function``) and the clock gate
-wrapper bench (``ci-clock-gate``). ``make handoff RELEASE=2.0`` built the 17 views in 20 min 37 s; the lane windows
+wrapper bench (``ci-clock-gate``). Again in a fresh clone of ``c89b311``, with the router spill queue bench
+(``ci-router-spill``): 15 of 15 in 14 min 47 s. ``make handoff RELEASE=2.0`` built the 17 views in 20 min 37 s; the lane windows
 stand beside release 1.0's in the integration notes (Lane pin timing).

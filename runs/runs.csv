@@ -29,4 +29,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 029-end-flag-eco,sign-off,0.103,0.000,0.075,0,0,68744,1251586,"release 1.2 ECO on the 1.1 layout: 186 changed registers, cone 1,437 cells and 9 scan flip-flops, value matches proved by SAT, equivalent to the 1.2 RTL; make signoff-1.2 in the build folder: SIGNOFF FAIL, 28 checks pass, electrical (3 clock leaves at fanout 11, one SRAM output at 80.2 fF) and goals (cells_added 2,113 of 1,735, nets_rerouted 4,593 of 3,877) fail; release 1.1 rebuilt to its released final DEF with the changed scripts"
 030-end-flag-eco-electrical,sign-off,0.099,0.000,0.075,0,0,68764,1251745,"release 1.2 with copied clock leaf buffers for the 9 new flip-flops (3 copies) and buffers at the 9 newly read SRAM outputs: make signoff-1.2 in the build folder at 53c11a1: electrical passes, goals open (cells_added 2,133 of 1,735, nets_rerouted 4,636 of 3,877), 10 of 10 own checks; 624 of 681 repair buffers and inverters on released nets that the cone reads; a clean checkout of 53c11a1 rebuilt the released 1.0 and 1.1 final DEFs; make signoff-1.2 --record from that clean checkout (at c6ec417, 74 min 49 s): SIGNOFF OPEN, 29 checks pass, goals open, 10 of 10 own checks, record committed; make signoff-1.1 there: SIGNOFF PASS, 31 checks, record 22 of 22, 9 of 9 own checks"
 031-eco-stages-by-content,sign-off,0.099,0.000,0.075,0,0,68764,1251745,"ECO stages of releases 1.1 and 1.2 go by their inputs' content, with a hash file each, and share their routing steps; 1.1 and 1.2 rebuilt byte-equal in the build folder (29 and 82 min); make signoff of all three releases from a clean checkout of 9f1d7e0 (2 h 59 min): 1.0 SIGNOFF PASS (30 checks, 9 of 9 own), 1.1 SIGNOFF PASS (31, 9 of 9), 1.2 SIGNOFF OPEN (30 pass, goals open, 10 of 10 own), every record met; a fourth goals try in scratch copies, cone cells in swept cells' places: 1,867 cells at best with setup met, nets rerouted not lowered"
-033-clock-gating,sign-off,1.306,0.000,0.069,0,0,69518,1257686,"release 2.0: release 1.2's function with 167 new clock gates on data banks (7,515 of 11,322 flip-flops behind 215 gates), a new layout with release 1.0's flow; core power 26.83 mW against the goal of 34.0 (release 1.2: 52.11 mW); make signoff-2.0 in the build folder: 29 checks pass, record missing before the first --record; own checks on its layout; releases 1.0 and 1.1 rebuilt byte-equal in a clean checkout after the SRAM clock pin change"
+033-clock-gating,sign-off,1.306,0.000,0.069,0,0,69518,1257686,"release 2.0: release 1.2's function with 167 new clock gates on data banks (7,515 of 11,322 flip-flops behind 215 gates), a new layout with release 1.0's flow; core power 26.83 mW against the goal of 34.0 (release 1.2: 52.11 mW); make signoff-2.0 in the build folder: 29 checks pass, record missing before the first --record; own checks on its layout; releases 1.0 and 1.1 rebuilt byte-equal in a clean checkout after the SRAM clock pin change; --record from a clean checkout of e9e2b03: SIGNOFF PASS, 29 checks, 11 of 11 own checks; --release at 45f4607: SIGNOFF PASS, 30 checks, record 23 of 23"

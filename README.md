@@ -54,13 +54,12 @@ bench's `test=workload` gives the line rate, and sign-off the rest.
 | 1.0 | first release | `3072f44` (release run at `0f46271`, RTL freeze at `996637d`) | signed off (runs 017 to 019) |
 | 1.1 | a write to a statistics counter subtracts the written value, stopping at 0 | `8c75fc4` (record of the clean-checkout sign-off of `74d22af`) | signed off (run 027) |
 | 1.2 | receive-buffer words keep their end flag, so an uncorrectable word never takes the next packet with it (Design review, F2) | `53c11a1` (layout and sign-off of run 030; clean-checkout `make signoff` of `9f1d7e0`, run 031) | not signed off: `goals` open (`signoff/pending`) |
-| 2.0 | the release 1.2 function with clock gating, as a new layout, for at most 34 mW of core power | - | in progress, not signed off |
+| 2.0 | the release 1.2 function with clock gating, as a new layout: 26.8 mW of core power against 52.1 mW | `45f4607` (record of the clean-checkout sign-off of `e9e2b03`, and the release run) | signed off (run 033) |
 
 Releases 1.1 and 1.2 are ECOs, built as the integration notes (Releases) describe.
 
 ## Open
 
-- Release 2.0's `--record` and `--release` runs from a clean checkout (in progress).
 - A removed edge of a gated data bank leaves one stale word that no check catches (Design review, G2).
 - Release 1.2 is not signed off: `goals` stays open after four tries (runs 030 and 031).
 - The function needs about 50,500 logic cells at two channels (54,020 in 2.0), not the first plan's 30,000.
@@ -84,7 +83,7 @@ of each step.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command that CI runs: benches, mutants, reset seeds, model tests, clock gate bench, synthesis, placement, equivalence, early sign-off |
+| `make ci` | the test command that CI runs: benches, mutants, reset seeds, model tests, unit benches, synthesis, placement, equivalence, early sign-off (15 of 15 passed, run 033) |
 | `make synth`, `make gds` | release 1.0's netlist in `build/synth` and layout in `build/flow/results` |
 | `make lp-synth`, `make lp-gds` | release 2.0's netlist and layout in `build/lp` |
 | `make signoff` | every stage to GDS, sign-off and own checks of release 2.0 |
