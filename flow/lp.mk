@@ -7,10 +7,10 @@ LP_PATCHES := $(ECO2_PATCHES) eco/clock_gating_rtl.patch
 LP_CONFIG := signoff/sibillini-lp.toml
 
 # Release 1.1's source and synthesis rules and release 1.0's layout rules run again in a sub-make, with
-# release 2.0's folders, patches and netlist. The pictures stay in the build folder.
+# release 2.0's folders, patches and netlist. The placed picture stays in the build folder.
 LP_MAKE = $(MAKE) --no-print-directory ECO1_RELEASE=2.0 ECO1_DIR=$(LP_DIR) ECO1_PATCHES="$(LP_PATCHES)" \
   FLOW_DIR=$(LP_DIR)/flow LAYOUT_NETLIST=$(LP_DIR)/synth/sibillini_chip.v \
-  LAYOUT_IMAGE=$(LP_RESULTS)/placed.png ROUTED_IMAGE=$(LP_RESULTS)/routed.png
+  LAYOUT_IMAGE=$(LP_RESULTS)/placed.png ROUTED_IMAGE=doc/layout_routed_2.0.png
 
 lp-source:
 	$(LP_MAKE) eco1-source

@@ -7,7 +7,7 @@ credit flow control. A fourth port, reached over SPI, configures the switch and 
 chip is one flat die in IHP SG13G2 with a pad ring of 83 pads, a core clocked at 118 MHz, seven single-port SRAMs
 with SEC-DED, and triplicated link state and configuration registers.
 
-<img src="doc/layout_routed.png" alt="Routed chip" width="320">
+<img src="doc/layout_routed_2.0.png" alt="Routed chip, release 2.0" width="320">
 
 ## Targets and results
 
