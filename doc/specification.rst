@@ -314,9 +314,11 @@ the EDF shows a good CRC and the expected sequence number E. Then the frame is c
 Frame received                                         Action
 =====================================================  ===================================================
 good CRC, sequence E                                   commit, E = E + 1, send ACK(E - 1)
-good CRC, sequence behind E (E - seq in 1 to 127)      duplicate: drop, send ACK(E - 1)
-bad CRC, or sequence ahead of E, or too long, or       drop; if no NACK is outstanding, send NACK(E) and
-region overflow, or EDF or data word outside a frame   mark the NACK outstanding; else drop silently
+good CRC, sequence behind E (E - seq in 1 to 127),     duplicate: drop, send ACK(E - 1)
+even when its words do not fit
+bad CRC, too long or no data word (whatever the        drop; if no NACK is outstanding, send NACK(E) and
+sequence), sequence ahead of E, region overflow, or    mark the NACK outstanding; else drop silently
+EDF or data word outside a frame
 SDF inside a frame                                     drop the open frame without a NACK
 =====================================================  ===================================================
 
@@ -326,13 +328,13 @@ in Design review). If the NACK itself is lost, the transmitter's ACK time-out re
 
 A dropped frame is removed by restoring the region's write pointer to its value at the SDF.
 
-These cases count as frame errors:
+Every frame or word that the third row drops counts as a frame error, whether or not a NACK is sent. These cases
+count as well, or are counted as follows:
 
 - an SDF inside a frame, which drops the open frame without a NACK and starts the new frame at this SDF
 - a run of data words outside a frame, counted once and dropped up to the next SDF or EDF
-- an EDF with no data word after its SDF
 - more than M data words, or a word for a full region, after which writing stops and the error is counted at the
-  EDF
+  EDF; the CRC and length still run over every word up to M, so a duplicate that does not fit is acknowledged
 
 An SDF inside a frame draws no NACK because, after a lost EDF and a time-out, that SDF is often the replay itself,
 and a NACK would abandon a good frame later. A frame that is really missing shows at the next EDF or by the far
@@ -772,4 +774,11 @@ Revision          Change
                   its own load condition, so outcomes at the pins are those of release 1.2. Some word and pipeline
                   registers that loaded unused values on every edge now load only when their value is used. No
                   pin or software-visible register was added, and the flip-flop count is unchanged.
+2.1               The frame receiver counts a damaged IDLE, INIT1 or INIT2 word with a good check as a control
+                  error, as Lane initialization asks. Its CRC and length run over every word of a frame up to
+                  M whether or not the word is written, so a duplicate that does not fit its full region is
+                  acknowledged again, and a region overflow only keeps a frame with sequence E from being
+                  committed. The frame layer's transmit FIFO check leaves out the cycles in which a lane soft
+                  reset holds the FIFO's write side; that logic is unchanged. One flip-flop a port was added
+                  (the region overflow flag). Release 2.1 is a new layout on the same outline and pad ring.
 ================  ===============================================================================================
