@@ -2,41 +2,12 @@
 
 .PHONY: handoff handoff-check
 
-# Release 1.0 is the released layout. Releases 1.1 and 1.2 are ECOs and release 2.0 a layout of its own,
-# each with a sign-off configuration and a sign-off run of its own, and their views go to folders of their own.
-RELEASE ?= 1.0
-
-ifeq ($(RELEASE),1.0)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff
-HANDOFF_RESULTS := $(BUILD)/flow/results
+HANDOFF_RESULTS := $(SAVED_DIR)
 HANDOFF_ODB := $(BUILD)/signoff-db/final.odb
 HANDOFF_CONFIG := $(SIGNOFF_CONFIG)
-HANDOFF_SOURCES :=
-else ifeq ($(RELEASE),1.1)
-HANDOFF := $(BUILD)/handoff-1.1
-HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff-1.1
-HANDOFF_RESULTS := $(ECO1_DIR)/results
-HANDOFF_ODB := $(BUILD)/signoff-db/eco1.odb
-HANDOFF_CONFIG := signoff/sibillini-eco1.toml
-HANDOFF_SOURCES := $(ECO1_SOURCE)/applied
-else ifeq ($(RELEASE),1.2)
-HANDOFF := $(BUILD)/handoff-1.2
-HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff-1.2
-HANDOFF_RESULTS := $(ECO2_RESULTS)
-HANDOFF_ODB := $(BUILD)/signoff-db/eco2.odb
-HANDOFF_CONFIG := signoff/sibillini-eco2.toml
-HANDOFF_SOURCES := $(ECO2_SOURCE)/applied
-else ifeq ($(RELEASE),2.0)
-HANDOFF := $(BUILD)/handoff-2.0
-HANDOFF_SIGNOFF := $(BUILD)/signoff/handoff-2.0
-HANDOFF_RESULTS := $(LP_RESULTS)
-HANDOFF_ODB := $(BUILD)/signoff-db/lp.odb
-HANDOFF_CONFIG := $(LP_CONFIG)
-HANDOFF_SOURCES := $(LP_SOURCE)/applied
-else
-$(error RELEASE is $(RELEASE), and the hand-off knows releases 1.0, 1.1, 1.2 and 2.0)
-endif
+HANDOFF_SOURCES := $(SOURCE_DIR)/applied
 
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

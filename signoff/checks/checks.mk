@@ -6,10 +6,10 @@ CHECKS_DIR := signoff/checks
 CHECKS_OUT ?= $(BUILD)/checks
 CASES := tests/cases
 EXPECT_FAIL := tests/expect_fail.sh
-SIGNOFF_RUN ?= $(BUILD)/signoff/sibillini
-FINAL_DEF ?= $(BUILD)/flow/results/final.def
-FINAL_NETLIST ?= $(BUILD)/flow/results/final.v
-TMR_RTL ?= rtl
+SIGNOFF_RUN ?= $(BUILD)/signoff/sibillini-2.1
+FINAL_DEF ?= $(BUILD)/release/flow/results/final.def
+FINAL_NETLIST ?= $(BUILD)/release/flow/results/final.v
+TMR_RTL ?= $(SOURCE_DIR)/rtl
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 

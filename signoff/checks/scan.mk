@@ -4,14 +4,14 @@
 
 SCAN_DIR := $(BUILD)/scan
 SCAN_CASES := tests/cases/scan_shift
-STITCH_INPUT ?= $(BUILD)/flow/results/global_placed.def
+STITCH_INPUT ?= $(BUILD)/release/flow/results/global_placed.def
 STITCHED_NETLIST := $(SCAN_DIR)/stitched.v
 
 # The final netlist is judged once it exists, then the flow's placed netlist once the flow
 # stitches, and otherwise a stitched copy of the saved global placement.
 ifndef SCAN_NETLIST
 SCAN_NETLIST := $(firstword $(wildcard $(FINAL_NETLIST)) \
-  $(shell grep -l -m 1 "scan_out_p1_0" $(BUILD)/flow/results/placed.v 2>/dev/null) $(STITCHED_NETLIST))
+  $(shell grep -l -m 1 "scan_out_p1_0" $(BUILD)/release/flow/results/placed.v 2>/dev/null) $(STITCHED_NETLIST))
 endif
 SCAN_NEEDS := $(filter $(STITCHED_NETLIST),$(SCAN_NETLIST))
 SCAN_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
