@@ -2,7 +2,7 @@
 
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
-FLOW_DIR ?= $(BUILD)/flow
+FLOW_DIR ?= $(BUILD)/release/flow
 FLOW_STAGES := $(FLOW_DIR)/work/results/ihp-sg13g2/sibillini/base
 FLOW_LOGS := $(FLOW_DIR)/work/logs/ihp-sg13g2/sibillini/base
 SAVED_DIR := $(FLOW_DIR)/results

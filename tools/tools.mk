@@ -12,11 +12,11 @@ SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
 
-# list the RTL with the package first
+# list the release's RTL with the package first
 RTL_PACKAGE := rtl/sibillini_pkg.sv
-RTL_FILES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := $(addprefix $(SOURCE_DIR)/,$(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv))))
 
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(BUILD)/release/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/sibillini_chip.v
 SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(SLOW_LIBS)
 
@@ -27,14 +27,16 @@ SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(SLOW_LIBS)
 	@{ $(STAGE_TOOLS); sha256sum $(STAGE_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 
+$(SYNTH_DIR)/inputs.sha256: $(SOURCE_DIR)/applied
 $(SYNTH_DIR)/inputs.sha256: STAGE_TOOLS = gatesyn --version
 $(SYNTH_DIR)/inputs.sha256: STAGE_INPUTS = $(SYNTH_INPUTS)
 
-# synthesize the flat chip at the slow corner
+# synthesize the flat chip at the slow corner, from the source copy's folder
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@echo "synthesis: $(words $(RTL_FILES)) RTL files into $(SYNTH_DIR)"
+	@echo "release $(RELEASE) synthesis: $(SOURCE_DIR) into $(SYNTH_DIR)"
 	@rm -f $@
-	gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	cd $(SOURCE_DIR) && gatesyn $(abspath tools/synth.tcl) $(abspath $(SYNTH_DIR)) $(abspath constraints/func.sdc) \
+	  > $(abspath $(SYNTH_DIR))/synth.log 2>&1 || { tail -40 $(abspath $(SYNTH_DIR))/synth.log; exit 1; }
 	@grep "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cell_count.txt
 
@@ -101,21 +103,21 @@ $(BUILD)/eqcheck/%/passed: $(BUILD)/eqcheck/%/inputs.sha256 $(SYNTH_NETLIST) $$(
 equivalence: $$(EQCHECK_DIR)/passed
 
 # The layout sets PLACED_DEF; before a placement exists the synthesized netlist is judged.
-PLACED_DEF ?= $(BUILD)/flow/results/placed.def
+PLACED_DEF ?= $(BUILD)/release/flow/results/placed.def
 EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
 
 # hold the constraints of every mode to the limits before routing
 early: $$(EARLY_INPUT)
 	@echo "early sign-off on $(EARLY_INPUT)"
-	signoff run signoff/sibillini.toml --early $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 # router alone in the simulator, one word per cycle per crossbar output
-ROUTER_FILES := rtl/sibillini_pkg.sv rtl/router.sv rtl/router_input.sv rtl/router_output.sv rtl/round_robin_arbiter.sv
+ROUTER_FILES := $(addprefix $(SOURCE_DIR)/rtl/,sibillini_pkg.sv router.sv router_input.sv router_output.sv round_robin_arbiter.sv clock_gate.sv)
 ROUTER_BURST_DIR := $(BUILD)/unit/router_burst
 
-test-router-burst:
+test-router-burst: $(SOURCE_DIR)/applied
 	@mkdir -p $(ROUTER_BURST_DIR)
-	printf "%s\n" $(abspath $(ROUTER_FILES) tests/unit/router_burst_tb.sv) > $(ROUTER_BURST_DIR)/files.f
+	printf "%s\n" $(abspath $(ROUTER_FILES) tests/unit/router_burst_tb.sv) $(CELL_MODELS) > $(ROUTER_BURST_DIR)/files.f
 	poppy sim -f $(ROUTER_BURST_DIR)/files.f --top router_burst_tb --threads 4 | tee $(ROUTER_BURST_DIR)/run.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	@grep -qx "BENCH PASS" $(ROUTER_BURST_DIR)/run.log
@@ -127,27 +129,27 @@ CLOCK_GATE_DIR := $(BUILD)/unit/clock_gate
 clock_gate_list = printf "%s\n" $(abspath $(1) tests/unit/clock_gate_tb.sv) $(CELL_MODELS) > $(CLOCK_GATE_DIR)/$(2).f
 clock_gate_sim = poppy sim -f $(CLOCK_GATE_DIR)/$(1).f --top clock_gate_tb
 
-test-clock-gate:
+test-clock-gate: $(SOURCE_DIR)/applied
 	@mkdir -p $(CLOCK_GATE_DIR)
-	$(call clock_gate_list,rtl/clock_gate.sv,good)
+	$(call clock_gate_list,$(SOURCE_DIR)/rtl/clock_gate.sv,good)
 	$(call clock_gate_sim,good) | tee $(CLOCK_GATE_DIR)/good.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -qx "BENCH PASS" $(CLOCK_GATE_DIR)/good.log
 	$(call clock_gate_list,tests/cases/clock_gate/clock_gate_no_test_enable.sv,bad)
 	$(EXPECT_FAIL) "FAIL test enable" $(call clock_gate_sim,bad)
 
-# router alone on release 2.0's source, and a copy with the spill entry load of mutant 102, which must fail
+# router alone on the release source, and a copy with the spill entry load of mutant 102, which must fail
 ROUTER_SPILL_DIR := $(BUILD)/unit/router_spill
-ROUTER_SPILL_FILES = $(addprefix $(LP_SOURCE)/rtl/,sibillini_pkg.sv router.sv router_output.sv round_robin_arbiter.sv clock_gate.sv)
+ROUTER_SPILL_FILES = $(addprefix $(SOURCE_DIR)/rtl/,sibillini_pkg.sv router.sv router_output.sv round_robin_arbiter.sv clock_gate.sv)
 router_spill_list = printf "%s\n" $(abspath $(ROUTER_SPILL_FILES) $(1) tests/unit/router_spill_tb.sv) $(CELL_MODELS) > $(ROUTER_SPILL_DIR)/$(2).f
 router_spill_sim = poppy sim -f $(ROUTER_SPILL_DIR)/$(1).f --top router_spill_tb --threads 3
 
-test-router-spill: lp-source
+test-router-spill: $(SOURCE_DIR)/applied
 	@mkdir -p $(ROUTER_SPILL_DIR)
-	$(call router_spill_list,$(LP_SOURCE)/rtl/router_input.sv,good)
+	$(call router_spill_list,$(SOURCE_DIR)/rtl/router_input.sv,good)
 	$(call router_spill_sim,good) | tee $(ROUTER_SPILL_DIR)/good.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -qx "BENCH PASS" $(ROUTER_SPILL_DIR)/good.log
 	@! grep -q "BENCH FAIL" $(ROUTER_SPILL_DIR)/good.log
-	sed -f tests/cases/router_spill/mutant_102.sed $(LP_SOURCE)/rtl/router_input.sv > $(ROUTER_SPILL_DIR)/router_input.sv
-	@! cmp -s $(LP_SOURCE)/rtl/router_input.sv $(ROUTER_SPILL_DIR)/router_input.sv
+	sed -f tests/cases/router_spill/mutant_102.sed $(SOURCE_DIR)/rtl/router_input.sv > $(ROUTER_SPILL_DIR)/router_input.sv
+	@! cmp -s $(SOURCE_DIR)/rtl/router_input.sv $(ROUTER_SPILL_DIR)/router_input.sv
 	$(call router_spill_list,$(ROUTER_SPILL_DIR)/router_input.sv,mutant)
 	$(EXPECT_FAIL) "BENCH FAIL" $(call router_spill_sim,mutant)
