@@ -124,29 +124,47 @@ foreach name $::sram_clock_pins {
 
   # Climb the nearest register's branch, keeping the count of inverters even, to a net that still
   # has room for one more load. A branch behind a clock gate ends at the gate, so the next nearest
-  # register is tried.
+  # register is tried. Where every branch ends at a gate, the climb goes on above the gates, and only
+  # the free nets there are taken.
   set chosen NULL
-  foreach candidate [lsort -real -index 0 $candidates] {
-    set nearest [lindex $candidate 1]
-    set net [$nearest getNet]
-    set inverted 0
-    while {$net != "NULL"} {
-      set driver [driver_pin $net]
-      if {$driver == "NULL"} {
+  foreach through_gates {0 1} {
+    foreach candidate [lsort -real -index 0 $candidates] {
+      set nearest [lindex $candidate 1]
+      set net [$nearest getNet]
+      set inverted 0
+      set branch {}
+      while {$net != "NULL"} {
+        set driver [driver_pin $net]
+        if {$driver == "NULL"} {
+          break
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        lappend branch [list $net $inverted [arrival $driver]]
+        if {$through_gates && [string match sg13g2_slgcp_* $master]} {
+          set branch {}
+          set net [[[$driver getInst] findITerm CLK] getNet]
+          continue
+        }
+        if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
+          break
+        }
+        if {$kind == "inv"} {
+          set inverted [expr {!$inverted}]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {!$through_gates || [llength $branch] > 0} {
+        foreach step $branch {
+          lassign $step net inverted net_arrival
+          if {!$inverted && $net_arrival <= $target && [llength [$net getITerms]] <= $clock_fanout_limit} {
+            set chosen $net
+            break
+          }
+        }
+      }
+      if {$chosen != "NULL"} {
         break
       }
-      set master [[[$driver getInst] getMaster] getName]
-      if {!$inverted && [arrival $driver] <= $target && [llength [$net getITerms]] <= $clock_fanout_limit} {
-        set chosen $net
-        break
-      }
-      if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
-        break
-      }
-      if {$kind == "inv"} {
-        set inverted [expr {!$inverted}]
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
     }
     if {$chosen != "NULL"} {
       break
