@@ -33,7 +33,8 @@ are asynchronous and synchronized inside.
 Registers
 ---------
 
-Registers are 32 bits wide at 7-bit word addresses. Bits not listed read as 0 and ignore writes. Registers marked
+Registers are 32 bits wide at 7-bit word addresses. Bits not listed, and write-only registers, read as 0. Bits not
+listed ignore writes. Registers marked
 TMR are triplicated with voting. A write to a counter field marked R/WS takes the written value off the count,
 stopping at 0, and an increment in the same cycle is added after that. Saturation holds the field at its largest
 value until a write brings it down. A field marked R/W1C is cleared by a write with any 1 in it. Read
@@ -49,34 +50,46 @@ Address  Name               Access  TMR    Fields
 0x02     ``LINK_STATUS``    R       no     [2:0] link active, ports 1 to 3 (core view)
 0x03     ``INJECT``         RW      yes    [6:0] arm an error for the next write of SRAM 0 to 6, cleared after
                                            that write; [14:8] XOR pattern for the check bits (routing table: [12:8])
-0x04     ``TMR_STATUS``     R/W1C   no     sticky disagreement bits: [2:0] lane interfaces 1 to 3, [5:3] frame
-                                           layers 1 to 3, [6] ``PORT_ENABLE``, [7] ``INJECT``, [8] ``SCRUB_CTRL``;
-                                           [31:24] count of disagreeing groups (saturating); writing 1 to bit 31
-                                           clears the count
+0x04     ``TMR_STATUS``     R/W1C   no     sticky disagreement bits, each cleared by writing 1 to it: [2:0] lane
+                                           interfaces 1 to 3, [5:3] frame layers 1 to 3, [6] ``PORT_ENABLE``,
+                                           [7] ``INJECT``, [8] ``SCRUB_CTRL``; [31:24] count of disagreeing groups
+                                           (saturating); writing 1 to bit 31 clears the count
 0x05     ``UPSET``          W       no     [4:0] bit, [9:8] copy, [13:12] register (0 ``PORT_ENABLE``,
-                                           1 ``INJECT``, 2 ``SCRUB_CTRL``): flips that bit of that copy once
+                                           1 ``INJECT``, 2 ``SCRUB_CTRL``): flips that bit of that copy once;
+                                           register 3, copy 3 or a bit that the register does not have
+                                           (``INJECT`` [7], for example) flips nothing
 0x06     ``PORT_ENABLE``    RW      yes    [2:0] link enable, ports 1 to 3; reset value 0x7
 0x07     ``SCRUB_CTRL``     RW      yes    [0] scrubber enable, reset value 1
 0x08+i   ``ECC_COUNT_i``    R/WS    no     SRAM i (0 to 2 receive buffers of ports 1 to 3, 3 to 5 retry buffers,
                                            6 routing table): [7:0] corrected words, [15:8] uncorrectable words,
-                                           both saturating; a write subtracts [7:0] and [15:8] from them
+                                           both saturating, counted at every read of a word (router lookups,
+                                           scrubber reads, the read that an ``RT_ADDR`` write starts and each
+                                           read of a retry-buffer word, replays included); a write subtracts
+                                           [7:0] and [15:8] from them
 0x10     ``RT_ADDR``        RW      no     [7:0] routing table address; a write also starts a read of that entry
                                            and clears ``RT_RDATA`` [31] until the result returns
 0x11     ``RT_WDATA``       W       no     [10:0] writes this entry at ``RT_ADDR``
 0x12     ``RT_RDATA``       R       no     [10:0] entry read, [16] corrected, [17] uncorrectable, [31] read done
 0x13     ``SCRUB_COUNT``    R/WS    no     [15:0] words corrected and written back by the scrubber
 0x14     ``DISCARDS``       R/WS    no     [7:0] invalid address, [15:8] table entry invalid or uncorrectable,
-                                           [23:16] output link down, [31:24] empty packets; all saturating
+                                           [23:16] packets routed while their output's link is down (not a
+                                           packet cut short by its output's failure), [31:24] empty packets; all
+                                           saturating
 0x15     ``EEP_COUNT``      R/WS    no     [7:0] broken packets ended with an EEP by the router, [15:8] EEPs put in
                                            by transmitters for uncorrectable retry words
-0x18+K   ``PORT_STATS_K``   R/WS    no     port K (1 to 3): [7:0] frame errors, [15:8] NACKs sent, [23:16] replays,
-                                           [31:24] link losses; all saturating
-0x1C+K   ``CTRL_ERRORS_K``  R/WS    no     port K: [7:0] control words with a bad check, [15:8] ignored ACK/NACK
-0x20     ``INJ_CTRL``       RW      no     [3:0] K flags of the next injected word, [10:8] VC
+0x18+K   ``PORT_STATS_K``   R/WS    no     port K (1 to 3): [7:0] frame errors, [15:8] NACKs sent, [23:16] replays
+                                           that resend at least one frame (not a NACK that names the next new
+                                           sequence number), [31:24] link losses, each time the link goes down
+                                           while the port's core side is out of reset (far-end INIT1 or invalid
+                                           words, a link restart, a lane soft reset, a port disable); all
+                                           saturating
+0x1C+K   ``CTRL_ERRORS_K``  R/WS    no     port K: [7:0] control errors, [15:8] ignored ACK/NACK
+0x20     ``INJ_CTRL``       RW      no     [3:0] K flags of the next injected word (bit i for byte i), [10:8] VC
 0x21     ``INJ_DATA``       W       no     pushes {``INJ_CTRL`` K flags, data} on VC ``INJ_CTRL`` [10:8]
 0x22     ``INJ_STATUS``     R       no     [4:0] free entries of the injection FIFO, [8] a word was lost
                                            (sticky, cleared by a read)
-0x24     ``EXT_STATUS``     R       no     [4:0] words waiting, [11:8] K flags of the head word, [14:12] its VC
+0x24     ``EXT_STATUS``     R       no     [4:0] words waiting, [11:8] K flags of the head word (bit 8 + i for
+                                           byte i), [14:12] its VC
 0x25     ``EXT_DATA``       R       no     data of the head word; a complete 40-bit read removes it; 0 when empty
 =======  =================  ======  =====  =========================================================================
 

@@ -239,7 +239,7 @@ The lane state machine is triplicated with voting.
 State          Sends                 Leaves when
 =============  ====================  ===========================================================================
 DISABLED       INIT1                 the core side of the port is out of reset and the port is enabled
-WAIT_INIT      INIT1                 two consecutive INIT1 or INIT2 words arrive: to SEND_INIT2
+WAIT_INIT      INIT1                 two consecutive INIT1 or INIT2 words arrive after the entry: to SEND_INIT2
 SEND_INIT2     INIT2                 two INIT2 words have arrived and at least four have been sent: to ACTIVE;
                                      an IDLE or other valid non-INIT control word after one INIT2: to ACTIVE;
                                      1,024 words without progress: to WAIT_INIT
@@ -251,7 +251,9 @@ LOST           INIT1 for 16 words    then to WAIT_INIT
 In ACTIVE, INIT2 words are ignored, because the far end may still be finishing its own count. INIT1, INIT2 and IDLE
 are recognized only as exact words (code, zero fields and a good check); a damaged one is passed to the frame
 layer in ACTIVE, which counts it as a control error. An invalid word is a K symbol in byte 0 that is neither a K28
-code nor EOP, EEP or FILL, or a K symbol in bytes 1 to 3 other than EOP, EEP or FILL. The two INIT2 words that
+code nor EOP, EEP or FILL, or a K symbol in bytes 1 to 3 other than EOP, EEP or FILL. In ACTIVE an invalid word is
+passed to the frame layer as a data word, and whether the fourth of a run reaches it is free. A frame that is
+still open when the link goes down is dropped without a count. The two INIT2 words that
 complete SEND_INIT2 need not be consecutive, and the 1,024 words are counted from the entry into SEND_INIT2. A
 disabled port, or a port whose core side is in reset, goes to DISABLED from any state. A restart request from the
 core side is ignored outside ACTIVE. In every other state
@@ -482,7 +484,7 @@ came in on. A packet for a port whose link is not active is discarded to its end
 
 When the address byte is deleted, the rest of the packet is moved forward by one byte, so an output word takes
 bytes 1 to 3 of one input word and byte 0 of the next. A packet never gets longer. A packet that holds only its
-address byte and its end marker leaves as a single EOP word.
+address byte and its end marker leaves as a single word of that end marker.
 
 Ownership and arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -505,7 +507,8 @@ The router then sends an EEP on the output VC (a word of EEP and three FILL), un
 frees the output VC, and discards the rest of the packet at the input up to its EOP or EEP. For an uncorrectable
 word the EEP takes that word's place, and up to three bytes held back for realignment are dropped with it. An
 uncorrectable first word discards the packet and is counted by the buffer's own ECC counter. An input VC that owns
-an output VC but has sent nothing when its input fails simply frees it. After a link failure or reset of the input
+an output VC but has sent nothing when its input fails simply frees it, unless it holds bytes back after a deleted
+header; those are sent first, then the EEP. After a link failure or reset of the input
 port, every VC of that input starts again at a header. While an output port is down, every packet routed to it is
 discarded to its end, and its VCs all start at a header when it comes back.
 

@@ -108,10 +108,10 @@ def test_input_port_reset_without_header_deletion_sends_a_word_of_eep():
     assert only_output(result, 3, 1, 2) == [[(50, A, B, C), (EEP, FILL, FILL, FILL)]]
 
 
-def test_uncorrectable_receive_word_breaks_the_packet_there():
+def test_uncorrectable_receive_word_drops_the_held_bytes_with_it():
     chars = (1,) + tuple(range(1, 12)) + (EOP,)
     result = simulate([Packet("broken", 2, 0, chars)], {}, [Event("rx_uncorrectable", "broken", word=2)])
-    assert only_output(result, 1, 0, 2) == [[(1, 2, 3, 4), (5, 6, 7, EEP)]]
+    assert only_output(result, 1, 0, 2) == [[(1, 2, 3, 4), (EEP, FILL, FILL, FILL)]]
 
 
 def test_output_reset_truncates_without_eep_and_spills_later_packets():
