@@ -4,7 +4,7 @@ BUILD ?= build
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/sibillini-2.1.toml
 
-.PHONY: all ci handoff signoff signoff-run test-router-burst test-clock-gate test-router-spill source sim model synth floorplan place check-floorplan equivalence early gds clean
+.PHONY: all ci handoff signoff signoff-run own-checks test-router-burst test-clock-gate test-router-spill source sim model synth floorplan place check-floorplan equivalence early gds clean
 
 all: gds
 
@@ -75,8 +75,11 @@ OWN_CHECKS := check-scan check-tmr check-reset-x check-em check-trunk check-cloc
 signoff-run: $(SOURCE_DIR)/applied $(SYNTH_NETLIST) $(SIGNOFF_DB)/final.odb $(SAVED_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
 
-signoff: signoff-run
+own-checks:
 	tests/ci_steps.sh $(OWN_CHECKS)
+
+signoff: signoff-run
+	$(MAKE) --no-print-directory own-checks
 
 # hand-off views from the final database
 include flow/handoff.mk

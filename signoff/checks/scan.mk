@@ -34,10 +34,13 @@ scan-stitch: $(STITCHED_NETLIST)
 check-scan: $(SCAN_NEEDS)
 	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS_OUT)/scan/$(basename $(notdir $(SCAN_NETLIST))))
 
-# see the check fail on a netlist with one chain link cut
+# see the check fail on a netlist with one chain link cut, and on one with an inverted scan output
 check-own-tests-scan: $(SCAN_NEEDS)
 	@mkdir -p $(CHECKS_OUT)/cases/scan
 	sed -f $(SCAN_CASES)/broken_link.sed $(SCAN_NETLIST) > $(CHECKS_OUT)/cases/scan/broken_link.v
 	@! cmp -s $(SCAN_NETLIST) $(CHECKS_OUT)/cases/scan/broken_link.v || { echo "the edit changed nothing"; exit 1; }
 	$(EXPECT_FAIL) "the pattern does not arrive intact" $(call scan_shift,$(CHECKS_OUT)/cases/scan/broken_link.v,$(CHECKS_OUT)/cases/scan/broken_link)
+	sed -f $(SCAN_CASES)/inverted_output.sed $(SCAN_NETLIST) > $(CHECKS_OUT)/cases/scan/inverted_output.v
+	@! cmp -s $(SCAN_NETLIST) $(CHECKS_OUT)/cases/scan/inverted_output.v || { echo "the edit changed nothing"; exit 1; }
+	$(EXPECT_FAIL) "chain p1.0. breaks after .* reaches no scan input" $(call scan_shift,$(CHECKS_OUT)/cases/scan/inverted_output.v,$(CHECKS_OUT)/cases/scan/inverted_output)
 	$(EXPECT_FAIL) "missing input: netlist" $(call scan_shift,$(SCAN_CASES)/absent.v,$(CHECKS_OUT)/cases/scan/absent)

@@ -183,14 +183,22 @@ class Netlist:
         return f"port {net}", inversions
 
     def reached(self, net):
-        """Inputs that a net drives directly or through buffers."""
+        """Inputs that a net drives directly, through buffers or through pairs of inverters."""
         found = set()
-        pending = [net]
+        pending = [(net, 0)]
+        seen = set()
         while pending:
-            for name, pin in self.loads.get(pending.pop(), []):
-                found.add((name, pin))
+            current, inversions = pending.pop()
+            if (current, inversions) in seen:
+                continue
+            seen.add((current, inversions))
+            for name, pin in self.loads.get(current, []):
+                if inversions % 2 == 0:
+                    found.add((name, pin))
                 if BUFFER.match(self.cell(name)):
-                    pending.append(self.net(name, "X"))
+                    pending.append((self.net(name, "X"), inversions))
+                elif INVERTER.match(self.cell(name)):
+                    pending.append((self.net(name, "Y"), inversions + 1))
         return found
 
     def is_scan_output(self, name, pin, test_mode_net):
