@@ -19,6 +19,27 @@ sibillini,setup_slack_ns,1.07029
 sibillini,synth_cells,53814
 sibillini,timed_endpoints,57603
 sibillini,wire_length_um,3.32379e+06
+sibillini-2.1,bench_cycles,43516
+sibillini-2.1,bench_line_rate_pct,99.94
+sibillini-2.1,bench_replay_end_ns,205752
+sibillini-2.1,bench_retry_delay_ns,581
+sibillini-2.1,bench_slow_vc_rate_pct,94.9
+sibillini-2.1,bench_window_end_ns,185752
+sibillini-2.1,bench_window_start_ns,105752
+sibillini-2.1,cell_area_um2,1.25781e+06
+sibillini-2.1,core_area_um2,3.39926e+06
+sibillini-2.1,core_power_mw,27.1317
+sibillini-2.1,die_area_um2,6.58949e+06
+sibillini-2.1,excepted_endpoints,840
+sibillini-2.1,exceptions,18
+sibillini-2.1,hold_slack_ns,0.076467
+sibillini-2.1,max_delays_ns,8
+sibillini-2.1,period_ns,8.474
+sibillini-2.1,power_mw,58.7935
+sibillini-2.1,setup_slack_ns,0.791672
+sibillini-2.1,synth_cells,57414
+sibillini-2.1,timed_endpoints,57995
+sibillini-2.1,wire_length_um,3.55123e+06
 sibillini-eco1,bench_cycles,43516
 sibillini-eco1,bench_line_rate_pct,99.94
 sibillini-eco1,bench_replay_end_ns,205752
