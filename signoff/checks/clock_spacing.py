@@ -90,7 +90,7 @@ def gap(first, second):
 def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser = argparse.ArgumentParser(description="wires drawn with a non-default rule keep the rule's spacing")
-    parser.add_argument("def_file", nargs="?", default="build/flow/results/final.def")
+    parser.add_argument("def_file", nargs="?", default="build/release/flow/results/final.def")
     parser.add_argument("--tech-lef", default=f"{flow_home}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
     parser.add_argument("--show", type=int, default=20, help="shortfalls to list")
     options = parser.parse_args()

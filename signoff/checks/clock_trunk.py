@@ -90,7 +90,7 @@ def clock_period(path, clock):
 def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser = argparse.ArgumentParser(description="the clock trunk is on double-width wire within its DC limit")
-    parser.add_argument("def_file", nargs="?", default="build/flow/results/final.def")
+    parser.add_argument("def_file", nargs="?", default="build/release/flow/results/final.def")
     parser.add_argument("--spef", default="build/signoff/sibillini/parasitics/slow_1p08V_125C.spef")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--clock", default="core_clk")

@@ -30,7 +30,7 @@ def arguments():
     pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
     parser = argparse.ArgumentParser(description="IR drop and supply EM from a sign-off run's ir/ files")
     parser.add_argument("run", nargs="?", default="build/signoff/sibillini", help="folder of a whole sign-off run")
-    parser.add_argument("--def", dest="def_file", default="build/flow/results/final.def", help="the run's final DEF")
+    parser.add_argument("--def", dest="def_file", default="build/release/flow/results/final.def", help="the run's final DEF")
     parser.add_argument("--tech-lef", default=f"{flow_home}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
     parser.add_argument("--macro-lef", action="append", default=None, help="LEF of cells, macros and pads (repeatable)")
     parser.add_argument("--power", default="VDD")

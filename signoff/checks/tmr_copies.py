@@ -99,7 +99,7 @@ def group(registers):
 def main():
     pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
     parser = argparse.ArgumentParser(description="every triplicated register bit has three registers")
-    parser.add_argument("netlist", nargs="?", default="build/flow/results/final.v")
+    parser.add_argument("netlist", nargs="?", default="build/release/flow/results/final.v")
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--liberty", action="append", default=None)
     parser.add_argument("--out", default="build/checks/tmr_copies.txt")
