@@ -31,41 +31,17 @@ the ECO's own goals on cells added and nets rerouted (run 030). Do not take its 
 
 Release 2.0 is a new layout, from synthesis to GDS, of the release 1.2 function with clock gating, on the outline,
 pad ring and pins of release 1.0. It takes 26.8 mW of core power at the peak workload, against 52.1 mW in release
-1.2 (run 033), with every other target kept, and it is signed off (run 033). It supersedes release 1.2 for new
-builds. Its lane bus windows are its own (Lane pin timing).
+1.2 (run 033), with every other target kept, and it is signed off (run 033).
 
-Each release has views of its own, built by its own command into its own folder, with a sign-off run of its own for
-the parasitics, power and IR drop. The make variable ``RELEASE`` selects the release and is 1.0 unless you set it.
-The sign-off run of the views goes to ``build/signoff/handoff`` or ``build/signoff/handoff-RELEASE``.
+Release 2.1 mends three defects of release 2.0's frame layer (Sibillini-RTR specification, Revisions): a damaged
+IDLE, INIT1 or INIT2 word with a good check is now counted in ``CTRL_ERRORS_K``, a duplicate frame that does not
+fit its full region is acknowledged instead of drawing a NACK and a frame error, and a lane soft reset under
+outbound traffic no longer stops an RTL simulation on the frame layer's transmit FIFO check. It is a new layout of
+its own, from synthesis to GDS, on the outline, pad ring and pins of release 1.0, and it supersedes release 2.0.
+Software written for release 2.0 works unchanged. Its lane bus windows are its own (Lane pin timing).
 
-=======  ============================  =====================  ================================================
-Release  Command                       Views                  Built from
-=======  ============================  =====================  ================================================
-1.0      ``make handoff``              ``build/handoff``      ``build/flow/results``,
-                                                              ``build/signoff-db/final.odb`` and
-                                                              ``signoff/sibillini.toml``
-1.1      ``make handoff RELEASE=1.1``  ``build/handoff-1.1``  ``build/eco1/results``,
-                                                              ``build/signoff-db/eco1.odb`` and
-                                                              ``signoff/sibillini-eco1.toml``
-1.2      ``make handoff RELEASE=1.2``  ``build/handoff-1.2``  ``build/eco2/results``,
-                                                              ``build/signoff-db/eco2.odb`` and
-                                                              ``signoff/sibillini-eco2.toml``
-2.0      ``make handoff RELEASE=2.0``  ``build/handoff-2.0``  ``build/lp/flow/results``,
-                                                              ``build/signoff-db/lp.odb`` and
-                                                              ``signoff/sibillini-lp.toml``
-=======  ============================  =====================  ================================================
-
-``make handoff RELEASE=2.0`` built all 17 views of release 2.0 on the layout of run 033 in 20 min 37 s, with its
-lane windows in Lane pin timing.
-
-The views of release 1.2 come from a layout that is not signed off (run 030). ``make handoff RELEASE=1.2`` built
-all 17 of them there in 13 min 55 s, and its lane windows (``lane_windows.txt``) lie within 0.017 ns of release
-1.1's, for example the port 1 receive window at the slow corner at 1.326 ns setup and 1.016 ns hold.
-
-Release 1.1 is signed off (``runs/``, run 027). Its hand-off build (``make handoff RELEASE=1.1`` on the layout of
-run 027) built all 17 views. Its three timing models gave worst setup and hold slacks of +0.072 and +0.243 ns
-(slow), +3.300 and +0.147 ns (typical) and +5.064 and +0.075 ns (fast), as its sign-off did, and it printed the
-lane window table of release 1.1 in Lane pin timing.
+The build makes release 2.1. Releases 1.0 to 2.0, their ECO and layout rules and their hand-off views are built
+at commit ``17dc421`` (``make signoff-all``, ``make handoff RELEASE=...``), whose integration notes describe how.
 
 =======  ===============  ===============  ===============  ======================  ==========================
 Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 times,  From
@@ -80,93 +56,21 @@ Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 time
                                                                                     and the project checks
 =======  ===============  ===============  ===============  ======================  ==========================
 
-Building release 1.1
+Building the release
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is built by ECO scripts on the final database of release 1.0. Its RTL and bench changes are patches in
-``eco/``, which make applies to a copy in ``build/eco1/source``, so the released RTL, bench and sign-off
-configuration are unchanged since ``399e9ba``. The layout scripts gained only what builds the ECO (the timing ECO's
-extraction and scene set-up moved to ``flow/eco_timing.tcl``, which the held routing shares), and release 1.0
-rebuilds with the same final DEF and netlist (SHA-256 compared in runs 026 and 027).
-
-``make eco1-gds`` builds the final database and GDS in ``build/eco1``, in about 25 minutes with 8 threads in run
-027, 20 of them in the held routing. You can also stop after any of its stages:
-
-1. ``make eco1-source`` and ``make eco1-synth`` apply the patches to the copy and synthesize it.
-2. ``make eco1-cone`` (``flow/eco1_cone.py``) takes the fan-in cones of the 320 changed registers from the patched
-   netlist and stops at the 385 nets that the released layout already computes: 3,121 cells. It foresees the sweep
-   (850 cells) and writes the patch's size, from which the goals were set.
-3. ``make eco1-patch`` (``flow/eco1_patch.tcl``) copies the cones into the released final database, sweeps the dead
-   gates, places each new cell beside the registers that it feeds with every released cell LOCKED, and routes
-   incrementally.
-4. ``make eco1-repair`` runs the released timing ECO (``flow/eco.tcl``), which repairs setup to a 0.4 ns margin,
-   hold, slew and antennas, holding every released cell and every net outside the cones' fan-in.
-5. ``make eco1-hold`` (``flow/eco1_hold.py``) routes the new and changed nets again in a scratch session in which
-   every other net keeps its released wiring as special wiring, frees the held nets that router markers name or lie
-   beside, and splices the result. The spliced layout is checked and timed as a whole. While the router runs, each
-   held segment drawn with a non-default rule (the clock trees') has a wider shape of its own net, so that new
-   wires keep the rule's spacing.
-6. ``make eco1-gds`` runs the final stage, which fills, reports, streams, seals and fills the GDS as release 1.0
-   does.
-
-Each of these stages runs again only when the content of one of its inputs changes, not its date: its hash file
-(``build/eco1/*-state/inputs.sha256``) lists its scripts and the results of the stage before it, so a synthesis
-that rewrites an equal netlist starts nothing after it. The repair keeps release 1.0's timing ECO rule, which goes
-by the patched database's date; the patch stage rewrites that database only when its own inputs change.
-
-``make signoff-eco1`` then runs release 1.1's sign-off and the project's own checks on its layout, and
-``make eco1-image`` draws ``doc/eco1_cells.png``, the layout with the ECO's cells highlighted.
-
-Building release 1.2
-~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 runs release 1.1's stages again, in a sub-make that points them at ``build/eco2``, at release 1.1's
-final database as the start, at ``flow/eco2_registers.txt`` (186 changed registers) and at the cell prefix
-``eco2``. ``make eco2-source``, ``eco2-synth``, ``eco2-cone``, ``eco2-patch``, ``eco2-repair``, ``eco2-hold`` and
-``eco2-gds`` run the stages, and ``make signoff-1.2`` its sign-off and own checks. Its RTL and bench patches in
-``eco/`` apply after release 1.1's, to a copy in ``build/eco2/source``. Four things differ from release 1.1:
-
-- Release 1.1's final database was read from DEF and has no global routes, and the global router skips routed
-  nets. The patch session reads the guides of release 1.1's timing ECO database instead.
-- Synthesis of the changed RTL restructures far more logic than the change touches, so few of the cone's nets
-  match a released net by structure. The cone tool also values every net of both netlists under random register
-  values, biased towards 0 and 1 in turns, and takes a released net whose values equal a cone net's, once a SAT
-  run (the open synthesis tool's) has proved the two equal from their shared registers. About one in six value
-  matches is refuted and left out. With structure alone the cone held 5,308 cells and its routing did not close
-  around the router.
-- The 9 new flip-flops (the end flag copies after the read) take their sibling's master, reset and scan enable,
-  start on the sibling's place, and enter the sibling's scan chain just ahead of it, so each of three chains grows
-  by three. A new flip-flop takes its sibling's clock leaf only while that leaf stays within the cells' fanout
-  limit of 8. The three siblings' leaves drove 8, 8 and 7 flip-flops, so the ECO copies each of their buffers, with
-  the same master, onto the same parent net beside it, and the three new flip-flops of that port hang on the copy.
-  The parent nets then drive 7, 6 and 8 cells.
-- Each SRAM output that no released cell read and that the cone now reads (bits 43 to 45 of each receive buffer,
-  9 pins) gets a buffer just outside the macro at its pin, so that the SRAM drives a short wire. Without it, one
-  such output drove 80 fF over about 180 um, against its limit of 64 fF (run 029).
-
-Building release 2.0
-~~~~~~~~~~~~~~~~~~~~
-
-Release 2.0 is built from its own synthesis, not by an ECO. Its RTL is release 1.2's with one more patch,
-``eco/clock_gating_rtl.patch``, applied after release 1.2's patches to a copy in ``build/lp/source``. The releases
-stay a patch series, so that each one builds from committed files and the power change reads as one diff of 14
-files against release 1.2, with release 1.0's RTL and the locked bench untouched. ``make lp-source``, ``lp-synth``,
-``lp-floorplan``, ``lp-place``, ``lp-cts``, ``lp-global-route``, ``lp-route``, ``lp-eco``, ``lp-final`` and
-``lp-gds`` run the stages, and ``make signoff-2.0`` its sign-off and own checks.
-
-The layout stages are release 1.0's rules and scripts, run in a sub-make with ``FLOW_DIR=build/lp/flow``, so release
-2.0 keeps the outline, pad ring, power grid, scan stitching, clock entry and routing settings of release 1.0. One
-shared script changed for the gates. The step after the clock tree hangs each SRAM clock pin on a register branch
-about 0.5 ns early, and the nearest register beside an SRAM now often sits behind a clock gate, where the climb up
-its branch ends. The step now tries the registers in order of distance and takes the first branch that reaches the
-early arrival with room for one more load under the fanout limit of 8. Release 1.0's clock tree stage was redone
-with it and gave the released final DEF and netlist again (``make check-releases``).
+Release 2.1's RTL and bench are release 1.0's files with the patches in ``eco/`` applied in order to a copy in
+``build/release/source``: release 1.1's counter writes, release 1.2's end flag and reset check, release 2.0's clock
+gating and release 2.1's frame layer mends, each with its bench patch. The releases stay a patch series, so that
+each change reads as one diff and release 1.0's RTL and the locked bench stay untouched. ``make source``,
+``synth``, ``floorplan``, ``place``, ``cts``, ``global-route``, ``route``, ``eco``, ``final`` and ``gds`` run the
+stages into ``build/release``, and ``make signoff`` runs the sign-off and the project's own checks.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final database into ``build/handoff``, and ``make handoff RELEASE=1.1``
-into ``build/handoff-1.1``. No view is committed. The build stops at the first step that fails. At its end it checks
+``make handoff`` builds every view from the final database into ``build/handoff``, with a sign-off run of its own
+in ``build/signoff/handoff`` for the parasitics, power and IR drop. No view is committed. The build stops at the first step that fails. At its end it checks
 that each view exists and is not empty and that the pad list has 83 rows, writes ``manifest.txt`` with the commit,
 the date of the final database and a checksum of each view, and prints the lane bus windows.
 
