@@ -54,6 +54,10 @@ Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 time
 1.2      +0.099 ns        +0.075 ns        83.76 mW         0.269%, 0.234%          sign-off of run 030 (not
                                                                                     signed off: goals open)
                                                                                     and the project checks
+2.0      +1.306 ns        +0.069 ns        58.49 mW         0.141%, 0.122%          sign-off of run 033 and
+                                                                                    the project checks on it
+2.1      +0.792 ns        +0.076 ns        58.79 mW         0.140%, 0.119%          sign-off of run 034 and
+                                                                                    the project checks on it
 =======  ===============  ===============  ===============  ======================  ==========================
 
 Building the release
@@ -70,13 +74,14 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final database into ``build/handoff``, with a sign-off run of its own
-in ``build/signoff/handoff`` for the parasitics, power and IR drop. No view is committed. The build stops at the first step that fails. At its end it checks
-that each view exists and is not empty and that the pad list has 83 rows, writes ``manifest.txt`` with the commit,
-the date of the final database and a checksum of each view, and prints the lane bus windows.
+in ``build/signoff/handoff`` for the parasitics, power and IR drop. No view is committed. The build stops at the
+first step that fails. At its end it checks that each view exists and is not empty and that the pad list has 83
+rows, writes ``manifest.txt`` with the commit, the date of the final database and a checksum of each view, and
+prints the lane bus windows.
 
-The hand-off build of release 1.0 (run 020) rebuilt no layout stage and built all 17 views in 9 min 49 s, most of it
+The hand-off build of release 2.1 (run 034) rebuilt no layout stage and built all 17 views in 12 min 31 s, most of it
 in its own sign-off run of parasitics, power and IR. It listed 83 pads, and its three timing models gave worst setup
-and hold slacks of +1.070 and +0.242 ns (slow), +3.753 and +0.147 ns (typical) and +5.289 and +0.075 ns (fast), as
+and hold slacks of +0.792 and +0.242 ns (slow), +3.723 and +0.145 ns (typical) and +5.288 and +0.076 ns (fast), as
 the sign-off did.
 
 ==============================  ==================================================  ===========================
@@ -280,6 +285,33 @@ against 0.470 ns). A board for releases 1.0 and 2.0 uses the wider of the two wi
    p2_rx  fast_1p32V_m40C  9     -                 -                 0.674              0.557
    p3_tx  fast_1p32V_m40C  9     2.502             3.350             -                  -
    p3_rx  fast_1p32V_m40C  9     -                 -                 0.640              0.601
+
+The lane windows of release 2.1, from the output of ``make handoff`` on the layout of run 034, follow. Its
+``lane_clk`` tree is its own again, with an insertion of 2.15 to 2.44 ns at the slow corner. Beside release 2.0's
+windows, its transmit clock-to-out moves by up to 0.18 ns (the earliest change of ``p1_tx`` at the slow corner), and
+its receive pins need their data up to 0.083 ns more before the edge and up to 0.063 ns longer after it (``p2_rx``
+at the fast corner, 0.620 ns against 0.557 ns). A board for releases 2.0 and 2.1 uses the wider of the two
+windows::
+
+   group  corner           pins  clock_to_out_min  clock_to_out_max  setup_before_edge  hold_after_edge
+   p1_tx  slow_1p08V_125C  9     6.572             8.047             -                  -
+   p1_rx  slow_1p08V_125C  9     -                 -                 1.067              1.033
+   p2_tx  slow_1p08V_125C  9     6.470             7.667             -                  -
+   p2_rx  slow_1p08V_125C  9     -                 -                 1.148              1.077
+   p3_tx  slow_1p08V_125C  9     6.293             7.700             -                  -
+   p3_rx  slow_1p08V_125C  9     -                 -                 1.028              1.010
+   p1_tx  typ_1p20V_25C    9     3.904             4.974             -                  -
+   p1_rx  typ_1p20V_25C    9     -                 -                 0.830              0.706
+   p2_tx  typ_1p20V_25C    9     3.824             4.758             -                  -
+   p2_rx  typ_1p20V_25C    9     -                 -                 0.831              0.786
+   p3_tx  typ_1p20V_25C    9     3.734             4.786             -                  -
+   p3_rx  typ_1p20V_25C    9     -                 -                 0.818              0.726
+   p1_tx  fast_1p32V_m40C  9     2.623             3.417             -                  -
+   p1_rx  fast_1p32V_m40C  9     -                 -                 0.693              0.532
+   p2_tx  fast_1p32V_m40C  9     2.567             3.300             -                  -
+   p2_rx  fast_1p32V_m40C  9     -                 -                 0.642              0.620
+   p3_tx  fast_1p32V_m40C  9     2.522             3.325             -                  -
+   p3_rx  fast_1p32V_m40C  9     -                 -                 0.685              0.576
 
 Some receive pins have their worst path into the scan data input of the first register of their scan chain. The
 timer times that input in functional mode too, although the register then takes its data input, so the receive
