@@ -70,7 +70,8 @@ the placed netlist. It passed 12 of 12 in 14 min 40 s in a fresh clone of `c153d
 
 - A removed edge of a gated data bank leaves one stale word that no check catches (Design review, G2).
 - Mutants 1, 3, 15, 29 and 95 survive in 2.1 (run 034). 15 changes the frame length only between frames, where
-  the next SDF clears it before any use, and 1, 29 and 95 are the old unreachable cases. A router bench catches
+  the next SDF clears it before any use, 3 changes only when a read issues, and 1, 29 and 95 are the old unreachable
+  cases. A router bench catches
   mutant 102 of 2.0.
 - The reference model sends an EEP for a packet whose first receive-buffer word is uncorrectable, where the
   specification discards the packet without one (found in run 034, not mended).
