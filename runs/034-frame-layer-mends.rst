@@ -73,8 +73,15 @@ frame length at 0 on the path that keeps the length when a data word arrives out
 read only inside a frame, and the next SDF or a link loss clears it, so no test can see the mutant; the check did
 not prove it equivalent. The other four are the cases of earlier releases.
 
-The ``--release`` run in the same checkout at ``4a90698``, and the hand-off build, follow in the commit that
-records them.
+``signoff run signoff/sibillini-2.1.toml -j 8 --release`` in the same checkout at ``4a90698``, with an empty HOME,
+took 45 min 2 s::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS sibillini-2.1: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make handoff`` in the build folder built all 17 views in 12 min 31 s. Its timing models gave worst setup and hold
+slacks of +0.792 and +0.242 ns (slow), +3.723 and +0.145 ns (typical) and +5.288 and +0.076 ns (fast), as the
+sign-off did, and its lane windows are in the integration notes.
 
 CI
 --

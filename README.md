@@ -9,8 +9,10 @@ with SEC-DED, and triplicated link state and configuration registers.
 
 <img src="doc/layout_routed.png" alt="Routed chip, release 2.1" width="320">
 
-Release 2.1 is the release handed over, and the build makes it. It is signed off: `make signoff SIGNOFF_ARGS=--record`
-in a clean checkout of `c153da3` gave SIGNOFF PASS (run 034), and its record is committed in `4a90698`.
+Release 2.1 is the release handed over, and the build makes it. It is signed off (run 034):
+`make signoff SIGNOFF_ARGS=--record` in a clean checkout of `c153da3` gave SIGNOFF PASS, its record is committed in
+`4a90698`, and `signoff run signoff/sibillini-2.1.toml --release` there at `4a90698` gave SIGNOFF PASS, 30 checks,
+record 23 of 23.
 
 ## Targets and results
 
