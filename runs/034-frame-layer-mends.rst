@@ -87,7 +87,8 @@ CI
 --
 
 ``.ci/run`` passed 12 of 12 in 880 s in a fresh clone of ``c153da3`` with an empty HOME, at low priority beside
-the sign-off. The mutants took 582 s of it.
+the sign-off. The mutants took 582 s of it. In a fresh clone of ``b0c8377``, alone on the machine, it passed 12
+of 12 in 673 s.
 
 Not run or left open
 --------------------

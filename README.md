@@ -66,7 +66,8 @@ Releases 1.0 to 2.0, the ECO rules of 1.1 and 1.2 and the layout rules of 2.0 bu
 `make ci` runs on release 2.1: the bench, coverage and mutants through sign-off, the reset phase from 16 random
 start states, the reference model tests, the router and clock gate unit benches, synthesis, placement, equivalence
 of the placed netlist with the RTL, the early sign-off, the floorplan and scan check, and the clock gate check on
-the placed netlist. It passed 12 of 12 in 14 min 40 s in a fresh clone of `c153da3` with an empty HOME (run 034).
+the placed netlist. It passed 12 of 12 in 11 min 13 s in a fresh clone of `b0c8377` with an empty HOME (run 034);
+later commits change only the README and the run record.
 
 ## Open
 
