@@ -152,7 +152,5 @@ Reference model
 VC, listed per input port, since the order between inputs is free. ``is_interleaving`` checks an observed
 stream against it. The model covers path and logical addresses, header deletion with its one-byte
 realignment, the discards and their counters, and broken packets. When a packet breaks after a deleted header,
-the bytes held for realignment are sent before the EEP if the input fails or is reset, and dropped with an
-uncorrectable word. A failed output sends no EEP, and its
-part-filled word is lost. A replay that meets an uncorrectable retry word restarts the link, which the model
-leaves out.
+the bytes held for realignment are dropped. A failed output sends no EEP, and its part-filled word is lost. A
+replay that meets an uncorrectable retry word restarts the link, which the model leaves out.

@@ -337,6 +337,7 @@ count as well, or are counted as follows:
 - a run of data words outside a frame, counted once and dropped up to the next SDF or EDF
 - more than M data words, or a word for a full region, after which writing stops and the error is counted at the
   EDF; the CRC and length still run over every word up to M, so a duplicate that does not fit is acknowledged
+  and not counted
 
 An SDF inside a frame draws no NACK because, after a lost EDF and a time-out, that SDF is often the replay itself,
 and a NACK would abandon a good frame later. A frame that is really missing shows at the next EDF or by the far
@@ -505,12 +506,12 @@ A packet breaks when:
 
 The router then sends an EEP on the output VC (a word of EEP and three FILL), unless the output itself has failed,
 frees the output VC, and discards the rest of the packet at the input up to its EOP or EEP. For an uncorrectable
-word the EEP takes that word's place, and up to three bytes held back for realignment are dropped with it. An
+word the EEP takes that word's place. At every break, up to three bytes held back for realignment are dropped. An
 uncorrectable first word discards the packet and is counted by the buffer's own ECC counter. An input VC that owns
-an output VC but has sent nothing when its input fails simply frees it, unless it holds bytes back after a deleted
-header; those are sent first, then the EEP. After a link failure or reset of the input
-port, every VC of that input starts again at a header. While an output port is down, every packet routed to it is
-discarded to its end, and its VCs all start at a header when it comes back.
+an output VC but has sent nothing when its input fails simply frees it, unless it has deleted the header; then it
+sends only the EEP word. After a link failure or reset of the input port, every VC of that input starts again at a
+header. While an output port is down, every packet routed to it is discarded to its end, and its VCs all start at a
+header when it comes back.
 
 Where the discard of a broken packet ends, from revision 1.2:
 

@@ -125,9 +125,8 @@ def simulate(packets, table, events=(), down_ports=()):
         if ending is None:
             pass
         elif ending.kind in ("input_fail", "input_reset", "rx_uncorrectable"):
-            # bytes held back for realignment go down with an uncorrectable word
-            if ending.kind == "rx_uncorrectable":
-                chars = chars[:len(chars) // WORD_BYTES * WORD_BYTES]
+            # bytes held back for realignment are dropped at the break
+            chars = chars[:len(chars) // WORD_BYTES * WORD_BYTES]
             chars.append(EEP)
             result.counters.router_eep += 1
         elif ending.kind in ("output_fail", "output_reset"):

@@ -93,11 +93,11 @@ def test_packet_for_a_down_output_is_discarded_until_it_comes_back():
     assert only_output(result, 2, 0, 1) == [[(B, EOP, FILL, FILL)]]
 
 
-def test_input_link_loss_ends_the_packet_with_an_eep():
+def test_input_link_loss_after_a_deleted_header_sends_only_the_eep_word():
     packets = [Packet("broken", 1, 0, (2, A, B, C, D, E, EOP)), Packet("next", 1, 0, (2, E, EOP))]
     events = [Event("input_fail", "broken", word=1)]
     result = simulate(packets, {}, events)
-    assert only_output(result, 2, 0, 1) == [[(A, B, C, EEP)], [(E, EOP, FILL, FILL)]]
+    assert only_output(result, 2, 0, 1) == [[(EEP, FILL, FILL, FILL)], [(E, EOP, FILL, FILL)]]
     assert result.counters.router_eep == 1
 
 
