@@ -8,12 +8,16 @@ import time
 
 import klayout.db as db
 
-# GDS layers of the kit: drawing is datatype 0, pins 2, filler 22 and no-fill 23
+# GDS layers of the kit: drawing is datatype 0, pins 2, filler 22, no-fill 23 and nSD:block 21
 ACTIV = 1
 GATPOLY = 5
 CONT = 6
 TRANS = 26
 NWELL = 31
+PSD = 14
+NSD = 7
+SALBLOCK = 28
+NBULAY = 32
 EDGESEAL = 39
 NO_METAL_FILL = 160
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
@@ -41,12 +45,16 @@ CUT_MIN_WIDTH = 1.0
 CUT_MIN_AREA = 1.0
 CUT_SPACE = 0.45
 
-# Activ squares of 3.4 um at a pitch of 4.6 um, each with a GatPoly filler strip across it,
-# held 0.6 um from Activ, 1.2 um from GatPoly and contacts, and 1.1 um from n-well edges and
-# transistor markers. The kit's Activ density rule (35%) needs them outside every cell.
+# Activ squares of 3.4 um at a pitch of 4.6 um, each with a GatPoly filler strip across it that
+# overhangs the square's two sides by 0.19 um, over the kit's 0.18 um end cap (GFil.j), and leaves
+# 0.82 um to the next strip, over the kit's 0.8 um filler space. The squares keep 1.3 um from Activ,
+# GatPoly, contacts, pSD, nSD:block, SalBlock, n-well and buried layer edges and transistor markers,
+# which keeps each strip the kit's 1.1 um from them. The kit's Activ density rule (35%) needs the
+# squares outside every cell.
 ACTIV_SIDE = 3.4
 ACTIV_PITCH = 4.6
-GATPOLY_STRIP = (0.0, 0.4, 3.4, 3.0)
+GATPOLY_STRIP = (-0.19, 0.4, 3.59, 3.0)
+ACTIV_KEEP = 1.3
 
 # Tiles are filled apart, 8 at a time. Metal fill keeps half its space to other metal inside each
 # tile edge, because the tiles do not see each other's fill. Without it, squares and pieces of two
@@ -173,13 +181,19 @@ def fill_tile(tile_coordinates):
         if instance.cell.name.startswith("RM_IHPSG13"):
             blocks.insert(instance.bbox())
 
-    # Activ with GatPoly
-    nwell = shapes_near(NWELL, [0], near)
-    blocked = (cells + shapes_near(ACTIV, [0, 2, NOFILL], near).sized(round(0.6 / dbu))
-               + shapes_near(GATPOLY, [0, 2, NOFILL], near).sized(round(1.2 / dbu))
-               + shapes_near(CONT, [0], near).sized(round(1.2 / dbu))
-               + shapes_near(TRANS, [0], near).sized(round(1.1 / dbu))
-               + (nwell.sized(round(1.1 / dbu)) - nwell.sized(round(-1.1 / dbu))))
+    # Activ with GatPoly, kept out of the cells by more than the strip's overhang, and from the
+    # cells' own fill as from their drawn shapes
+    keep = round(ACTIV_KEEP / dbu)
+    wells = shapes_near(NWELL, [0], near) + shapes_near(NBULAY, [0], near)
+    blocked = (cells.sized(round(0.2 / dbu))
+               + shapes_near(ACTIV, [0, 2, FILLER, NOFILL], near).sized(keep)
+               + shapes_near(GATPOLY, [0, 2, FILLER, NOFILL], near).sized(keep)
+               + shapes_near(CONT, [0], near).sized(keep)
+               + shapes_near(TRANS, [0], near).sized(keep)
+               + shapes_near(PSD, [0], near).sized(keep)
+               + shapes_near(NSD, [21], near).sized(keep)
+               + shapes_near(SALBLOCK, [0], near).sized(keep)
+               + (wells.sized(keep) - wells.sized(-keep)))
     result["squares"]["Activ"] = squares_inside(inside - blocked, tile, round(ACTIV_SIDE / dbu),
                                                 round(ACTIV_PITCH / dbu))
 

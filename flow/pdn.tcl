@@ -12,7 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ring and top straps fed by the six VDD and six VSS core pads
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+# The two rings stand 5 um apart, the kit's space beside a TopMetal2 line wider than 5 um over a run
+# of more than 50 um.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 13.6 \
@@ -186,14 +188,15 @@ proc own_net_span {net layer box along_x low high first last} {
     }
   }
 
-  # join wires of the net that leave a notch
+  # join wires of the net that leave a notch, unless the joined strap would be wider than the width
+  # that needs a slit
   foreach wire $near {
     lassign $wire from to overlap
     if {$from > $high && $from - $high < $spacing} {
-      set high [expr {$from <= $last ? $from : $from - $spacing}]
+      set high [expr {$from <= $last && $from - $low <= $slit_free ? $from : $from - $spacing}]
     }
     if {$to < $low && $low - $to < $spacing} {
-      set low [expr {$to >= $first ? $to : $to + $spacing}]
+      set low [expr {$to >= $first && $high - $to <= $slit_free ? $to : $to + $spacing}]
     }
   }
   return [list $low $high]
@@ -205,7 +208,8 @@ proc supply_box {net layer box} {
   odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] {*}$box STRIPE
 }
 
-set strap_width [ord::microns_to_dbu 30.0]
+# straps no wider than the joined metal may be (own_net_span), below the kit's 30 um slit width
+set strap_width [ord::microns_to_dbu 28.0]
 set straps 0
 set pad_straps {}
 foreach inst [$block getInsts] {
@@ -267,6 +271,74 @@ add_pdn_connect -grid built -layers {TopMetal1 TopMetal2}
 
 pdngen
 $metal5 setDirection HORIZONTAL
+
+# Return the boxes where one pin of an instance has shapes on both TopMetal1 and TopMetal2.
+proc top_pin_overlaps {inst} {
+  set transform [$inst getTransform]
+  set overlaps {}
+  foreach iterm [$inst getITerms] {
+    set shapes [dict create TopMetal1 {} TopMetal2 {}]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [[$geometry getTechLayer] getName]
+        if {![dict exists $shapes $layer]} {
+          continue
+        }
+        set rect [odb::Rect]
+        $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+        $transform apply $rect
+        dict lappend shapes $layer [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    foreach lower [dict get $shapes TopMetal1] {
+      foreach upper [dict get $shapes TopMetal2] {
+        set box [list [expr {max([lindex $lower 0], [lindex $upper 0])}] [expr {max([lindex $lower 1], [lindex $upper 1])}] \
+          [expr {min([lindex $lower 2], [lindex $upper 2])}] [expr {min([lindex $lower 3], [lindex $upper 3])}]]
+        if {[lindex $box 0] < [lindex $box 2] && [lindex $box 1] < [lindex $box 3]} {
+          lappend overlaps $box
+        }
+      }
+    }
+  }
+  return $overlaps
+}
+
+# The kit's pad and bond pad cells join the TopMetal1 and TopMetal2 shapes of each of their pins with
+# TopVia2 cuts of their own. A grid via placed where such a pin is drawn on both layers adds cuts off
+# the cell's cut grid, which overlap and crowd the cell's and break the kit's TopVia2 width and space
+# rules, so each such via is removed. The cell's own cuts join the two layers there.
+set pin_overlaps {}
+foreach inst [$block getInsts] {
+  if {[string match PAD* [[$inst getMaster] getType]] || [[$inst getMaster] getType] == "COVER"} {
+    lappend pin_overlaps {*}[top_pin_overlaps $inst]
+  }
+}
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via == "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] != "TopMetal1"} {
+        continue
+      }
+      foreach overlap $pin_overlaps {
+        lassign $overlap x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+utl::info FLW 33 "Removed $removed grid vias from TopMetal1 to TopMetal2 on pad and bond pad pins."
 
 # The flow runs pdngen once more after this script: leave it the built grid alone, which adds
 # nothing.
