@@ -70,7 +70,7 @@ $(SIGNOFF_DB)/%.odb: $(SAVED_DIR)/%.def flow/def_to_odb.tcl
 # SIGNOFF_ARGS can add --release and --record.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-scan check-tmr check-reset-x check-em check-trunk check-clock-spacing check-clocks \
-  check-reset-seeds check-clock-gates check-own-tests check-own-tests-scan
+  check-reset-seeds check-clock-gates check-drc-windows check-own-tests check-own-tests-scan
 
 signoff-run: $(SOURCE_DIR)/applied $(SYNTH_NETLIST) $(SIGNOFF_DB)/final.odb $(SAVED_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)

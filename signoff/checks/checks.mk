@@ -1,6 +1,6 @@
 # Project sign-off checks
 
-.PHONY: checks-always check-em check-trunk check-clock-spacing check-clocks check-tmr check-clock-gates check-own-tests-clock-gates check-own-tests check-own-tests-em check-own-tests-trunk check-own-tests-clock-spacing check-own-tests-clocks check-own-tests-tmr check-python-packages
+.PHONY: checks-always check-drc-windows check-own-tests-drc-windows check-em check-trunk check-clock-spacing check-clocks check-tmr check-clock-gates check-own-tests-clock-gates check-own-tests check-own-tests-em check-own-tests-trunk check-own-tests-clock-spacing check-own-tests-clocks check-own-tests-tmr check-python-packages
 
 CHECKS_DIR := signoff/checks
 CHECKS_OUT ?= $(BUILD)/checks
@@ -28,6 +28,26 @@ check-trunk:
 # judge the spacing of the wires drawn with a non-default rule
 check-clock-spacing:
 	python3 $(CHECKS_DIR)/clock_spacing.py $(FINAL_DEF)
+
+# the kit's full rules in windows of the GDS where pads, rings, straps, seal ring and fill meet, and the
+# space beside wide TopMetal2 lines on the whole die
+FINAL_GDS ?= $(BUILD)/release/flow/results/final.gds
+check-drc-windows:
+	python3 $(CHECKS_DIR)/drc_windows.py $(FINAL_GDS) --out $(CHECKS_OUT)/drc_windows --workers 8
+
+DRC_CASES := $(CASES)/drc_windows
+DRC_CASE_OUT := $(CHECKS_OUT)/cases/drc_windows
+drc_case = python3 $(CHECKS_DIR)/drc_windows.py $(DRC_CASE_OUT)/$(1).gds --top case_chip --out $(DRC_CASE_OUT)/$(1) --workers 4
+
+check-own-tests-drc-windows:
+	@mkdir -p $(DRC_CASE_OUT)
+	for fault in topvia2_wide topmetal1_wide gatpoly_flush topmetal2_close; do \
+	  python3 $(DRC_CASES)/make_case.py $$fault $(DRC_CASE_OUT)/$$fault.gds || exit 1; done
+	$(EXPECT_FAIL) "FAIL: supply_00: TV2.a" $(call drc_case,topvia2_wide)
+	$(EXPECT_FAIL) "FAIL: supply_00: Slt.c.TM1" $(call drc_case,topmetal1_wide)
+	$(EXPECT_FAIL) "FAIL: supply_00: GFil.j" $(call drc_case,gatpoly_flush)
+	$(EXPECT_FAIL) "FAIL: whole die, wide_space.drc: TM2.bR" $(call drc_case,topmetal2_close)
+	$(EXPECT_FAIL) "FAIL: missing input" $(call drc_case,absent)
 
 # judge the triplicated registers
 check-tmr:
@@ -86,7 +106,7 @@ checks-always:
 check-clocks: $(CLOCK_REPORTS)
 
 # see each check fail on its bad inputs
-check-own-tests: check-own-tests-em check-own-tests-trunk check-own-tests-clock-spacing check-own-tests-clocks check-own-tests-tmr
+check-own-tests: check-own-tests-em check-own-tests-trunk check-own-tests-clock-spacing check-own-tests-clocks check-own-tests-tmr check-own-tests-drc-windows
 	@echo "own check tests: every check failed on its bad inputs"
 
 GRID_CASES := $(CASES)/power_grid
