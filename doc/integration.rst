@@ -56,7 +56,7 @@ Release  Setup, slow      Hold, fast       Workload power   IR drop at 1.25 time
                                                                                     and the project checks
 2.0      +1.306 ns        +0.069 ns        58.49 mW         0.141%, 0.122%          sign-off of run 033 and
                                                                                     the project checks on it
-2.1      +0.792 ns        +0.076 ns        58.79 mW         0.140%, 0.119%          sign-off of run 034 and
+2.1      +0.728 ns        +0.074 ns        58.79 mW         0.141%, 0.119%          sign-off of run 035 and
                                                                                     the project checks on it
 =======  ===============  ===============  ===============  ======================  ==========================
 
@@ -79,10 +79,10 @@ first step that fails. At its end it checks that each view exists and is not emp
 rows, writes ``manifest.txt`` with the commit, the date of the final database and a checksum of each view, and
 prints the lane bus windows.
 
-The hand-off build of release 2.1 (run 034) rebuilt no layout stage and built all 17 views in 12 min 31 s, most of it
-in its own sign-off run of parasitics, power and IR. It listed 83 pads, and its three timing models gave worst setup
-and hold slacks of +0.792 and +0.242 ns (slow), +3.723 and +0.145 ns (typical) and +5.288 and +0.076 ns (fast), as
-the sign-off did.
+The hand-off build of release 2.1 (run 035) rebuilt no layout stage and built all 17 views in about 16 min, beside
+another sign-off run, most of it in its own sign-off run of parasitics, power and IR. It listed 83 pads, and its
+three timing models gave worst setup and hold slacks of +0.728 and +0.240 ns (slow), +3.699 and +0.143 ns (typical)
+and +5.284 and +0.074 ns (fast), as the sign-off did.
 
 ==============================  ==================================================  ===========================
 File                            Contents                                            Made by
@@ -286,32 +286,32 @@ against 0.470 ns). A board for releases 1.0 and 2.0 uses the wider of the two wi
    p3_tx  fast_1p32V_m40C  9     2.502             3.350             -                  -
    p3_rx  fast_1p32V_m40C  9     -                 -                 0.640              0.601
 
-The lane windows of release 2.1, from the output of ``make handoff`` on the layout of run 034, follow. Its
+The lane windows of release 2.1, from the output of ``make handoff`` on the layout of run 035, follow. Its
 ``lane_clk`` tree is its own again, with an insertion of 2.15 to 2.44 ns at the slow corner. Beside release 2.0's
 windows, its transmit clock-to-out moves by up to 0.18 ns (the earliest change of ``p1_tx`` at the slow corner), and
-its receive pins need their data up to 0.083 ns more before the edge and up to 0.063 ns longer after it (``p2_rx``
-at the fast corner, 0.620 ns against 0.557 ns). A board for releases 2.0 and 2.1 uses the wider of the two
-windows::
+its receive pins need their data up to 0.074 ns more before the edge (``p3_rx`` at the slow corner) and up to 0.049
+ns longer after it (``p2_rx`` at the fast corner, 0.606 ns against 0.557 ns). A board for releases 2.0 and 2.1 uses
+the wider of the two windows::
 
    group  corner           pins  clock_to_out_min  clock_to_out_max  setup_before_edge  hold_after_edge
-   p1_tx  slow_1p08V_125C  9     6.572             8.047             -                  -
-   p1_rx  slow_1p08V_125C  9     -                 -                 1.067              1.033
-   p2_tx  slow_1p08V_125C  9     6.470             7.667             -                  -
-   p2_rx  slow_1p08V_125C  9     -                 -                 1.148              1.077
-   p3_tx  slow_1p08V_125C  9     6.293             7.700             -                  -
-   p3_rx  slow_1p08V_125C  9     -                 -                 1.028              1.010
-   p1_tx  typ_1p20V_25C    9     3.904             4.974             -                  -
-   p1_rx  typ_1p20V_25C    9     -                 -                 0.830              0.706
-   p2_tx  typ_1p20V_25C    9     3.824             4.758             -                  -
-   p2_rx  typ_1p20V_25C    9     -                 -                 0.831              0.786
-   p3_tx  typ_1p20V_25C    9     3.734             4.786             -                  -
-   p3_rx  typ_1p20V_25C    9     -                 -                 0.818              0.726
-   p1_tx  fast_1p32V_m40C  9     2.623             3.417             -                  -
-   p1_rx  fast_1p32V_m40C  9     -                 -                 0.693              0.532
-   p2_tx  fast_1p32V_m40C  9     2.567             3.300             -                  -
-   p2_rx  fast_1p32V_m40C  9     -                 -                 0.642              0.620
-   p3_tx  fast_1p32V_m40C  9     2.522             3.325             -                  -
-   p3_rx  fast_1p32V_m40C  9     -                 -                 0.685              0.576
+   p1_tx  slow_1p08V_125C  9     6.573             8.017             -                  -
+   p1_rx  slow_1p08V_125C  9     -                 -                 1.089              1.036
+   p2_tx  slow_1p08V_125C  9     6.486             7.676             -                  -
+   p2_rx  slow_1p08V_125C  9     -                 -                 1.136              1.029
+   p3_tx  slow_1p08V_125C  9     6.288             7.712             -                  -
+   p3_rx  slow_1p08V_125C  9     -                 -                 1.019              1.040
+   p1_tx  typ_1p20V_25C    9     3.905             4.959             -                  -
+   p1_rx  typ_1p20V_25C    9     -                 -                 0.844              0.716
+   p2_tx  typ_1p20V_25C    9     3.838             4.764             -                  -
+   p2_rx  typ_1p20V_25C    9     -                 -                 0.824              0.761
+   p3_tx  typ_1p20V_25C    9     3.731             4.793             -                  -
+   p3_rx  typ_1p20V_25C    9     -                 -                 0.812              0.755
+   p1_tx  fast_1p32V_m40C  9     2.624             3.414             -                  -
+   p1_rx  fast_1p32V_m40C  9     -                 -                 0.701              0.547
+   p2_tx  fast_1p32V_m40C  9     2.576             3.304             -                  -
+   p2_rx  fast_1p32V_m40C  9     -                 -                 0.637              0.606
+   p3_tx  fast_1p32V_m40C  9     2.520             3.329             -                  -
+   p3_rx  fast_1p32V_m40C  9     -                 -                 0.680              0.592
 
 Some receive pins have their worst path into the scan data input of the first register of their scan chain. The
 timer times that input in functional mode too, although the register then takes its data input, so the receive
