@@ -31,3 +31,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 031-eco-stages-by-content,sign-off,0.099,0.000,0.075,0,0,68764,1251745,"ECO stages of releases 1.1 and 1.2 go by their inputs' content, with a hash file each, and share their routing steps; 1.1 and 1.2 rebuilt byte-equal in the build folder (29 and 82 min); make signoff of all three releases from a clean checkout of 9f1d7e0 (2 h 59 min): 1.0 SIGNOFF PASS (30 checks, 9 of 9 own), 1.1 SIGNOFF PASS (31, 9 of 9), 1.2 SIGNOFF OPEN (30 pass, goals open, 10 of 10 own), every record met; a fourth goals try in scratch copies, cone cells in swept cells' places: 1,867 cells at best with setup met, nets rerouted not lowered"
 033-clock-gating,sign-off,1.306,0.000,0.069,0,0,69518,1257686,"release 2.0: release 1.2's function with 167 new clock gates on data banks (7,515 of 11,322 flip-flops behind 215 gates), a new layout with release 1.0's flow; core power 26.83 mW against the goal of 34.0 (release 1.2: 52.11 mW); make signoff-2.0 in the build folder: 29 checks pass, record missing before the first --record; own checks on its layout; releases 1.0 and 1.1 rebuilt byte-equal in a clean checkout after the SRAM clock pin change; --record from a clean checkout of e9e2b03: SIGNOFF PASS, 29 checks, 11 of 11 own checks; --release at 45f4607: SIGNOFF PASS, 30 checks, record 23 of 23"
 034-frame-layer-mends,sign-off,0.792,0.000,0.076,0,0,69625,1257810,"release 2.1: release 2.0 with three frame layer mends (damaged IDLE/INIT1/INIT2 counted, CRC and length over every word so a duplicate that does not fit is acknowledged, transmit FIFO check qualified by the FIFO reset), a new layout; SRAM clock pin above the gates where all neighbours are gated, rip-up of the nets at a leftover route marker (one round, 12 nets); make signoff --record from a clean checkout of c153da3 (61 min 29 s): SIGNOFF PASS, 29 checks, core power 27.13 mW; own scan check followed inverter pairs after its change, own checks 11 of 11 at 5561bd4; --release at 4a90698: SIGNOFF PASS, 30 checks, record 23 of 23; hand-off 17 views; CI 12 of 12 in 880 s"
+035-layout-rule-mends,sign-off,0.728,0.000,0.074,0,0,69622,1257748,"release 2.1 built again from the floorplan for the kit's rules that run 034's GDS broke: 18 grid TopVia2 arrays on pad and bond pad pins removed (TV2.a, TV2.b), pad straps within 28 um joined width (Slt.c.TM1), supply rings 5 um apart (TM2.bR), GatPoly filler overhanging its Activ square by 0.19 um (GFil.j); new own check of the kit's full rules in 27 windows and of wide TopMetal2 space on the whole die, failing on run 034's GDS; make signoff in the build folder: SIGNOFF PASS, 30 checks, record 23 of 23; --release in a clean checkout of 034e5db: SIGNOFF PASS, 29 checks (lock not applicable there), record 23 of 23, own checks 12 of 12; hand-off 17 views; CI 12 of 12 in 777 s"
