@@ -93,7 +93,6 @@ Release sign-off
 layout again in 9 min, with final DEF (``e8518762...``) and netlist (``402edabd...``) equal byte for byte to those of
 the build folder, and the sign-off took 37 min::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS sibillini-2.1: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
